@@ -1,0 +1,38 @@
+// Register port: four-phase handshake on reg_clk, register file on clk.
+module tpf_regport
+  import tpf_pkg::*;
+(
+  // REGISTER CLOCK SIDE
+  input  logic                     reg_clk,
+  input  logic                     reg_rst,          // synchronous to reg_clk, active high
+  input  logic                     reg_req,
+  output logic                     reg_ack,
+  input  logic                     reg_we,
+  input  logic [7:0]               reg_addr,
+  input  logic [31:0]              reg_wdata,
+  output logic [31:0]              reg_rdata,
+
+  // CORE CLOCK SIDE
+  input  logic                     clk,
+  input  logic                     rst,              // synchronous to clk, active high
+  output logic                     cfg_enable,
+  output logic [COUNT_W-1:0]       cfg_threshold,
+  output logic [L2_ADDR_W-1:11]    cfg_l2_base,
+
+  // STATISTICS, COUNTS PER CYCLE
+  input  logic [2:0]               stat_hits,
+  input  logic [2:0]               stat_misses,
+  input  logic                     stat_fetch,
+  input  logic                     stat_eviction,
+  input  logic [2:0]               stat_bad_releases,
+  input  logic                     stat_fill_error,
+
+  // BIST STATUS
+  input  logic                     bist_done,
+  input  logic                     bist_fail,
+  input  logic                     bist_running,
+  input  logic [4:0]               bist_fail_macro,
+  input  logic [7:0]               bist_fail_addr
+);
+
+endmodule
