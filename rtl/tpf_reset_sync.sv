@@ -6,4 +6,15 @@ module tpf_reset_sync (
   output logic rst                                   // synchronous, active high
 );
 
+  logic rst_n_sync;
+
+  tpf_sync2 u_sync (
+    .clk (clk),
+    .d   (rst_n_in),
+    .q   (rst_n_sync)
+  );
+
+  // Scan needs the reset controllable from the pin
+  assign rst = test_mode ? !rst_n_in : !rst_n_sync;
+
 endmodule

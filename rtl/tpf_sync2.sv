@@ -5,4 +5,12 @@ module tpf_sync2 (
   output logic q
 );
 
+  logic meta;
+
+  // No reset and no logic between the stages, so the first stage feeds only the second.
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
 endmodule
