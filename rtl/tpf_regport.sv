@@ -35,4 +35,53 @@ module tpf_regport
   input  logic [7:0]               bist_fail_addr
 );
 
+  logic        core_req;
+  logic        core_ack;
+  logic        held_we;
+  logic [7:0]  held_addr;
+  logic [31:0] held_wdata;
+  logic [31:0] held_rdata;
+
+  tpf_regport_reg u_reg (
+    .reg_clk    (reg_clk),
+    .reg_rst    (reg_rst),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .core_req   (core_req),
+    .held_we    (held_we),
+    .held_addr  (held_addr),
+    .held_wdata (held_wdata),
+    .core_ack   (core_ack),
+    .held_rdata (held_rdata)
+  );
+
+  tpf_regfile u_file (
+    .clk               (clk),
+    .rst               (rst),
+    .core_req          (core_req),
+    .held_we           (held_we),
+    .held_addr         (held_addr),
+    .held_wdata        (held_wdata),
+    .core_ack          (core_ack),
+    .held_rdata        (held_rdata),
+    .cfg_enable        (cfg_enable),
+    .cfg_threshold     (cfg_threshold),
+    .cfg_l2_base       (cfg_l2_base),
+    .stat_hits         (stat_hits),
+    .stat_misses       (stat_misses),
+    .stat_fetch        (stat_fetch),
+    .stat_eviction     (stat_eviction),
+    .stat_bad_releases (stat_bad_releases),
+    .stat_fill_error   (stat_fill_error),
+    .bist_done         (bist_done),
+    .bist_fail         (bist_fail),
+    .bist_running      (bist_running),
+    .bist_fail_macro   (bist_fail_macro),
+    .bist_fail_addr    (bist_fail_addr)
+  );
+
 endmodule

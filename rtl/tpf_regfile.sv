@@ -1,0 +1,203 @@
+// Register port, clk side: request synchroniser, configuration, statistics and BIST status.
+module tpf_regfile
+  import tpf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  // FROM AND TO THE REG_CLK SIDE
+  input  logic                     core_req,
+  input  logic                     held_we,
+  input  logic [7:0]               held_addr,
+  input  logic [31:0]              held_wdata,
+  output logic                     core_ack,
+  output logic [31:0]              held_rdata,
+
+  // CONFIGURATION
+  output logic                     cfg_enable,
+  output logic [COUNT_W-1:0]       cfg_threshold,
+  output logic [L2_ADDR_W-1:11]    cfg_l2_base,
+
+  // STATISTICS, COUNTS PER CYCLE
+  input  logic [2:0]               stat_hits,
+  input  logic [2:0]               stat_misses,
+  input  logic                     stat_fetch,
+  input  logic                     stat_eviction,
+  input  logic [2:0]               stat_bad_releases,
+  input  logic                     stat_fill_error,
+
+  // BIST STATUS
+  input  logic                     bist_done,
+  input  logic                     bist_fail,
+  input  logic                     bist_running,
+  input  logic [4:0]               bist_fail_macro,
+  input  logic [7:0]               bist_fail_addr
+);
+
+  localparam logic [7:0] ADDR_CONTROL = 8'h00;
+  localparam logic [7:0] ADDR_THRESHOLD = 8'h01;
+  localparam logic [7:0] ADDR_L2_BASE_LO = 8'h02;
+  localparam logic [7:0] ADDR_L2_BASE_HI = 8'h03;
+  localparam logic [7:0] ADDR_BIST_STATUS = 8'h04;
+  localparam logic [7:0] ADDR_STAT_FIRST = 8'h08;
+  localparam int STATS = 6;
+
+  // REQUEST SYNCHRONISER
+  logic req_sync;
+
+  tpf_sync2 u_req_sync (
+    .clk (clk),
+    .d   (core_req),
+    .q   (req_sync)
+  );
+
+  // ACCESS SEQUENCE
+  // The held request is sampled once the synchronised request is seen, and the access follows
+  // one cycle later from the local copy.
+  logic sample;
+  logic pending;
+  logic replay;
+  logic access;
+  logic write;
+  logic we_q;
+  logic [7:0] addr_q;
+  logic [31:0] wdata_q;
+
+  assign sample = !rst && req_sync && !core_ack && !pending;
+  assign access = !rst && (pending || replay);
+  assign write = access && we_q;
+
+  always_ff @(posedge clk) begin
+    if (sample) begin
+      we_q <= held_we;
+      addr_q <= held_addr;
+      wdata_q <= held_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= sample;
+    end
+  end
+
+  // The acknowledge is cleared by the falling request and not by rst. A core reset therefore never
+  // shortens an acknowledge that the reg_clk side may be sampling, and held_rdata stays stable under it.
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      core_ack <= 1'b0;
+    end else if (pending && !rst) begin
+      core_ack <= 1'b1;
+    end
+  end
+
+  // A write acknowledged on this side but not yet seen by the reg_clk side is applied again after a
+  // core reset, so every transfer that meets the reset takes effect after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay <= core_ack && req_sync;
+    end else if (access) begin
+      replay <= 1'b0;
+    end
+  end
+
+  // CONFIGURATION
+  logic [31:11] l2_base_lo;
+  logic [7:0] l2_base_hi;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_enable <= 1'b1;
+      cfg_threshold <= COUNT_W'(16);
+      l2_base_lo <= '0;
+      l2_base_hi <= '0;
+    end else if (write) begin
+      case (addr_q)
+        ADDR_CONTROL: cfg_enable <= wdata_q[0];
+        ADDR_THRESHOLD: cfg_threshold <= wdata_q[COUNT_W-1:0];
+        ADDR_L2_BASE_LO: l2_base_lo <= wdata_q[31:11];
+        ADDR_L2_BASE_HI: l2_base_hi <= wdata_q[7:0];
+        default: ;
+      endcase
+    end
+  end
+
+  assign cfg_l2_base = {l2_base_hi, l2_base_lo};
+
+  // STATISTICS
+  // Inputs are registered first because they come from across the band. A write loads the
+  // cycle's increment, so no event is lost at the clear.
+  logic [STATS-1:0][2:0] increment;
+  logic [STATS-1:0][31:0] stat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment <= '0;
+    end else begin
+      increment[0] <= stat_hits;
+      increment[1] <= stat_misses;
+      increment[2] <= {2'b00, stat_fetch};
+      increment[3] <= {2'b00, stat_eviction};
+      increment[4] <= stat_bad_releases;
+      increment[5] <= {2'b00, stat_fill_error};
+    end
+  end
+
+  for (genvar i = 0; i < STATS; i++) begin : g_stat
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stat[i] <= '0;
+      end else if (write && addr_q == ADDR_STAT_FIRST + 8'(i)) begin
+        stat[i] <= 32'(increment[i]);
+      end else begin
+        stat[i] <= stat[i] + 32'(increment[i]);
+      end
+    end
+  end
+
+  // BIST STATUS
+  // Done and fail are kept after mbist_mode falls and cleared when the next march starts.
+  logic status_done;
+  logic status_fail;
+
+  always_ff @(posedge clk) begin
+    if (rst || bist_running) begin
+      status_done <= 1'b0;
+      status_fail <= 1'b0;
+    end else if (bist_done) begin
+      status_done <= 1'b1;
+      status_fail <= bist_fail;
+    end
+  end
+
+  // READ DATA
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (addr_q)
+      ADDR_CONTROL: read_value[0] = cfg_enable;
+      ADDR_THRESHOLD: read_value[COUNT_W-1:0] = cfg_threshold;
+      ADDR_L2_BASE_LO: read_value[31:11] = l2_base_lo;
+      ADDR_L2_BASE_HI: read_value[7:0] = l2_base_hi;
+      ADDR_BIST_STATUS: read_value = {8'h00, bist_fail_addr, 3'b000, bist_fail_macro, 5'b00000, bist_running, status_fail, status_done};
+      default: begin
+        for (int i = 0; i < STATS; i++) begin
+          if (addr_q == ADDR_STAT_FIRST + 8'(i)) begin
+            read_value = stat[i];
+          end
+        end
+      end
+    endcase
+  end
+
+  // Loaded only by a first access, never by a replay or a reset, because the reg_clk side samples it.
+  always_ff @(posedge clk) begin
+    if (pending && !rst) begin
+      held_rdata <= read_value;
+    end
+  end
+
+endmodule
