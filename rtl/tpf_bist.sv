@@ -105,14 +105,16 @@ module tpf_bist
   end
 
   // GROUP OUTPUT REGISTERS
-  // One copy per group, so each can be placed next to its bank or counter SRAMs.
+  // One copy per group, so each can be placed next to its bank or counter SRAMs. The keep
+  // attribute stops synthesis from merging the copies.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    (* keep *) logic en_q;
-    (* keep *) logic we_q;
-    (* keep *) logic re_q;
-    (* keep *) logic [7:0] addr_q;
-    (* keep *) logic data_q;
+    logic en_q;
+    logic we_q;
+    logic re_q;
+    logic [7:0] addr_q;
+    logic data_q;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         en_q <= 1'b0;
