@@ -52,20 +52,29 @@ module tpf_regfile
   );
 
   // ACCESS SEQUENCE
-  // The held request is sampled once the synchronised request is seen, and the access follows
-  // one cycle later from the local copy.
+  // The held request is sampled once the synchronised request is seen. The address is decoded
+  // into one select per register in the next cycle, and the access follows from the selects.
+  localparam int SEL_CONTROL = 0;
+  localparam int SEL_THRESHOLD = 1;
+  localparam int SEL_L2_BASE_LO = 2;
+  localparam int SEL_L2_BASE_HI = 3;
+  localparam int SEL_BIST_STATUS = 4;
+  localparam int SEL_STAT_FIRST = 5;
+  localparam int SELECTS = SEL_STAT_FIRST + STATS;
+
   logic sample;
   logic pending;
+  logic decoded;
   logic replay;
   logic access;
-  logic write;
   logic we_q;
   logic [7:0] addr_q;
   logic [31:0] wdata_q;
+  logic [SELECTS-1:0] select;
+  logic [SELECTS-1:0] write;
 
-  assign sample = !rst && req_sync && !core_ack && !pending;
-  assign access = !rst && (pending || replay);
-  assign write = access && we_q;
+  assign sample = !rst && req_sync && !core_ack && !pending && !decoded;
+  assign access = !rst && (decoded || replay);
 
   always_ff @(posedge clk) begin
     if (sample) begin
@@ -76,10 +85,27 @@ module tpf_regfile
   end
 
   always_ff @(posedge clk) begin
+    if (pending) begin
+      select[SEL_CONTROL] <= addr_q == ADDR_CONTROL;
+      select[SEL_THRESHOLD] <= addr_q == ADDR_THRESHOLD;
+      select[SEL_L2_BASE_LO] <= addr_q == ADDR_L2_BASE_LO;
+      select[SEL_L2_BASE_HI] <= addr_q == ADDR_L2_BASE_HI;
+      select[SEL_BIST_STATUS] <= addr_q == ADDR_BIST_STATUS;
+      for (int i = 0; i < STATS; i++) begin
+        select[SEL_STAT_FIRST + i] <= addr_q == ADDR_STAT_FIRST + 8'(i);
+      end
+    end
+  end
+
+  assign write = (access && we_q) ? select : '0;
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
+      decoded <= 1'b0;
     end else begin
       pending <= sample;
+      decoded <= pending;
     end
   end
 
@@ -88,7 +114,7 @@ module tpf_regfile
   always_ff @(posedge clk) begin
     if (!req_sync) begin
       core_ack <= 1'b0;
-    end else if (pending && !rst) begin
+    end else if (decoded && !rst) begin
       core_ack <= 1'b1;
     end
   end
@@ -113,14 +139,19 @@ module tpf_regfile
       cfg_threshold <= COUNT_W'(16);
       l2_base_lo <= '0;
       l2_base_hi <= '0;
-    end else if (write) begin
-      case (addr_q)
-        ADDR_CONTROL: cfg_enable <= wdata_q[0];
-        ADDR_THRESHOLD: cfg_threshold <= wdata_q[COUNT_W-1:0];
-        ADDR_L2_BASE_LO: l2_base_lo <= wdata_q[31:11];
-        ADDR_L2_BASE_HI: l2_base_hi <= wdata_q[7:0];
-        default: ;
-      endcase
+    end else begin
+      if (write[SEL_CONTROL]) begin
+        cfg_enable <= wdata_q[0];
+      end
+      if (write[SEL_THRESHOLD]) begin
+        cfg_threshold <= wdata_q[COUNT_W-1:0];
+      end
+      if (write[SEL_L2_BASE_LO]) begin
+        l2_base_lo <= wdata_q[31:11];
+      end
+      if (write[SEL_L2_BASE_HI]) begin
+        l2_base_hi <= wdata_q[7:0];
+      end
     end
   end
 
@@ -145,16 +176,34 @@ module tpf_regfile
     end
   end
 
+  // Each counter is split into halves with a registered carry between them, to keep the
+  // 32-bit add out of one cycle. The read adds the pending carry back in.
+  logic [STATS-1:0][15:0] stat_low;
+  logic [STATS-1:0][15:0] stat_high;
+  logic [STATS-1:0] stat_carry;
+
   for (genvar i = 0; i < STATS; i++) begin : g_stat
+    logic [16:0] low_sum;
+
+    assign low_sum = {1'b0, stat_low[i]} + 17'(increment[i]);
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        stat[i] <= '0;
-      end else if (write && addr_q == ADDR_STAT_FIRST + 8'(i)) begin
-        stat[i] <= 32'(increment[i]);
+        stat_low[i] <= '0;
+        stat_carry[i] <= 1'b0;
+        stat_high[i] <= '0;
+      end else if (write[SEL_STAT_FIRST + i]) begin
+        stat_low[i] <= 16'(increment[i]);
+        stat_carry[i] <= 1'b0;
+        stat_high[i] <= '0;
       end else begin
-        stat[i] <= stat[i] + 32'(increment[i]);
+        stat_low[i] <= low_sum[15:0];
+        stat_carry[i] <= low_sum[16];
+        stat_high[i] <= stat_high[i] + 16'(stat_carry[i]);
       end
     end
+
+    assign stat[i] = {stat_high[i] + 16'(stat_carry[i]), stat_low[i]};
   end
 
   // BIST STATUS
@@ -177,25 +226,31 @@ module tpf_regfile
 
   always_comb begin
     read_value = '0;
-    case (addr_q)
-      ADDR_CONTROL: read_value[0] = cfg_enable;
-      ADDR_THRESHOLD: read_value[COUNT_W-1:0] = cfg_threshold;
-      ADDR_L2_BASE_LO: read_value[31:11] = l2_base_lo;
-      ADDR_L2_BASE_HI: read_value[7:0] = l2_base_hi;
-      ADDR_BIST_STATUS: read_value = {8'h00, bist_fail_addr, 3'b000, bist_fail_macro, 5'b00000, bist_running, status_fail, status_done};
-      default: begin
-        for (int i = 0; i < STATS; i++) begin
-          if (addr_q == ADDR_STAT_FIRST + 8'(i)) begin
-            read_value = stat[i];
-          end
-        end
+    if (select[SEL_CONTROL]) begin
+      read_value[0] = cfg_enable;
+    end
+    if (select[SEL_THRESHOLD]) begin
+      read_value[COUNT_W-1:0] = cfg_threshold;
+    end
+    if (select[SEL_L2_BASE_LO]) begin
+      read_value[31:11] = l2_base_lo;
+    end
+    if (select[SEL_L2_BASE_HI]) begin
+      read_value[7:0] = l2_base_hi;
+    end
+    if (select[SEL_BIST_STATUS]) begin
+      read_value = {8'h00, bist_fail_addr, 3'b000, bist_fail_macro, 5'b00000, bist_running, status_fail, status_done};
+    end
+    for (int i = 0; i < STATS; i++) begin
+      if (select[SEL_STAT_FIRST + i]) begin
+        read_value = stat[i];
       end
-    endcase
+    end
   end
 
   // Loaded only by a first access, never by a replay or a reset, because the reg_clk side samples it.
   always_ff @(posedge clk) begin
-    if (pending && !rst) begin
+    if (decoded && !rst) begin
       held_rdata <= read_value;
     end
   end
