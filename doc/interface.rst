@@ -507,7 +507,7 @@ Port timing
 -----------
 
 Port delays are the specification's. They are referred to the clock at the core spine's agreed
-insertion, which the integration notes give.
+insertion, which "Jota-TPF integration notes" gives.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,424 @@
+Jota-TPF plan
+=============
+
+Jota-TPF is the treelet node prefetcher of one ray-tracing core. It counts the rays that queue on
+each treelet (a 2 KB BVH subtree of 32 lines of 64 B), fetches a popular treelet from L2 into one
+of 32 slots, and serves node reads to four traversal units from four node-buffer banks. The chip
+carries 128 of them, one per core. We build it in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two
+levels: the top ``tpf`` and the hardened bank ``tpf_bank``, placed four times as ``u_bank0`` to
+``u_bank3``. The ports, registers and every rule seen at them are specified in "Jota-TPF
+interface".
+
+Function
+--------
+
+A traversal unit sends a QUEUE event for each ray that queues on a treelet. The counter table keeps
+a saturating count per treelet, and when a count reaches the programmable threshold for a treelet
+that is not present, the fetch unit allocates a slot and reads the 32 lines from L2 in one burst.
+Lines interleave over the four banks by ``line[1:0]``, so each bank holds 8 lines of every slot.
+Node requests look the treelet up in the residency table and read the line from its bank. Rays
+working in a slot hold references on it (an acquiring request takes one, a RELEASE event drops one),
+and only a slot with no references and no read in flight is evicted. Each bank returns one line a
+cycle, so the block delivers 256 B a cycle when the ports' requests spread over the banks.
+
+Units
+-----
+
+Top (``tpf``):
+
+* Port inputs. The request and event input registers sit in the band next to the lookup. The
+  return output registers sit in the south strip.
+* Residency table. 32 slots in flops, each behind a clock gate, holding state (free, filling,
+  failed, resident), treelet ID (22 bits), reference count (12 bits), reads in flight and fill
+  count (5 bits). The in-flight count is sized from ``QUEUE_DEPTH`` (16 queues of that depth plus
+  the pipeline, 9 bits at depth 16) so that it never wraps.
+* Lookup. A 32-way compare of a treelet ID against the table, for each request and each event,
+  eight a cycle.
+* Request switch and bank scheduler. A request goes to bank ``line[1:0]`` with its slot,
+  ``line[4:2]``, tag and miss bit. The top keeps the occupancy of all 16 per-port bank queues, and
+  a 4x4 round-robin matcher pairs each bank with at most one port a cycle, from request valid,
+  ``line[1:0]`` and occupancy, in parallel with the lookup. No bank gets a read grant in its fill
+  cycle.
+* Return crossbar. One 4:1 mux per port in the band, selected by a delayed copy of the grant. Since
+  no two banks return to one port in a cycle, it needs no arbitration or buffer.
+* Counter table. 1,024 direct-mapped entries (valid, tag ``treelet[21:10]``, 16-bit count) in four
+  256x32 SRAMs, one per ``treelet[1:0]``. Each SRAM has its own read-modify-write pipeline with
+  forwarding, so back-to-back updates of one entry see each other, and one pending slot request.
+* Event input. At most one event a cycle over the four ports, round-robin, with ``evt_ready`` paced
+  per counter SRAM and by the slot requests already waiting.
+* Fetch and eviction. One slot grant a cycle, round-robin over the four counter pipelines, while
+  the AR register is free. The evictable vector is registered from the table's next state.
+* Fill path. The fill register takes each R beat and writes it to bank ``line[1:0]`` on a 512-bit
+  bus shared by all banks, with one write strobe per bank.
+* L2 link. The AR register, an open-burst flag per ID and a stale flag per ID for bursts that
+  outlive a core reset. It has its own reset.
+* Mode control (reset sweep, MBIST drain and exit), the BIST controller, the register port and the
+  statistics.
+
+Bank (``tpf_bank``):
+
+* Four per-port request queues of depth ``QUEUE_DEPTH``, each entry ``{miss, slot, line[4:2],
+  tag}``. The depth moves the bank's size most.
+* Read control. The grant selects the head of one queue, or the incoming entry when that queue is
+  empty, into the SRAM address register. The bank never arbitrates.
+* Four ``fakeram_256x128`` behind the wrapper ``tpf_bank_sram``, read in parallel at row ``{slot,
+  line[4:2]}``, each holding 128 bits of the line.
+* Read staging. The SRAM output is registered with port, slot, tag and hit, and driven to the top.
+* BIST collar. Registers for the 16 BIST signals, one 2:1 mux at each SRAM input after the
+  functional register, and the compare on the staging registers.
+
+Planned sizes. The specification estimates 22,000 cells per bank and 18,000 at the top. A count of
+the top's units gives more (the lookup alone is 5,632 XNORs and 2,304 tree gates, the crossbar
+4,272 mux cells, the strip registers 2,136 flops and the residency table about 1,600 flops), so we
+plan the top at 30,000 to 40,000 cells. The first synthesis corrects these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - planned
+     - measured at first synthesis
+   * - bank cells
+     - 22,000
+     - pending
+   * - top cells (without banks)
+     - 30,000 to 40,000
+     - pending
+   * - ``QUEUE_DEPTH``
+     - 8 (accepted 4 to 16)
+     - pending
+   * - bank flops
+     - about 3,000 at depth 8
+     - pending
+   * - top flops
+     - about 6,000
+     - pending
+
+Pipelines
+---------
+
+The handshake is cycle 0 and is sampled by edge 1. A latency counts cycles from the handshake cycle
+to the first cycle in which the result is at the pin.
+
+.. list-table:: Node read
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - edge
+     - where
+     - what
+   * - 1
+     - band
+     - request register
+   * - (cycle 1)
+     - band
+     - lookup and matcher in parallel
+   * - 2
+     - band
+     - dispatch and grant registers, which drive the bank ports
+   * - 3
+     - bank
+     - queue write, and the grant loads the queue head or the incoming entry into the SRAM address
+       register (the collar register)
+   * - 4
+     - bank
+     - SRAM read
+   * - 5
+     - bank
+     - read staging register (``ret_*``), then the crossbar mux in the band in cycle 5
+   * - 6
+     - strip
+     - return register, ``tp<p>_ret_valid`` high in cycle 6
+
+The node latency is 6 without contention, against the limit of 8. The traversal unit captures the
+return at edge 7. A miss follows the same pipeline in its own grant slot without reading the SRAM.
+
+.. list-table:: Threshold-crossing event
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - what
+   * - 1
+     - event register
+   * - (cycle 1)
+     - lookup and dispatch to counter pipeline ``treelet[1:0]``
+   * - 2
+     - counter SRAM address register
+   * - 3
+     - counter SRAM read, then in cycle 3 forwarding, increment, threshold compare, slot request and
+       grant from the registered evictable vector
+   * - 4
+     - grant register (victim slot, treelet)
+   * - 5
+     - AR register, ``l2_arvalid`` high in cycle 5
+
+The fetch latency is 5 when nothing contends, against the limit of 8 with a slot free. Contention
+adds one cycle for each grant made before this one. Once a request is pending, round-robin over four
+pipelines lets at most three grants pass it, so its grant comes by edge 7 and ``l2_arvalid`` by
+cycle 8. This holds only if the event reaches its compare without waiting at its SRAM and finds its
+pipeline's pending register free, which is what the ``evt_ready`` pacing guarantees. The count's
+write-back follows the read, and forwarding covers the cycles until it lands.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - instances
+     - macro
+     - size (um)
+     - where
+   * - 16, 4 per bank
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - one row along each bank's outer edge, in mirrored pairs with their pins facing a shared
+       collar channel
+   * - 4
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - in the band, two west and two east of the crossbar
+
+Both are single-port, with all signal pins on one long side on M4 and their supply on M4 rails. They
+block M1 to M4. Their only timing views are typical, so we derate them by 10% and mark every figure
+that rests on them as an estimate. Their 50 ps hold at every corner would need delay on each input.
+We clock the SRAMs 30 to 50 ps ahead of their registers, within the skew cap, to avoid most hold
+buffers. The kit's model drives read data to X when ``ce_in`` is low, so read data is used only in
+the cycle after the read. Macro instances are ``u_bank<b>/u_sram/u_sram<k>`` and
+``u_counter_sram<k>/u_sram``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - func, mbist
+     - shift
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``reg_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+
+* Modes. In ``func`` the clocks run and ``test_mode``, ``scan_en`` and ``mbist_mode`` are 0. In
+  ``mbist`` the func clocks run with ``mbist_mode`` held at 1. In ``shift`` ``test_mode`` is held
+  at 1 and ``scan_en`` is left free with an input budget, so both shift and capture are timed at
+  10 ns.
+* The register port crosses to ``clk`` by a four-phase handshake with two-flop synchronisers on
+  request and acknowledge. Address and data are held stable while they are sampled.
+* Resets. ``rst_n`` (core), ``l2_rst_n`` (L2 link and core) and ``reg_rst_n`` (register side) are
+  asserted asynchronously and each is synchronised in its own domain by ``tpf_reset_sync``, with a
+  ``test_mode`` bypass. Registers use synchronous resets, because no ASAP7 scan flop has an
+  asynchronous one. The banks take their reset from a register in the top.
+* A core reset alone keeps the L2 link, so an AR already valid completes and beats of bursts that
+  were open are accepted and dropped, their IDs closed until RLAST. Only ``l2_rst_n``, asserted with
+  L2's own reset, forgets open bursts.
+* After a core reset the counter table is cleared by a 256-cycle sweep. No port is ready during the
+  reset or the sweep.
+* MBIST entry drops every ready, stops fetching and lets dispatched reads and open bursts finish
+  before the march. Exit clears the residency table and runs the sweep again.
+* Minimum reset length is 4 cycles of the reset's own clock. The derivation, and what each reset
+  alone does at the ports, are given in "Jota-TPF interface", section Resets.
+
+Clock tree
+----------
+
+The traversal units and L1 are built to the core spine's insertion, and the block must match them.
+Under the specification's cap of 590 ps with skew within 100 ps, the spine's registers sit between
+490 and 590 ps, so the agreed insertion is 540 ps at SS with a window of 50 ps either side. At FF we
+plan with 290 ps, from the ratio of buffer delays between the kit's FF and SS libraries (about
+0.53). Both figures are integration inputs, stated in "Jota-TPF integration notes".
+
+* We balance every flop and SRAM clock pin to the agreed insertion, within 50 ps, and aim at 60 ps
+  of skew inside the block.
+* ``clk`` enters at the middle of the south edge. A trunk runs up the channel between the south
+  banks to the centre of the band and branches there to the four bank clock pins (the middle of
+  each bank's pin edge) and to the top's registers.
+* Each bank's own insertion, from its clock pin to its registers, comes from its timing model, and
+  the top drives each bank pin that much earlier.
+* Rarely loaded registers (residency slots, configuration, fill register, the bank's grant-side
+  registers) sit behind ``tpf_clock_gate``.
+* Port budgets are checked by our flat-timing script against the absolute agreed arrival at the
+  port registers, at both corners, not against the block's own mean arrival.
+
+The clock tree is built in the next milestone. Until then the clocks are ideal and the figures above
+are targets.
+
+Test
+----
+
+* Full scan with muxed scan flops, inserted in the flow. Chains hold at most 1,000 flops and never
+  mix clocks. Each bank has four chains, identical in all instances, stitched by the top to
+  ``scan_in[4b+c]``. The top has eight ``clk`` chains (16 to 23), which hold about 6,000 flops, and
+  one ``reg_clk`` chain (24).
+* One BIST controller in the band runs March C- over all 20 SRAMs in parallel at 1 GHz in
+  ``mbist`` mode, about 2,570 cycles. It reports done and fail on pins, and the first failing macro
+  (0 to 19) and its row through BIST_STATUS.
+* BIST enters each bank, and the counter group, on 16 signals: ``bist_en``, ``bist_we``,
+  ``bist_re``, ``bist_addr[7:0]``, ``bist_data`` and ``bist_fail[3:0]``. The controller's outputs
+  are registered in one copy per group, placed next to the group. A fail appears 4 cycles after the
+  controller cycle of the read.
+* Each functional SRAM input carries one 2:1 mux, selected by the collar's ``bist_en`` register, and
+  the mux is the only cell between the functional register and the pin. The compare works on the
+  read staging registers, so read data carries no mux.
+
+Floorplan
+---------
+
+All sizes below are planned and are corrected from the first synthesis. Utilisation is counted as
+OpenROAD counts it, with the macros in the used area.
+
+Bank outline:
+
+* Cells: 22,000 at a planned average of 0.118 um2 give 2,600 um2.
+* SRAMs: 4 x 16.72 x 84.0 = 5,618 um2.
+* At 54%: (2,600 + 5,618) / 0.54 = 15,220 um2. We draw 150 x 102 um (15,300 um2, 53.7%).
+* The SRAMs stand upright in one row along the outer edge (south in the R0 view), at the end away
+  from the vertical channel. Each pair is mirrored (``u_sram0`` MY, ``u_sram1`` R0, and the same for
+  2 and 3) so that their pins face a shared collar channel of 14 um. Each SRAM's collar holds about
+  138 input registers, 138 muxes, 128 staging flops and the compare, about 130 um2, so a pair
+  fills only 3 um of the 84 um high channel. The rest is for access to the 2 x 267 M4 pins, the
+  1.08 um halos and buffering. The two pairs abut back to back, and the row is 4 x 16.72 + 2 x 14
+  = 95 um wide.
+* The logic lies in the 53 x 102 um region beside the row, next to the channel, and in the 18 um
+  between the row and the pin edge. The cell density outside the SRAMs is about 27%, which leaves
+  room for ``QUEUE_DEPTH`` 16 (about 930 more flops).
+* Pins: about 1,210 (four request groups of 30, grant 3, fill 521, return 541, BIST 16, scan and
+  test 10, clock and reset 2), all on the north edge in the R0 view, on M3 and M5. At every other
+  track the 150 um edge offers about 3,600 places.
+
+Top die:
+
+* Width: 2 x 150 + 12 = 312 um, with a plain vertical channel of 12 um between the banks of each
+  row.
+* Height: 2 x 102 + 100 (band) + 12 (south strip) = 316 um. The die is about 312 x 316 um.
+* ``u_bank0`` is south-west (R0), ``u_bank1`` south-east (MY), ``u_bank2`` north-west (MX) and
+  ``u_bank3`` north-east (R180). Every bank's pins face the central band, the four SRAM rows lie
+  along the north and south edges away from each other and from the crossbar, and the banks' logic
+  lies next to the vertical channels where the clock trunk runs. The mirrored identical banks follow
+  section 3.1 of "Microarchitectural Floorplanning for Thermal Management: A Technical Report", and
+  the low-activity counter SRAMs between the bank rows follow its section 3.2. At this block's size
+  the thermal gain is small, and the arrangement is chosen mainly for wiring and to spread the SRAM
+  current over the grid.
+
+Central band. The crossbar sets its height. At the vertical centre line every bank's return bus
+(512 data, 20 tag, hit and valid, 534 wires) crosses once to the other half's ports, so at least
+4 x 534 = 2,136 wires cross, and up to 512 more for the fill bus, 2,648 in all. Only M2, M4 and M6
+run east-west across the band, and M2 serves the band's own cells.
+
+* M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per um of height.
+* At 70% of them: 2,136 wires need 84 um and 2,648 wires need 104 um.
+* We draw 100 um (3,650 tracks). The crossbar uses 59% and the worst case with the fill bus 73%. The
+  first global route of the top checks it, and the band grows before the banks shrink.
+* Cells do not set the band: 30,000 to 40,000 top cells (3,500 to 4,700 um2) and the four counter
+  SRAMs (1,404 um2) fill 16 to 20% of its 31,200 um2.
+* The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar,
+  counter table, fetch, BIST and, at its west end, the register port. ``u_counter_sram0`` and ``1``
+  stand in a column west of the crossbar (MY, pins facing east) and ``u_counter_sram2`` and ``3`` in
+  a column east of it (R0, pins facing west), 84 um of the 100 um height.
+
+South strip. It holds the four ports' return registers (2,136 flops, about 780 um2) and the pin
+buffers in 312 x 12 um (3,744 um2, 21% before buffering), so each return leaves from a register next
+to its pin. About 2,440 wires cross the south bank row between the band and the strip (2,136
+returns, 196 request, 100 event and 8 ready). They run on M7 over the banks, which gives 4,875
+tracks over 312 um, so they take half of M7 and leave the rest for its power straps. The channel
+between the south banks widens only if port logic moves into it.
+
+Pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 14 28
+
+   * - edge
+     - pins
+     - layers
+     - count
+   * - south
+     - traversal ports 0 to 3 from west to east, each port's request, event and return grouped in
+       its quarter, ``clk`` and ``rst_n`` at the middle
+     - M5, M7
+     - about 2,450
+   * - north
+     - L2 read master, centred, and ``l2_rst_n``
+     - M7
+     - about 580
+   * - west
+     - register port, scan, ``test_mode``, ``mbist_mode`` and BIST, at the band
+     - M4, M6
+     - 133
+
+Routing: banks M1 to M6, top M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+* Bank grid: M1 and M2 rails, M5 and M6 straps, with M5 crossing the SRAMs' M4 rails. Supply pins on
+  M6.
+* Top grid: rails and M5/M6 straps in the band, strip and channels, M7 straps over everything to
+  reach the banks' M6 pins, and an M8/M9 mesh.
+* Bumps. Supply enters through bumps with 16 um pads, VDD and VSS each on a 50 um grid, offset from
+  each other by 25 um in both directions. The M9 pitch of each net is at most 8 um, so every pad
+  covers at least two straps of its net. The points on the M9 straps under each pad are given to
+  sign-off as ``power.sources``, and the assumption is stated for integration.
+* Power. At full activity the SRAMs take 16 x 3 + 4 x 1 = 52 mW at the specification's estimates,
+  which we use where they exceed the kit's Liberty. We estimate the whole block at about 1.2 W/mm2,
+  120 mW over 0.099 mm2, or 190 mA. The die holds about 36 VDD pads, about 5 mA each.
+* IR budget. The specification's 3% per rail is shared, because the drops of the two levels add.
+  A bank gets 0.5% for the current that its own M5/M6 straps carry at most 75 um to the M6 pins,
+  which the top's M7 straps reach along the whole bank. The top gets 2.5%, since it carries the
+  banks' current as well as its own from the bumps down to M7.
+
+Budgets
+-------
+
+* Top ports (the specification's): traversal 400 ps in and out, L2 550 ps, register port 2.0 ns on
+  ``reg_clk``, referred to the agreed insertion. Uncertainty 30 ps setup and 8 ps hold, OCV 5%.
+* Bank ports: 600 ps outside and 400 ps inside for every input and output. The inside share covers
+  the flop and the few gates at each bank port. The outside share covers the band's wiring, which
+  reaches 150 um across the band and 114 um down to the strip for the returns. These budgets live
+  in the bank's own configuration.
+* Vt: SLVT on at most 35% of cells, measured by our own script.
+
+Sign-off set-up
+---------------
+
+* Levels: ``signoff/tpf_bank.toml`` and ``signoff/tpf.toml``, which include the locked
+  ``signoff/tpf_bank.limits.toml`` and ``signoff/tpf.limits.toml``. The bank runs first, and the
+  top's levels check needs the bank's pass on the same GDS and RTL.
+* Modes ``func``, ``mbist`` and ``shift`` with clocks ``clk`` and ``reg_clk``.
+* Bank: ``cells`` = 44,000, top layer M6, IR 0.5%. Top: ``cells`` = 36,000, top layer M7, supply up
+  to M9, IR 2.5%. Each ceiling is twice the specification's estimate, and our planned counts are
+  tracked against it.
+* The top's workload run prints ``FIGURE bytes_per_cycle``, ``FIGURE node_latency_cycles`` and
+  ``FIGURE fetch_latency_cycles``, held to at least 256, at most 8 and at most 8. Bytes per cycle
+  counts returned bytes over a steady window of at least 1,000 cycles in which every port requests
+  every cycle, the ports name four different banks and every treelet is resident. The node latency
+  is the largest seen without contention, and the fetch latency the largest seen with a slot free,
+  contention included.
+* Our own scripts cover flat timing across both levels with the port registers against the agreed
+  insertion, clock insertion and skew, utilisation, SLVT share, chain lengths, the scan shift
+  simulation, the BIST signal count, the four-state reset simulation and the floorplan rules.
+* The slot protocol (allocation, fill, failed bursts, references, reads in flight, eviction, core
+  reset with bursts open and MBIST entry) is model-checked at two slots, two ports and two treelets
+  by ``make model``. Its results are pending.
+
+Risks
+-----
+
+* Crossbar wiring in the band and over the south banks. We judge the band at the first global route,
+  before anything is detailed.
+* Test muxes at SRAM pins. Each SRAM input is driven from its register in the collar channel, and
+  the mux is the only cell between that register and the pin.
+* The count-compare-allocate loop. It spans two stages with forwarding, and the grant comes from a
+  registered evictable vector.
+* Clock insertion. The agreed figure is an integration input. If the spine's figure moves, the tree
+  is rebalanced and the port checks rerun.
+* SRAM timing rests on typical-only views, so figures through the SRAMs are estimates.
