@@ -1,0 +1,163 @@
+Jota-TPF design review
+======================
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary
+operation (R1), limits, errors and mode changes (R2), and budgets (R3), then a second round on the
+fixed plan (S). Each row gives the failing case, its severity, the fix now in the plan or the reason
+for none, and the bench run (``+test=NAME``) or flow run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1-1
+     - serious
+     - A request hits resident slot 5, with no references and no reads, in the cycle in which the
+       fetch unit takes slot 5 as victim. The new read or reference is lost or wraps, and a queued
+       read can return the new treelet's line. Two grants in successive cycles can also take one
+       slot from a stale vector.
+     - The evictable vector is registered from the table's next state. Lookups in the grant cycle
+       treat the victim as a miss.
+     - ``victim_hit``, slot-protocol model
+   * - R1-2
+     - serious
+     - QUEUE events on two counter SRAMs cross the threshold in one cycle. One is granted, the other
+       is refused and waits for an event that may never come.
+     - Each counter pipeline holds one pending request, granted round-robin. Only a missing victim
+       drops a request, and the kept count retries at the next QUEUE.
+     - ``crossings``, fetch latency figure
+   * - R1-3
+     - serious
+     - Threshold 1 and two QUEUE events for one absent treelet in one pipeline. The second's lookup
+       predates the first's allocation, and the treelet gets two slots.
+     - A request whose treelet was given a slot after its lookup is dropped. An assertion checks one
+       slot per treelet.
+     - ``threshold_one``, assertion, slot-protocol model
+   * - R1-4
+     - serious
+     - Slot 3's burst returns an error on beat 5 and the slot is freed at once. Slot 3 is allocated
+       again with ARID 3, and the old burst's 26 remaining beats fill the new treelet's lines 0 to
+       25.
+     - An error marks the slot failed. A failed slot never hits, drops its remaining beats and is
+       freed at RLAST. No slot is allocated while its ID is open.
+     - ``error_reuse``, slot-protocol model
+   * - R2-1
+     - serious
+     - A core reset alone while L2 holds an accepted AR for slot 3. After the sweep ID 3 is reused,
+       and the old burst fills the new treelet. An ARVALID still waiting for ARREADY is dropped,
+       which breaks AXI.
+     - The L2 link keeps running through a core reset. An AR already valid completes, old beats are
+       accepted and dropped, and their IDs stay closed until RLAST.
+     - ``core_reset`` (bursts open, AR stalled), slot-protocol model
+   * - R1-5
+     - moderate
+     - A collar register before every SRAM input adds a cycle to the node read, and a fallback when
+       the matcher finds no entry adds another.
+     - The grant loads the queue head, or the incoming entry, straight into the SRAM address
+       register, which is the collar register, and the test mux follows it. The node latency stays
+       6.
+     - node latency figure (``workload``)
+   * - R2-2
+     - serious
+     - At ``QUEUE_DEPTH`` 16, 256 reads to one slot without acquire wrap an 8-bit in-flight count to
+       0, and the slot is evicted with reads queued.
+     - The in-flight count is sized from ``QUEUE_DEPTH`` (9 bits at 16), and an assertion guards it
+       against wrap.
+     - ``hot_slot`` at depth 16, assertion
+   * - R2-3
+     - serious
+     - ``mbist_mode`` rises with slots resident and a fill open. The march overwrites every row, hits
+       then return march data, a fill is lost behind the test mux, and the counter table is left
+       dirty.
+     - Rising ``mbist_mode`` drops every ready and drains reads and bursts first. Falling
+       ``mbist_mode`` clears the residency table and reruns the counter sweep before any port is
+       ready.
+     - ``mbist``
+   * - R2-4
+     - moderate
+     - ARREADY low with the AR register full. The next grant allocates a slot with nowhere to put
+       its AR, so a burst is lost and its slot fills forever, or ARADDR changes under ARVALID.
+     - A slot request is granted only while the AR register is free.
+     - ``arready_low``
+   * - R2-5
+     - moderate
+     - ``scan_en`` held at 1 in ``shift`` leaves the 100 MHz capture cycle, and the ``scan_en`` net
+       itself, timed in no mode.
+     - ``shift`` holds only ``test_mode`` at 1 and leaves ``scan_en`` free with an input budget.
+     - sign-off timing in ``shift``
+   * - R3-1
+     - serious
+     - 2,136 to 2,648 wires cross the band's centre line on M2, M4 and M6 only, 117% of the 2,187
+       M4/M6 tracks of a 60 um band.
+     - The band is drawn at 100 um, the banks at 150 x 102 um and the die at about 312 x 316 um.
+     - first global route of the top (congestion map)
+   * - R3-2
+     - serious
+     - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID
+       to cycle 9 or later. A figure taken only without contention would not show it.
+     - The slot is granted in the compare cycle (ARVALID in cycle 5), ``evt_ready`` is paced to one
+       event ahead at each SRAM, and the figure is taken with contention.
+     - ``crossings``, fetch latency figure
+   * - R3-3
+     - serious
+     - The lookup (5,632 XNORs and 2,304 tree gates), crossbar (4,272), strip registers (2,440) and
+       residency table (1,568 flops and their enable muxes) already take about 16,700 of the top's
+       18,000 estimated cells.
+     - The plan states 30,000 to 40,000 and corrects the size from the first synthesis. Clock gates
+       replace enable muxes where registers load rarely. ``cells`` stays at twice the
+       specification's estimate, as the ceiling rule sets it.
+     - first synthesis, cell count per unit
+   * - R3-4
+     - moderate
+     - Cycle 2 carries a 280 um wire, the 32-way compare and a two-stage matcher, about 995 ps of
+       1,000 at SS with OCV.
+     - The input registers move into the band next to the lookup, and the matcher works from valid,
+       ``line[1:0]`` and occupancy in parallel with the compare. A miss uses its own granted return
+       slot.
+     - placed timing at SS
+   * - R3-5
+     - moderate
+     - With one source point per bump on a 50 um grid, the current of a whole bump cell enters
+       through one via stack. An estimate scaled from 2.7% at 1.6 W/mm2 gives 2.0% at this block's
+       1.2 W/mm2, the whole top share.
+     - Sources on every M9 strap under each 16 um pad. IR split 0.5% bank and 2.5% top, since a
+       bank's current flows at most 75 um to its M6 pins.
+     - sign-off IR at both levels
+   * - S1
+     - serious
+     - ``rst_n`` and ``reg_rst_n`` asserted together reset the L2 link, which forgets bursts still
+       open at L2. After the sweep their IDs are reused, and old beats fill the new slots, which
+       then return as hits.
+     - The L2 link has its own reset ``l2_rst_n``, asserted with L2's reset. ``rst_n`` and
+       ``reg_rst_n`` alone or together keep the link and drain its bursts.
+     - ``resets``, ``core_reset``
+   * - S2
+     - serious
+     - The clock tree aims at its own 450 ps insertion while neighbours on the core spine sit at up
+       to 590 ps. Port constraints counted from the block's own mean arrival hide the 140 ps
+       mismatch.
+     - The block is balanced to the core spine's agreed insertion (540 ps at SS) within the cap. The
+       figure is an integration input in "Jota-TPF integration notes", and the flat-timing script checks
+       the port registers against that absolute arrival at both corners.
+     - not built yet (clock tree in the next milestone)
+   * - S3
+     - serious
+     - A request that misses without an immediate grant has no way to return its miss, since only a
+       granted read returns.
+     - A miss bit in the bank request, the queue entry and the return. A granted miss does not read
+       the SRAM and returns with ``ret_hit`` = 0 in its own slot.
+     - ``workload``, ``hot_slot``
+   * - S4
+     - serious
+     - Threshold crossings in successive cycles on several ports pile up slot requests, and the
+       later ones exceed the 8-cycle fetch latency.
+     - One event a cycle over the four ports, round-robin, and ``evt_ready`` pacing that counts the
+       slot requests already waiting.
+     - ``crossings`` (sustained crossings in the latency test)
+
+The BIST path itself, with a fault injected in each of the 20 macros, is covered by ``bist``.
