@@ -1,0 +1,137 @@
+Jota-TPF integration notes
+==========================
+
+Jota-TPF is placed once per ray-tracing core, 128 times on the chip, next to the core's four
+traversal units and across the core from L2. It is a hard macro of about 312 x 316 um in ASAP7 that
+uses M1 to M7 for signals and M8 and M9 for power only. These notes give what chip integration must
+provide and what it receives.
+
+Clocks
+------
+
+* ``clk`` is the core clock at 1.0 GHz and enters at the middle of the south edge. The block is
+  balanced to the core spine's agreed insertion, the same figure the traversal units and L1 are
+  built to.
+* Agreed insertion, from the clock port to every flop and SRAM clock pin:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 25 25 50
+
+     * - corner
+       - agreed insertion
+       - window
+     * - SS, 0.63 V, 100 C
+       - 540 ps
+       - 490 to 590 ps
+     * - FF
+       - 290 ps
+       - 240 to 340 ps
+
+  The SS figure is the centre of the band in which the spine's registers sit under the cap of
+  590 ps and the skew limit of 100 ps. The FF figure is planned from the ratio of buffer delays in
+  the kit's libraries. Both are inputs from integration, and if the spine's figures differ, the
+  block's tree is rebalanced to them and its port checks are rerun.
+* Skew inside the block is aimed at 60 ps, against the specification's 100 ps.
+* Port budgets (traversal 400 ps, L2 550 ps) are referred to the agreed insertion, not to the
+  block's own mean arrival.
+* ``reg_clk`` is the register port clock at 200 MHz, asynchronous to ``clk``. Its port budget is
+  2.0 ns on ``reg_clk``.
+* In scan shift both clocks run at 100 MHz from the same pins.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - pin
+     - domain
+     - use
+   * - ``rst_n``
+     - ``clk``
+     - core reset. Keeps the L2 link, so it may be asserted at any time without L2.
+   * - ``l2_rst_n``
+     - ``clk``
+     - L2 link and core reset. It must be asserted together with L2's own reset, and only then,
+       because it forgets the bursts open at L2.
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - register port reset, ``reg_clk`` side only.
+
+All three are active low, asserted asynchronously and released inside the block through two-flop
+synchronisers. Each must be held low for at least 4 cycles of its own clock, and ``mbist_mode`` must
+hold each level for at least 4 ``clk`` cycles. With ``test_mode`` high the synchronisers are
+bypassed, so the reset pins must then be driven by the tester.
+
+L2 read master
+--------------
+
+* AXI4 read address and data channels, 5-bit ID, 40-bit address, 512-bit data, bursts of 32 beats of
+  64 B (ARLEN 31, ARSIZE 6, INCR). The block issues at most one burst per ID at a time and at most 32
+  bursts open.
+* ``l2_rready`` is high whenever ``l2_rst_n`` is released, so L2 is never back-pressured on R.
+* ARLOCK, ARCACHE, ARPROT and ARQOS are not ports of the block. They are tied at the L2 side as for
+  the core's other read masters.
+* The L2 pins lie on the north edge, centred, on M7, with ``l2_rst_n`` among them.
+
+Power and bumps
+---------------
+
+* The block assumes bumps with 16 um pads, VDD and VSS each on a 50 um grid and offset from each
+  other by 25 um in both directions, over the whole macro. The M9 straps of each net lie at a pitch
+  of 8 um or less, so every pad covers at least two of them. Static IR drop is analysed with the
+  supply entering at the points of the M9 straps under each pad.
+* The static IR limit of 3% per rail is spent inside the block, 0.5% in each bank and 2.5% at the
+  top. The package and bump drop above the pads is not part of it.
+* Power is estimated at about 120 mW at full activity, 52 mW of it in the SRAMs at 3 mW for each
+  256x128 and 1 mW for each 256x32. Power figures that rest on the SRAMs' typical-only views are
+  estimates.
+* The chip routes nothing over the block below M8, and M8 and M9 over the block carry only the
+  block's own mesh.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - pin
+     - use
+   * - ``test_mode``
+     - 1 in scan test: clock gates enabled, reset synchronisers bypassed. 0 otherwise.
+   * - ``scan_en``
+     - shift enable, timed at 100 MHz in shift mode. 0 in functional and MBIST use.
+   * - ``scan_in[24:0]``, ``scan_out[24:0]``
+     - chain 4b + c is bank b chain c (0 to 15), 16 to 23 are top ``clk`` chains, 24 the ``reg_clk``
+       chain. Every chain holds at most 1,000 flops.
+   * - ``mbist_mode``
+     - level. High runs the at-speed march on all 20 SRAMs after the traffic drains.
+   * - ``bist_done``, ``bist_fail``
+     - end and result of the march, held until ``mbist_mode`` falls.
+
+The failing macro number (0 to 19) and row are read from BIST_STATUS through the register port.
+Macro 4b + k is line SRAM ``u_bank<b>/u_sram/u_sram<k>`` and macro 16 + k is
+``u_counter_sram<k>/u_sram``. The test pins lie on the west edge at the band, with the register
+port, on M4 and M6.
+
+Pins
+----
+
+* South edge: traversal ports 0 to 3 from west to east, each port's request, event and return
+  grouped, with ``clk`` and ``rst_n`` at the middle. About 2,450 pins on M5 and M7, in the traversal
+  cluster's order.
+* North edge: the L2 read master and ``l2_rst_n``, about 580 pins on M7.
+* West edge: register port, scan, test and BIST, 133 pins on M4 and M6.
+
+Hand-off
+--------
+
+For the top and for the bank the make flow builds GDS, LEF, Liberty (slow and fast corners, each
+written in its own session from an SDC without the clock port's driving cell), the netlist, SPEF for
+each corner, and the SDC for each mode (``func``, ``mbist``, ``shift``). With them go the partition
+budgets (bank ports 600 ps outside and 400 ps inside), the map from macro number to instance, and
+the map from scan chain to pins. Timing through the SRAMs rests on typical-only views derated by
+10%, and those figures are estimates.
