@@ -1,0 +1,75 @@
+// Round-robin 4x4 wavefront matcher between port requests and banks.
+module tpf_matcher
+  import tpf_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic [PORTS-1:0][BANKS-1:0] request,       // a new request or a queued head per (port, bank)
+  input  logic [BANKS-1:0]            fill_next,     // bank takes a fill write instead
+  output logic [PORTS-1:0][BANKS-1:0] grant
+);
+
+  // PRIORITY DIAGONAL
+  // Cell (p, b) lies on diagonal (b - p) mod 4, and the cells of the first diagonal always win.
+  // The diagonal holds while one of its requests is blocked by a fill, so a waiting head is served
+  // within four rotations plus the fill cycles of its bank.
+  logic [BANKS-1:0] first;                           // one-hot first diagonal
+  logic             blocked;
+
+  always_comb begin
+    blocked = 1'b0;
+    for (int d = 0; d < BANKS; d++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        blocked |= first[d] && request[p][(p + d) % BANKS] && fill_next[(p + d) % BANKS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= BANKS'(1);
+    end else if (!blocked) begin
+      first <= {first[BANKS-2:0], first[BANKS-1]};
+    end
+  end
+
+  // WAVEFRONTS
+  // One wavefront per first diagonal, all evaluated in parallel and chosen by the one-hot register.
+  logic [PORTS-1:0][BANKS-1:0] eligible;
+  logic [BANKS-1:0][PORTS-1:0][BANKS-1:0] wave;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_eligible
+    assign eligible[p] = request[p] & ~fill_next;
+  end
+
+  always_comb begin
+    logic [PORTS-1:0] row_free;
+    logic [BANKS-1:0] column_free;
+    wave = '0;
+    for (int start = 0; start < BANKS; start++) begin
+      row_free = '1;
+      column_free = '1;
+      for (int step = 0; step < BANKS; step++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          wave[start][p][(p + start + step) % BANKS] = eligible[p][(p + start + step) % BANKS]
+                                                     && row_free[p]
+                                                     && column_free[(p + start + step) % BANKS];
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (wave[start][p][(p + start + step) % BANKS]) begin
+            row_free[p] = 1'b0;
+            column_free[(p + start + step) % BANKS] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    for (int start = 0; start < BANKS; start++) begin
+      grant |= wave[start] & {(PORTS * BANKS){first[start]}};
+    end
+  end
+
+endmodule
