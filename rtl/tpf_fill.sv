@@ -1,0 +1,74 @@
+// Fill path: places each L2 beat on the shared bank fill bus.
+module tpf_fill
+  import tpf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              test_mode,
+
+  // BEAT FROM THE L2 LINK
+  input  logic                              beat_valid,
+  input  logic [SLOT_W-1:0]                 beat_slot,
+  input  logic                              beat_error,
+  input  logic [LINE_BITS-1:0]              beat_data,
+  input  logic [SLOTS-1:0]                  slot_filling,
+  input  logic [SLOTS-1:0][FILL_W-1:0]      slot_fill_count,
+
+  // BANK FILL BUS
+  output logic [BANKS-1:0]                  fill_next,      // fill register loads that bank at the next edge
+  output logic [BANKS-1:0]                  fill_valid,
+  output logic [SLOT_W-1:0]                 fill_slot,
+  output logic [ROW_LINE_W-1:0]             fill_line,
+  output logic [LINE_BITS-1:0]              fill_data,
+
+  output logic                              idle,
+  output logic                              stat_fill_error
+);
+
+  logic              beat_filling;
+  logic              fill_write;
+  logic [LINE_W-1:0] line;
+  logic              data_clk;
+
+  assign beat_filling = beat_valid && slot_filling[beat_slot];
+  assign fill_write   = beat_filling && !beat_error;
+  assign line         = slot_fill_count[beat_slot];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      fill_next[b] = fill_write && line[1:0] == 2'(b);
+    end
+  end
+
+  // FILL REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid      <= '0;
+      stat_fill_error <= 1'b0;
+    end else begin
+      fill_valid      <= fill_next;
+      stat_fill_error <= beat_filling && beat_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      fill_slot <= beat_slot;
+      fill_line <= line[LINE_W-1:2];
+    end
+  end
+
+  tpf_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (fill_write),
+    .test_enable (test_mode),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    fill_data <= beat_data;
+  end
+
+  assign idle = fill_valid == '0;
+
+endmodule

@@ -1,0 +1,344 @@
+// Residency table: slot states, lookups, reference and in-flight counts, victim choice.
+module tpf_residency
+  import tpf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              test_mode,
+  input  logic                              table_clear,
+
+  // REQUEST LOOKUPS
+  input  logic [PORTS-1:0]                  lk_valid,
+  input  logic [PORTS-1:0][TREELET_W-1:0]   lk_treelet,
+  input  logic [PORTS-1:0]                  lk_acquire,
+  output logic [PORTS-1:0]                  lk_hit,
+  output logic [PORTS-1:0][SLOT_W-1:0]      lk_slot,
+
+  // RETURNED READS
+  input  logic [BANKS-1:0]                  done_valid,
+  input  logic [BANKS-1:0][SLOT_W-1:0]      done_slot,
+
+  // EVENT LOOKUP
+  input  logic                              evt_release,
+  input  logic [TREELET_W-1:0]              evt_treelet,
+  output logic                              evt_present,
+
+  // ALLOCATION
+  input  logic                              alloc_valid,
+  input  logic [TREELET_W-1:0]              alloc_treelet,
+  output logic                              victim_valid,
+  output logic [SLOT_W-1:0]                 victim_slot,
+  output logic                              victim_resident,
+  input  logic [SLOTS-1:0]                  id_open,
+
+  // FILL BEATS
+  input  logic                              beat_valid,
+  input  logic [SLOT_W-1:0]                 beat_slot,
+  input  logic                              beat_error,
+  input  logic                              beat_last,
+  output logic [SLOTS-1:0]                  slot_filling,
+  output logic [SLOTS-1:0][FILL_W-1:0]      slot_fill_count,
+
+  // STATISTICS
+  output logic [2:0]                        stat_hits,
+  output logic [2:0]                        stat_misses,
+  output logic                              stat_bad_release
+);
+
+  typedef enum logic [1:0] {
+    FREE     = 2'd0,
+    FILLING  = 2'd1,
+    FAILED   = 2'd2,
+    RESIDENT = 2'd3
+  } slot_state_t;
+
+  localparam logic [REF_W-1:0] REF_MAX = '1;
+
+  // SLOT FIELDS
+  slot_state_t [SLOTS-1:0]                  state;
+  logic [SLOTS-1:0][TREELET_W-1:0]          treelet;
+  logic [SLOTS-1:0][REF_W-1:0]              refs;
+  logic [SLOTS-1:0][INFLIGHT_W-1:0]         inflight;
+  logic [SLOTS-1:0][FILL_W-1:0]             fill_count;
+  logic [SLOTS-1:0]                         evictable;
+
+  // LOOKUP RESULTS
+  logic [SLOTS-1:0]                         victim_onehot;
+  logic [SLOTS-1:0]                         victim_cut;
+  logic [PORTS-1:0][SLOTS-1:0]              match;
+  logic [PORTS-1:0][SLOTS-1:0]              hit_slot;
+  logic [SLOTS-1:0][3:0]                    slot_room;
+  logic [PORTS-1:0][3:0]                    room;
+  logic [PORTS-1:0][1:0]                    ahead;
+  logic [PORTS-1:0]                         acquire_ok;
+  logic [SLOTS-1:0]                         evt_match;
+  logic [SLOTS-1:0]                         release_slot;
+  logic [SLOTS-1:0]                         alloc_slot;
+  logic [SLOTS-1:0]                         beat_here;
+
+  // VICTIM
+  logic [SLOTS-1:0]                         free_first;
+  logic [SLOTS-1:0]                         oldest;
+  logic [SLOTS-1:0][SLOTS-1:0]              older;          // older[j][i]: j allocated first i
+  logic                                     age_clk;
+
+  // VICTIM CHOICE
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      free_first[s] = state[s] == FREE && !id_open[s];
+      for (int j = 0; j < s; j++) begin
+        if (state[j] == FREE && !id_open[j])
+          free_first[s] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest[i] = evictable[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j != i && evictable[j] && older[j][i])
+          oldest[i] = 1'b0;
+      end
+    end
+  end
+
+  assign victim_resident = free_first == '0;
+  assign victim_onehot   = victim_resident ? oldest : free_first;
+  assign victim_valid    = |victim_onehot;
+  assign victim_cut      = alloc_valid ? victim_onehot : '0;
+  assign alloc_slot      = victim_cut;
+
+  always_comb begin
+    victim_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (victim_onehot[s])
+        victim_slot = victim_slot | SLOT_W'(s);
+    end
+  end
+
+  // REQUEST LOOKUPS
+  // A slot granted as victim in this cycle answers as a miss.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        match[p][s] = treelet[s] == lk_treelet[p] && state[s] == RESIDENT && !victim_cut[s];
+      end
+    end
+  end
+
+  // Room for one more reference behind 0 to 3 earlier acquires of the same treelet.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int a = 0; a < 4; a++) begin
+        slot_room[s][a] = refs[s] < REF_MAX - REF_W'(a);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      room[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        room[p] = room[p] | (match[p][s] ? slot_room[s] : 4'b0000);
+      end
+      ahead[p] = '0;
+      for (int q = 0; q < p; q++) begin
+        if (lk_valid[q] && lk_acquire[q] && lk_treelet[q] == lk_treelet[p])
+          ahead[p] = ahead[p] + 2'd1;
+      end
+      acquire_ok[p] = room[p][ahead[p]];
+      lk_hit[p]     = (|match[p]) && (!lk_acquire[p] || acquire_ok[p]);
+      hit_slot[p]   = (lk_valid[p] && lk_hit[p]) ? match[p] : '0;
+      lk_slot[p]    = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (match[p][s])
+          lk_slot[p] = lk_slot[p] | SLOT_W'(s);
+      end
+    end
+  end
+
+  // EVENT LOOKUP
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      evt_match[s]    = treelet[s] == evt_treelet && !victim_cut[s];
+      release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && refs[s] != '0;
+    end
+  end
+
+  always_comb begin
+    evt_present = alloc_valid && alloc_treelet == evt_treelet;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (evt_match[s] && state[s] != FREE)
+        evt_present = 1'b1;
+    end
+  end
+
+  // SLOT STATE
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                  beat_fill;
+    logic                  id_clk;
+    logic                  count_clk;
+    logic [2:0]            hits;
+    logic [2:0]            acquires;
+    logic [2:0]            dones;
+    logic [INFLIGHT_W+1:0] inflight_next;
+    logic [REF_W+1:0]      refs_next;
+    slot_state_t           state_next;
+
+    assign beat_here[s] = beat_valid && beat_slot == SLOT_W'(s);
+    assign beat_fill    = beat_here[s] && state[s] == FILLING && !beat_error;
+
+    always_comb begin
+      hits     = '0;
+      acquires = '0;
+      dones    = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        hits     = hits + 3'(hit_slot[p][s]);
+        acquires = acquires + 3'(hit_slot[p][s] && lk_acquire[p]);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        dones = dones + 3'(done_valid[b] && done_slot[b] == SLOT_W'(s));
+      end
+    end
+
+    assign inflight_next = (INFLIGHT_W+2)'(inflight[s]) + (INFLIGHT_W+2)'(hits) - (INFLIGHT_W+2)'(dones);
+    assign refs_next     = (REF_W+2)'(refs[s]) + (REF_W+2)'(acquires) - (REF_W+2)'(release_slot[s]);
+
+    always_comb begin
+      state_next = state[s];
+      if (alloc_slot[s]) begin
+        state_next = FILLING;
+      end else if (beat_here[s]) begin
+        if (state[s] == FILLING && beat_error)
+          state_next = beat_last ? FREE : FAILED;
+        else if (state[s] == FILLING && beat_last)
+          state_next = (fill_count[s] == '1) ? RESIDENT : FREE;
+        else if (state[s] == FAILED && beat_last)
+          state_next = FREE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || table_clear) begin
+        state[s]     <= FREE;
+        refs[s]      <= '0;
+        inflight[s]  <= '0;
+        evictable[s] <= 1'b0;
+      end else begin
+        state[s]     <= state_next;
+        refs[s]      <= refs_next[REF_W-1:0];
+        inflight[s]  <= inflight_next[INFLIGHT_W-1:0];
+        evictable[s] <= state_next == RESIDENT && hits == '0
+                        && (refs[s] == '0 || (refs[s] == REF_W'(1) && release_slot[s]))
+                        && inflight[s] == INFLIGHT_W'(dones);
+      end
+    end
+
+    // Treelet and fill count load rarely, so they sit behind clock gates.
+    tpf_clock_gate u_id_gate (
+      .clk         (clk),
+      .enable      (alloc_slot[s]),
+      .test_enable (test_mode),
+      .gclk        (id_clk)
+    );
+
+    logic [TREELET_W-1:0] slot_treelet;
+    logic [FILL_W-1:0]    slot_count;
+
+    always_ff @(posedge id_clk) begin
+      slot_treelet <= alloc_treelet;
+    end
+
+    assign treelet[s] = slot_treelet;
+
+    tpf_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (alloc_slot[s] || beat_fill),
+      .test_enable (test_mode),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      slot_count <= alloc_slot[s] ? '0 : slot_count + FILL_W'(1);
+    end
+
+    assign fill_count[s] = slot_count;
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (!rst && !table_clear) begin
+        assert (inflight_next[INFLIGHT_W+1:INFLIGHT_W] == '0)
+          else $error("slot %0d: in-flight count wraps", s);
+        assert (refs_next[REF_W+1:REF_W] == '0)
+          else $error("slot %0d: reference count wraps", s);
+        for (int j = s + 1; j < SLOTS; j++) begin
+          assert (state[s] == FREE || state[j] == FREE || treelet[s] != treelet[j])
+            else $error("treelet %0h holds slots %0d and %0d", treelet[s], s, j);
+        end
+      end
+    end
+  end
+
+  // ALLOCATION AGE
+  tpf_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (alloc_valid),
+    .test_enable (test_mode),
+    .gclk        (age_clk)
+  );
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_age_row
+    for (genvar j = 0; j < SLOTS; j++) begin : g_age_col
+      if (j < i) begin : g_pair
+        // One flop per pair: the newly allocated slot becomes the youngest.
+        logic first;
+        always_ff @(posedge age_clk) begin
+          if (alloc_slot[i])
+            first <= 1'b1;
+          else if (alloc_slot[j])
+            first <= 1'b0;
+        end
+        assign older[j][i] = first;
+        assign older[i][j] = !first;
+      end else if (j == i) begin : g_self
+        assign older[j][i] = 1'b0;
+      end
+    end
+  end
+
+  // STATISTICS
+  logic [2:0] hit_total;
+  logic [2:0] miss_total;
+
+  always_comb begin
+    hit_total  = '0;
+    miss_total = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      hit_total  = hit_total + 3'(lk_valid[p] && lk_hit[p]);
+      miss_total = miss_total + 3'(lk_valid[p] && !lk_hit[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_hits        <= '0;
+      stat_misses      <= '0;
+      stat_bad_release <= 1'b0;
+    end else begin
+      stat_hits        <= hit_total;
+      stat_misses      <= miss_total;
+      stat_bad_release <= evt_release && release_slot == '0;
+    end
+  end
+
+  // FILL VIEW
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_filling[s] = state[s] == FILLING;
+    end
+  end
+
+  assign slot_fill_count = fill_count;
+
+endmodule
