@@ -100,7 +100,7 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID
        to cycle 9 or later. A figure taken only without contention would not show it.
-     - The slot is granted in the compare cycle (ARVALID in cycle 5), ``evt_ready`` is paced to one
+     - The grant follows the compare directly (ARVALID in cycle 5), ``evt_ready`` is paced to one
        event ahead at each SRAM, and the figure is taken with contention.
      - ``crossings``, fetch latency figure
    * - R3-3

@@ -227,8 +227,9 @@ Slots, fetch and eviction
 -------------------------
 
 * Slot grant. One slot request is granted per cycle, round-robin over the four counter SRAMs, and
-  only while the AR register is free. The grant is made two cycles before ``l2_arvalid`` rises.
-  The granted entry's count is cleared.
+  only while the AR stage has room. With ``l2_arready`` high the grant is made in the cycle before
+  ``l2_arvalid`` rises for it. While an AR waits for ``l2_arready``, at most one more granted AR
+  waits behind it. The granted entry's count is cleared.
 * Victim. The lowest-numbered free slot whose ID has no open burst, else the resident slot allocated
   longest ago with zero references and no hit read to return. Filling and failed slots are never
   victims. If there is no victim the request is dropped and the count is kept, so the next QUEUE
@@ -270,9 +271,11 @@ Requests that meet
      - An event handshaken within the five cycles before ``l2_arvalid`` rises for that treelet may
        or may not be counted after the clear. Later events count from zero.
    * - request to a slot chosen as victim
-     - A lookup in the grant cycle or later misses, which is a request handshaken three cycles or
-       fewer before ``l2_arvalid`` rises for the new burst, or later. A hit in an earlier lookup
-       keeps the slot from being the victim.
+     - A lookup in the grant cycle or later misses. With ``l2_arready`` high that is a request
+       handshaken two cycles or fewer before ``l2_arvalid`` rises for the new burst, or later.
+       While an earlier AR waits for ``l2_arready`` the grant cycle is not seen at the pins, and a
+       request to the old treelet handshaken during the wait may hit or miss. A hit in an earlier
+       lookup keeps the slot from being the victim.
    * - acquire against eviction
      - As above. An acquire that misses takes no reference.
    * - acquire and RELEASE on one slot in one cycle

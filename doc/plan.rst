@@ -47,7 +47,7 @@ Top (``tpf``):
 * Event input. At most one event a cycle over the four ports, round-robin, with ``evt_ready`` paced
   per counter SRAM and by the slot requests already waiting.
 * Fetch and eviction. One slot grant a cycle, round-robin over the four counter pipelines, while
-  the AR register is free. The evictable vector is registered from the table's next state.
+  the AR stage has room. The evictable vector is registered from the table's next state.
 * Fill path. The fill register takes each R beat and writes it to bank ``line[1:0]`` on a 512-bit
   bus shared by all banks, with one write strobe per bank.
 * L2 link. The AR register, an open-burst flag per ID and a stale flag per ID for bursts that
@@ -147,17 +147,17 @@ return at edge 7. A miss follows the same pipeline in its own grant slot without
    * - 2
      - counter SRAM address register
    * - 3
-     - counter SRAM read, then in cycle 3 forwarding, increment, threshold compare, slot request and
-       grant from the registered evictable vector
+     - counter SRAM read, then in cycle 3 forwarding, increment and threshold compare
    * - 4
-     - grant register (victim slot, treelet)
+     - pending slot request register, then in cycle 4 the round-robin grant with the victim from the
+       registered evictable vector
    * - 5
      - AR register, ``l2_arvalid`` high in cycle 5
 
 The fetch latency is 5 when nothing contends, against the limit of 8 with a slot free. Contention
 adds one cycle for each grant made before this one. Once a request is pending, round-robin over four
-pipelines lets at most three grants pass it, so its grant comes by edge 7 and ``l2_arvalid`` by
-cycle 8. This holds only if the event reaches its compare without waiting at its SRAM and finds its
+pipelines lets at most three grants pass it, so it is granted by cycle 7 and ``l2_arvalid`` is high
+by cycle 8. This holds only if the event reaches its compare without waiting at its SRAM and finds its
 pipeline's pending register free, which is what the ``evt_ready`` pacing guarantees. The count's
 write-back follows the read, and forwarding covers the cycles until it lands.
 
