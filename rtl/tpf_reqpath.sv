@@ -86,9 +86,19 @@ module tpf_reqpath
   for (genvar p = 0; p < PORTS; p++) begin : g_dispatch
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic [OCC_W-1:0] next_occupancy;
+      logic             next_queued;
 
       assign dispatch[p][b] = request_valid[p] && request_line[p][1:0] == 2'(b);
       assign next_occupancy = occupancy[b][p] + OCC_W'(dispatch[p][b]) - OCC_W'(match[p][b]);
+
+      // decoded beside the adder to keep the matcher's grant two gates from the flag
+      always_comb begin
+        if (match[p][b]) begin
+          next_queued = dispatch[p][b] ? queued[p][b] : occupancy[b][p] > OCC_W'(1);
+        end else begin
+          next_queued = dispatch[p][b] || queued[p][b];
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -96,7 +106,7 @@ module tpf_reqpath
           queued[p][b] <= 1'b0;
         end else begin
           occupancy[b][p] <= next_occupancy;
-          queued[p][b] <= next_occupancy != '0;
+          queued[p][b] <= next_queued;
         end
       end
 
