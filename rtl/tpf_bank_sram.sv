@@ -91,6 +91,8 @@ module tpf_bank_sram
     logic [SRAM_BITS-1:0] staged;
 
     // functional input registers
+    // The keep attribute stops synthesis from merging the four copies, so each stays next to its macro.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         ce_reg <= 1'b0;
@@ -99,6 +101,7 @@ module tpf_bank_sram
       end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
       we_reg <= we;
       addr_reg <= addr;
@@ -132,6 +135,7 @@ module tpf_bank_sram
 
     // read staging
     // The macro drives X after a cycle without a read, so the staging register loads only after a read.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
         read_done <= 1'b0;
