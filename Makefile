@@ -1,0 +1,116 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+THREADS := 4
+
+# Yosys maps every plain flop to DFFHQx4, which has no scan twin. The platform
+# sets DONT_USE_CELLS itself, so the list goes on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+tpf_bank_rtl := rtl/tpf_pkg.sv $(sort $(wildcard rtl/tpf_bank*.sv)) rtl/tpf_clock_gate.sv
+
+.PHONY: all model
+
+all: tpf_bank-place
+
+model:
+	$(MAKE) -C model
+
+# ORFS RUNS
+# A stage is redone when the content of its inputs changes: each stage has a
+# hash file that is rewritten only when the hash differs.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  PROJECT_DIR=$(CURDIR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  VERILOG_FILES='$(addprefix $(CURDIR)/,$($(1)_rtl))'
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+define hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(2); echo '$(DONT_USE) $(THREADS) $($(1)_rtl)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+define stages
+common_$(1) := flow/$(1)/config.mk flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
+
+$(BUILD)/$(1)/hash/synth: FORCE
+	$$(call hash,$(1),$$(common_$(1)) $$($(1)_rtl))
+$(BUILD)/$(1)/hash/floorplan: FORCE
+	$$(call hash,$(1),$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl)
+$(BUILD)/$(1)/hash/place: FORCE
+	$$(call hash,$(1),$$(common_$(1)) scripts/scan_stitch.tcl)
+$(BUILD)/$(1)/hash/cts: FORCE
+	$$(call hash,$(1),$$(common_$(1)) $$(wildcard flow/$(1)/clock.tcl))
+$(BUILD)/$(1)/hash/route: FORCE
+	$$(call hash,$(1),$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl))
+$(BUILD)/$(1)/hash/finish: FORCE
+	$$(call hash,$(1),$$(common_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/hash/synth
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	cp $$(call results,$(1))/1_2_yosys.v $$@
+	@sed -n '/=== design hierarchy ===/,$$$$p' $(BUILD)/$(1)/reports/asap7/$(1)/base/synth_stat.txt | grep -v 'tpf_clock_gate\$$$$' | head -40
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/hash/floorplan
+	$$(call orfs,$(1)) do-floorplan
+	cp $$(call results,$(1))/2_floorplan.odb $$@
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/hash/place
+	$$(call orfs,$(1)) do-place
+	cp $$(call results,$(1))/3_place.odb $$@
+	cp $$(call results,$(1))/3_place.sdc $(BUILD)/$(1)/place.sdc
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/hash/cts
+	$$(call orfs,$(1)) do-cts
+	cp $$(call results,$(1))/4_cts.odb $$@
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/hash/route
+	$$(call orfs,$(1)) do-route
+	cp $$(call results,$(1))/5_route.odb $$@
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/finish
+	$$(call orfs,$(1)) do-finish do-gds
+	cp $$(call results,$(1))/6_final.odb $$@
+	cp $$(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+endef
+
+$(eval $(call stages,tpf_bank))
+
+.PHONY: FORCE
+FORCE:
+
+# FLOORPLAN CHECK
+check-floorplan-%: $(BUILD)/%/place.odb
+	scripts/check_floorplan $* $<
+
+# The check must reject a copy with one SRAM turned away from its channel.
+check-floorplan-fault-%: $(BUILD)/%/place.odb
+	CASE_IN=$< CASE_OUT=$(BUILD)/$*/turned_sram.odb openroad -no_splash -no_init -exit tests/cases/floorplan_turned_sram.tcl > $(BUILD)/$*/turned_sram.log 2>&1
+	if scripts/check_floorplan $* $(BUILD)/$*/turned_sram.odb > $(BUILD)/$*/turned_sram.check 2>&1; then \
+	  echo "check_floorplan passed a turned SRAM"; exit 1; fi
+	grep -q '^FAIL macro orientations' $(BUILD)/$*/turned_sram.check
+	@echo "check_floorplan rejects a turned SRAM"
+
+# TIMING BY MODE
+# Placed or built-tree timing of one stage at both corners, in func and mbist.
+REPORT_STAGE ?= place
+timing-%: $(BUILD)/%/$(REPORT_STAGE).odb
+	for mode in func mbist; do \
+	  SIGNOFF_MODE=$$mode REPORT_ODB=$(CURDIR)/$< REPORT_TREE=$(if $(filter place floorplan,$(REPORT_STAGE)),0,1) \
+	  REPORT_CONGESTION=$$([[ $$mode == func ]] && echo 1 || echo 0) \
+	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$mode > /dev/null; \
+	  grep '^REPORT' $(BUILD)/$*/logs/asap7/$*/base/timing_$(REPORT_STAGE)_$$mode.log; \
+	done

@@ -1,0 +1,27 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+
+if {$::env(REPORT_TREE)} {
+  set ::clock_tree_built 1
+}
+source $::env(TPF_SDC)
+estimate_parasitics -placement
+
+puts "REPORT mode $mode on [file tail $::env(REPORT_ODB)]"
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  set setup [sta::format_time [sta::worst_slack_scene $scene max] 1]
+  set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]
+  set hold [sta::format_time [sta::worst_slack_scene $scene min] 1]
+  puts "REPORT $corner setup wns $setup ps tns $total ps, hold wns $hold ps"
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+if {$::env(REPORT_CONGESTION)} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_iterations 30 -verbose
+}
