@@ -1,0 +1,52 @@
+include = "signoff/tpf.limits.toml"
+design = "designs/tpf.json"
+
+[files]
+synth = "build/tpf/synth.v"
+odb = "build/tpf/final.odb"
+gds = "build/tpf/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/tpf_sram_fault.sv", "tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/tpf_sram_fault.sv", "tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "tpf_bank"
+lef = "build/tpf_bank/views/tpf_bank.lef"
+gds = "build/tpf_bank/final.gds"
+lib = { slow = "build/tpf_bank/views/tpf_bank_slow.lib", typical = "build/tpf_bank/views/tpf_bank_typical.lib", fast = "build/tpf_bank/views/tpf_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["sdc/tpf.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/tpf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/tpf.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "l2_rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset pins, each synchronised by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "l2_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset synchronisers pass the pin straight through, so scan controls the reset"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
