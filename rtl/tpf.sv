@@ -329,7 +329,6 @@ module tpf
     .clk             (clk),
     .rst             (rst),
     .fetch_enable    (fetch_enable),
-    .cfg_enable      (cfg_enable),
     .cfg_l2_base     (cfg_l2_base),
     .request         (slot_request),
     .request_treelet (slot_request_treelet),

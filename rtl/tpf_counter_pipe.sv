@@ -105,8 +105,8 @@ module tpf_counter_pipe
       new_count = old_count + COUNT_W'(1);
   end
 
-  // A grant in this cycle of the same treelet blocks the new request.
-  assign snoop_calc = granted && pend_treelet == calc_treelet;
+  // A waiting request or a grant in this cycle of the same treelet blocks the new request.
+  assign snoop_calc = pend_valid && pend_treelet == calc_treelet;
   assign crossing = calc_valid && cfg_enable && !calc_blocked && !snoop_calc
                  && (old_hit ? old_count >= threshold_less : threshold_one);
 

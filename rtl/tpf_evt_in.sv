@@ -24,6 +24,7 @@ module tpf_evt_in
   localparam logic [1:0] KIND_QUEUE = 2'd0;
   localparam logic [1:0] KIND_RELEASE = 2'd1;
 
+  logic [PORTS-1:0]     ready;
   logic [PORTS-1:0]     fire;
   logic [PORTS-1:0]     candidate;
   logic [PORTS-1:0]     choice;
@@ -78,12 +79,16 @@ module tpf_evt_in
     end
   end
 
+  // The ready register is masked by the reset, so no event is taken in the
+  // first cycle of a reset, before the register clears.
+  assign tp_evt_ready = ready & {PORTS{!rst}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      tp_evt_ready <= '0;
-      last_port    <= '0;
+      ready     <= '0;
+      last_port <= '0;
     end else begin
-      tp_evt_ready <= enable ? choice : '0;
+      ready <= enable ? choice : '0;
       for (int p = 0; p < PORTS; p++) begin
         if (fire[p])
           last_port <= 2'(p);

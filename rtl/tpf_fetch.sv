@@ -5,7 +5,6 @@ module tpf_fetch
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        fetch_enable,
-  input  logic                        cfg_enable,
   input  logic [L2_ADDR_W-1:11]       cfg_l2_base,
 
   // PENDING REQUESTS
@@ -48,11 +47,12 @@ module tpf_fetch
   end
 
   // GRANT OR DROP
-  // Without an evictable slot, or with fetching disabled, the request is
-  // dropped and its count stays, so the next QUEUE event retries.
-  assign decide      = fetch_enable && ar_free;
+  // Without an evictable slot the request is dropped and its count stays, so
+  // the next QUEUE event retries. CONTROL.ENABLE acts at the threshold
+  // compare, so requests already waiting are still granted.
+  assign decide      = fetch_enable && ar_free && !rst;
   assign resolve     = decide ? winner : '0;
-  assign alloc_valid = decide && cfg_enable && victim_valid && winner != '0;
+  assign alloc_valid = decide && victim_valid && winner != '0;
   assign granted     = alloc_valid ? winner : '0;
 
   always_ff @(posedge clk) begin

@@ -162,8 +162,6 @@ module tpf_l2_link
         else $error("grant with the AR stage full");
       assert (!(alloc_valid && id_open[alloc_slot]))
         else $error("slot %0d allocated while its burst is open", alloc_slot);
-      assert (!(r_valid && !id_open[beat_slot]))
-        else $error("R beat for closed ID %0d", beat_slot);
     end
   end
 

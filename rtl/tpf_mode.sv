@@ -53,7 +53,7 @@ module tpf_mode
         SWEEP: begin
           sweep_row <= sweep_row + 8'd1;
           if (sweep_row == 8'hff)
-            mode <= RUN;
+            mode <= mbist_sync ? DRAIN : RUN;
         end
         RUN: begin
           if (mbist_sync)
@@ -79,9 +79,9 @@ module tpf_mode
 
   // OUTPUTS
   assign sweep_active = mode == SWEEP;
-  assign req_enable   = mode == RUN;
-  assign evt_enable   = mode == RUN;
-  assign fetch_enable = mode == RUN;
+  assign req_enable   = mode == RUN && !mbist_sync;
+  assign evt_enable   = mode == RUN && !mbist_sync;
+  assign fetch_enable = mode == RUN && !mbist_sync;
   assign bist_run     = mode == MARCH;
 
 endmodule

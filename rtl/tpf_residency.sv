@@ -65,6 +65,9 @@ module tpf_residency
   // LOOKUP RESULTS
   logic [SLOTS-1:0]                         victim_onehot;
   logic [SLOTS-1:0]                         victim_cut;
+  logic [PORTS-1:0]                         victim_hit;
+  logic                                     evt_victim;
+  logic                                     evt_nonfree;
   logic [PORTS-1:0][SLOTS-1:0]              match;
   logic [PORTS-1:0][SLOTS-1:0]              hit_slot;
   logic [SLOTS-1:0][3:0]                    slot_room;
@@ -118,11 +121,10 @@ module tpf_residency
   end
 
   // REQUEST LOOKUPS
-  // A slot granted as victim in this cycle answers as a miss.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        match[p][s] = treelet[s] == lk_treelet[p] && state[s] == RESIDENT && !victim_cut[s];
+        match[p][s] = treelet[s] == lk_treelet[p] && state[s] == RESIDENT;
       end
     end
   end
@@ -136,11 +138,15 @@ module tpf_residency
     end
   end
 
+  // A slot granted as victim in this cycle answers as a miss. The grant
+  // arrives late, so it only masks the finished hit.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      room[p] = '0;
+      room[p]       = '0;
+      victim_hit[p] = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        room[p] = room[p] | (match[p][s] ? slot_room[s] : 4'b0000);
+        room[p]       = room[p] | (match[p][s] ? slot_room[s] : 4'b0000);
+        victim_hit[p] = victim_hit[p] | (match[p][s] && victim_onehot[s]);
       end
       ahead[p] = '0;
       for (int q = 0; q < p; q++) begin
@@ -148,7 +154,7 @@ module tpf_residency
           ahead[p] = ahead[p] + 2'd1;
       end
       acquire_ok[p] = room[p][ahead[p]];
-      lk_hit[p]     = (|match[p]) && (!lk_acquire[p] || acquire_ok[p]);
+      lk_hit[p]     = (|match[p]) && (!lk_acquire[p] || acquire_ok[p]) && !(alloc_valid && victim_hit[p]);
       hit_slot[p]   = (lk_valid[p] && lk_hit[p]) ? match[p] : '0;
       lk_slot[p]    = '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -159,19 +165,17 @@ module tpf_residency
   end
 
   // EVENT LOOKUP
+  // A slot being evicted no longer counts as present, the slot being filled does.
   always_comb begin
+    evt_victim  = 1'b0;
+    evt_nonfree = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      evt_match[s]    = treelet[s] == evt_treelet && !victim_cut[s];
+      evt_match[s]    = treelet[s] == evt_treelet;
       release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && refs[s] != '0;
+      evt_nonfree     = evt_nonfree | (evt_match[s] && state[s] != FREE);
+      evt_victim      = evt_victim | (evt_match[s] && victim_onehot[s]);
     end
-  end
-
-  always_comb begin
-    evt_present = alloc_valid && alloc_treelet == evt_treelet;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (evt_match[s] && state[s] != FREE)
-        evt_present = 1'b1;
-    end
+    evt_present = (evt_nonfree && !(alloc_valid && evt_victim)) || (alloc_valid && alloc_treelet == evt_treelet);
   end
 
   // SLOT STATE
@@ -182,6 +186,8 @@ module tpf_residency
     logic [2:0]            hits;
     logic [2:0]            acquires;
     logic [2:0]            dones;
+    logic signed [3:0]     inflight_step;
+    logic signed [3:0]     refs_step;
     logic [INFLIGHT_W+1:0] inflight_next;
     logic [REF_W+1:0]      refs_next;
     slot_state_t           state_next;
@@ -202,8 +208,11 @@ module tpf_residency
       end
     end
 
-    assign inflight_next = (INFLIGHT_W+2)'(inflight[s]) + (INFLIGHT_W+2)'(hits) - (INFLIGHT_W+2)'(dones);
-    assign refs_next     = (REF_W+2)'(refs[s]) + (REF_W+2)'(acquires) - (REF_W+2)'(release_slot[s]);
+    // Net step first, so each count takes one adder.
+    assign inflight_step = signed'({1'b0, hits}) - signed'({1'b0, dones});
+    assign refs_step     = signed'({1'b0, acquires}) - signed'(4'(release_slot[s]));
+    assign inflight_next = (INFLIGHT_W+2)'(inflight[s]) + (INFLIGHT_W+2)'(inflight_step);
+    assign refs_next     = (REF_W+2)'(refs[s]) + (REF_W+2)'(refs_step);
 
     always_comb begin
       state_next = state[s];
