@@ -69,7 +69,6 @@ module tpf_residency
   logic                                     evt_victim;
   logic                                     evt_nonfree;
   logic [PORTS-1:0][SLOTS-1:0]              match;
-  logic [PORTS-1:0][SLOTS-1:0]              hit_slot;
   logic [SLOTS-1:0][3:0]                    slot_room;
   logic [PORTS-1:0][3:0]                    room;
   logic [PORTS-1:0][1:0]                    ahead;
@@ -79,8 +78,19 @@ module tpf_residency
   logic [SLOTS-1:0]                         alloc_slot;
   logic [SLOTS-1:0]                         beat_here;
 
+  // COUNT UPDATES, APPLIED IN THE CYCLE AFTER THE LOOKUP
+  logic [PORTS-1:0]                         took_valid;
+  logic [PORTS-1:0]                         took_acquire;
+  logic [PORTS-1:0][SLOT_W-1:0]             took_slot;
+  logic                                     freed_valid;
+  logic [SLOT_W-1:0]                        freed_slot;
+  logic [SLOTS-1:0]                         took_any;
+  logic [SLOTS-1:0][REF_W-1:0]              refs_live;
+  logic [SLOTS-1:0]                         count_zero;   // no references and no reads, updates applied
+
   // VICTIM
   logic [SLOTS-1:0]                         free_first;
+  logic [SLOTS-1:0]                         candidate;
   logic [SLOTS-1:0]                         oldest;
   logic [SLOTS-1:0][SLOTS-1:0]              older;          // older[j][i]: j allocated first i
   logic                                     age_clk;
@@ -96,11 +106,15 @@ module tpf_residency
     end
   end
 
+  // A hit of the last cycle is not yet in the counts, so it blocks its slot here.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      oldest[i] = evictable[i];
+      candidate[i] = evictable[i] && !took_any[i];
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest[i] = candidate[i];
       for (int j = 0; j < SLOTS; j++) begin
-        if (j != i && evictable[j] && older[j][i])
+        if (j != i && candidate[j] && older[j][i])
           oldest[i] = 1'b0;
       end
     end
@@ -129,11 +143,12 @@ module tpf_residency
     end
   end
 
-  // Room for one more reference behind 0 to 3 earlier acquires of the same treelet.
+  // Room for one more reference behind 0 to 3 earlier acquires of the same
+  // treelet, judged on the count with last cycle's updates applied.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int a = 0; a < 4; a++) begin
-        slot_room[s][a] = refs[s] < REF_MAX - REF_W'(a);
+        slot_room[s][a] = refs_live[s] < REF_MAX - REF_W'(a);
       end
     end
   end
@@ -155,7 +170,6 @@ module tpf_residency
       end
       acquire_ok[p] = room[p][ahead[p]];
       lk_hit[p]     = (|match[p]) && (!lk_acquire[p] || acquire_ok[p]) && !(alloc_valid && victim_hit[p]);
-      hit_slot[p]   = (lk_valid[p] && lk_hit[p]) ? match[p] : '0;
       lk_slot[p]    = '0;
       for (int s = 0; s < SLOTS; s++) begin
         if (match[p][s])
@@ -171,11 +185,34 @@ module tpf_residency
     evt_nonfree = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       evt_match[s]    = treelet[s] == evt_treelet;
-      release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && refs[s] != '0;
+      release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && refs_live[s] != '0;
       evt_nonfree     = evt_nonfree | (evt_match[s] && state[s] != FREE);
       evt_victim      = evt_victim | (evt_match[s] && victim_onehot[s]);
     end
     evt_present = (evt_nonfree && !(alloc_valid && evt_victim)) || (alloc_valid && alloc_treelet == evt_treelet);
+  end
+
+  // UPDATE STAGE
+  // Lookups and releases are registered and counted one cycle later, which
+  // keeps the 32-way compare out of the count adders.
+  always_ff @(posedge clk) begin
+    if (rst || table_clear) begin
+      took_valid  <= '0;
+      freed_valid <= 1'b0;
+    end else begin
+      took_valid  <= lk_valid & lk_hit;
+      freed_valid <= release_slot != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    took_acquire <= lk_acquire;
+    took_slot    <= lk_slot;
+    freed_slot   <= '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (release_slot[s])
+        freed_slot <= SLOT_W'(s);
+    end
   end
 
   // SLOT STATE
@@ -186,6 +223,7 @@ module tpf_residency
     logic [2:0]            hits;
     logic [2:0]            acquires;
     logic [2:0]            dones;
+    logic                  released;
     logic signed [3:0]     inflight_step;
     logic signed [3:0]     refs_step;
     logic [INFLIGHT_W+1:0] inflight_next;
@@ -200,8 +238,8 @@ module tpf_residency
       acquires = '0;
       dones    = '0;
       for (int p = 0; p < PORTS; p++) begin
-        hits     = hits + 3'(hit_slot[p][s]);
-        acquires = acquires + 3'(hit_slot[p][s] && lk_acquire[p]);
+        hits     = hits + 3'(took_valid[p] && took_slot[p] == SLOT_W'(s));
+        acquires = acquires + 3'(took_valid[p] && took_slot[p] == SLOT_W'(s) && took_acquire[p]);
       end
       for (int b = 0; b < BANKS; b++) begin
         dones = dones + 3'(done_valid[b] && done_slot[b] == SLOT_W'(s));
@@ -210,9 +248,13 @@ module tpf_residency
 
     // Net step first, so each count takes one adder.
     assign inflight_step = signed'({1'b0, hits}) - signed'({1'b0, dones});
-    assign refs_step     = signed'({1'b0, acquires}) - signed'(4'(release_slot[s]));
+    assign released      = freed_valid && freed_slot == SLOT_W'(s);
+    assign refs_step     = signed'({1'b0, acquires}) - signed'(4'(released));
     assign inflight_next = (INFLIGHT_W+2)'(inflight[s]) + (INFLIGHT_W+2)'(inflight_step);
     assign refs_next     = (REF_W+2)'(refs[s]) + (REF_W+2)'(refs_step);
+    assign refs_live[s]  = refs_next[REF_W-1:0];
+    assign took_any[s]   = hits != '0;
+    assign count_zero[s] = refs_next[REF_W-1:0] == '0 && inflight_next[INFLIGHT_W-1:0] == '0;
 
     always_comb begin
       state_next = state[s];
@@ -238,9 +280,7 @@ module tpf_residency
         state[s]     <= state_next;
         refs[s]      <= refs_next[REF_W-1:0];
         inflight[s]  <= inflight_next[INFLIGHT_W-1:0];
-        evictable[s] <= state_next == RESIDENT && hits == '0
-                        && (refs[s] == '0 || (refs[s] == REF_W'(1) && release_slot[s]))
-                        && inflight[s] == INFLIGHT_W'(dones);
+        evictable[s] <= state_next == RESIDENT && count_zero[s];
       end
     end
 
@@ -277,6 +317,8 @@ module tpf_residency
     // CHECKS
     always_ff @(posedge clk) begin
       if (!rst && !table_clear) begin
+        assert (!(alloc_slot[s] && state[s] != FREE && (state[s] != RESIDENT || !count_zero[s] || took_any[s])))
+          else $error("slot %0d evicted while in use", s);
         assert (inflight_next[INFLIGHT_W+1:INFLIGHT_W] == '0)
           else $error("slot %0d: in-flight count wraps", s);
         assert (refs_next[REF_W+1:REF_W] == '0)
