@@ -35,6 +35,8 @@ module tpf_counter_sram
   logic [31:0] sram_wdata;
 
   // COLLAR REGISTERS
+  // Every SRAM keeps its own collar beside its pins, so synthesis must not merge the four copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       collar_en <= 1'b0;
@@ -47,6 +49,7 @@ module tpf_counter_sram
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     collar_addr <= bist_addr;
     collar_data <= bist_data;
