@@ -1,0 +1,72 @@
+export DESIGN_NAME = tpf
+export DESIGN_NICKNAME = tpf
+export PLATFORM = asap7
+
+export PROJECT_DIR
+BLOCK_DIR = $(PROJECT_DIR)/flow/tpf
+
+# The bank's views come from its own placed run. Until that run has written
+# them, a provisional abstract with the bank's port list and planned outline
+# stands in.
+TPF_BANK_VIEWS ?= $(PROJECT_DIR)/build/tpf_bank/views
+export TPF_BANK_LEF = $(TPF_BANK_VIEWS)/tpf_bank.lef
+export TPF_BANK_SLOW_LIB = $(TPF_BANK_VIEWS)/tpf_bank_slow.lib
+export TPF_BANK_FAST_LIB = $(TPF_BANK_VIEWS)/tpf_bank_fast.lib
+
+# SYNTHESIS
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/tpf_pkg.sv $(filter-out %/tpf_pkg.sv %/tpf_bank.sv %/tpf_bank_queue.sv %/tpf_bank_sram.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SDC_FILE = $(PROJECT_DIR)/sdc/tpf.sdc
+export TPF_SDC = $(PROJECT_DIR)/sdc/tpf.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(TPF_BANK_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK_SLOW_LIB)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+# FLOORPLAN
+# The die is drawn around the banks in floorplan.tcl. These areas only seed the
+# first initialisation.
+export DIE_AREA = 0 0 312.012 315.9
+export CORE_AREA = 0 0 312.012 315.9
+export TPF_CHANNEL = 11.988
+export TPF_STRIP = 11.88
+export TPF_BAND ?= 99.9
+
+# Timing is repaired at placement, where wires are known.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export TPF_SCAN_CHAINS = clk:16,17,18,19,20,21,22,23 reg_clk:24
+export TPF_SYNC_FIRST = */meta*
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M4

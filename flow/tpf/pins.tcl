@@ -1,0 +1,151 @@
+source $::env(PROJECT_DIR)/flow/lib/pins.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set middle [expr {$die_width / 2.0}]
+
+# Horizontal tracks of a layer that no supply wire covers, in DBU.
+proc free_horizontal_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set clearance [expr {[$layer getWidth] + [$layer getSpacing]}]
+
+  set covered {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer} continue
+        lappend covered [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+      }
+    }
+  }
+
+  set free {}
+  foreach y [$grid getGridY] {
+    set blocked 0
+    foreach span $covered {
+      if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      lappend free $y
+    }
+  }
+  return $free
+}
+
+# Spread pins evenly over [from, to] um of the south or west edge, in the order
+# given, taking the layers in turn and the nearest free track of each.
+proc place_edge_pins {edge pins from to layers} {
+  global edge_tracks edge_used
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $pins]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($to - $from) / double($count)}]
+
+  foreach layer_name $layers {
+    if {![info exists edge_tracks($layer_name)]} {
+      if {$edge eq "south"} {
+        set edge_tracks($layer_name) [free_vertical_tracks $layer_name]
+      } else {
+        set edge_tracks($layer_name) [free_horizontal_tracks $layer_name]
+      }
+    }
+  }
+
+  set index 0
+  foreach pin $pins {
+    set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
+    set wanted [expr {round(($from + ($index + 0.5) * $step) * $dbu)}]
+    set best ""
+    foreach track $edge_tracks($layer_name) {
+      if {[info exists edge_used($layer_name,$track)]} continue
+      if {$best eq "" || abs($track - $wanted) < abs($best - $wanted)} {
+        set best $track
+      }
+    }
+    if {$best eq ""} {
+      error "no free $layer_name track left for $pin"
+    }
+    set edge_used($layer_name,$best) 1
+
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set width [expr {[$layer getWidth] / double($dbu)}]
+    set length [expr {max(4 * $width, [$layer getArea] / $width)}]
+    set track [expr {$best / double($dbu)}]
+    if {$edge eq "south"} {
+      place_pin -pin_name $pin -layer $layer_name -location [list $track 0] \
+        -pin_size [list $width $length] -force_to_die_boundary
+    } else {
+      place_pin -pin_name $pin -layer $layer_name -location [list 0 $track] \
+        -pin_size [list $length $width] -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+proc group_bits {patterns} {
+  set bits {}
+  foreach pattern $patterns {
+    lappend bits {*}[port_bits $pattern]
+  }
+  return $bits
+}
+
+# TRAVERSAL PORTS
+# South edge, port 0 to 3 from west to east, with the clock and core reset in
+# a gap at the channel. Requests and events climb over the south banks on M7
+# to the band. Returns leave the strip's registers on M5 and M7.
+set gap 3.0
+set port_width [expr {($die_width - $gap) / 4.0}]
+foreach port {0 1 2 3} {
+  set from [expr {$port * $port_width + ($port >= 2 ? $gap : 0)}]
+  set to [expr {$from + $port_width}]
+  set inputs [group_bits [list tp${port}_req_valid tp${port}_req_ready "tp${port}_req_data*" \
+    tp${port}_evt_valid tp${port}_evt_ready "tp${port}_evt_data*"]]
+  set returns [group_bits [list tp${port}_ret_valid tp${port}_ret_hit "tp${port}_ret_tag*" \
+    "tp${port}_ret_data*"]]
+  set split [expr {$from + ($to - $from) * [llength $inputs] / double([llength $inputs] + [llength $returns])}]
+  place_edge_pins south $inputs [expr {$from + 0.5}] $split {M7}
+  place_edge_pins south $returns $split [expr {$to - 0.5}] {M5 M7}
+}
+
+# CLOCK AND CORE RESET
+# The clock enters at the middle of the south edge, below the trunk's channel.
+place_edge_pins south {clk rst_n} [expr {$middle - 1.0}] [expr {$middle + 1.0}] {M7}
+
+# L2 READ MASTER
+# North edge on M7, over the north banks to the link registers in the band.
+set l2 [group_bits {l2_rst_n l2_arvalid l2_arready "l2_arid*" "l2_araddr*" "l2_arlen*" "l2_arsize*" \
+  "l2_arburst*" l2_rvalid l2_rready "l2_rid*" "l2_rresp*" l2_rlast "l2_rdata*"}]
+place_north_pins $l2 2.0 [expr {$die_width - 2.0}] {M7}
+
+# REGISTER, SCAN AND BIST PINS
+# West edge, within the band's height.
+set strip $::env(TPF_STRIP)
+set bank_height [expr {[[[ord::get_db] findMaster tpf_bank] getHeight] / double($dbu)}]
+set band_y0 [expr {$strip + $bank_height}]
+set band_y1 [expr {$band_y0 + $::env(TPF_BAND)}]
+set west [group_bits {reg_clk reg_rst_n reg_req reg_ack reg_we "reg_addr*" "reg_wdata*" "reg_rdata*" \
+  mbist_mode bist_done bist_fail test_mode scan_en "scan_in*" "scan_out*"}]
+place_edge_pins west $west [expr {$band_y0 + 2.0}] [expr {$band_y1 - 2.0}] {M4 M6}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins left unplaced: [lrange $unplaced 0 19]"
+}
