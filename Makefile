@@ -29,27 +29,23 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-define hash
-	@mkdir -p $(@D)
-	@{ sha256sum $(2); echo '$(DONT_USE) $(THREADS) $($(1)_rtl)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
-endef
+hash = scripts/stage_hash $@ flow/$(1)/config.mk '$(2)' '$(DONT_USE) $(THREADS) $($(1)_rtl)' $(3)
 
 define stages
-common_$(1) := flow/$(1)/config.mk flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
+common_$(1) := flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
 
 $(BUILD)/$(1)/hash/synth: FORCE
-	$$(call hash,$(1),$$(common_$(1)) $$($(1)_rtl))
+	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl))
 $(BUILD)/$(1)/hash/floorplan: FORCE
-	$$(call hash,$(1),$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl)
+	@$$(call hash,$(1),HEAD CORNERS FLOORPLAN,$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl)
 $(BUILD)/$(1)/hash/place: FORCE
-	$$(call hash,$(1),$$(common_$(1)) scripts/scan_stitch.tcl)
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT,$$(common_$(1)) scripts/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl))
 $(BUILD)/$(1)/hash/cts: FORCE
-	$$(call hash,$(1),$$(common_$(1)) $$(wildcard flow/$(1)/clock.tcl))
+	@$$(call hash,$(1),HEAD CORNERS CLOCK_TREE,$$(common_$(1)) $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/clock.tcl))
 $(BUILD)/$(1)/hash/route: FORCE
-	$$(call hash,$(1),$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl))
+	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl))
 $(BUILD)/$(1)/hash/finish: FORCE
-	$$(call hash,$(1),$$(common_$(1)))
+	@$$(call hash,$(1),HEAD CORNERS FINISH,$$(common_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/hash/synth
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth

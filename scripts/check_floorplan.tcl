@@ -126,6 +126,24 @@ for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
   }
 }
 
+set grid [[ord::get_db_tech] getManufacturingGrid]
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set inst [lindex $macros $first]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "macro [$inst getName] leaves the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "macro [$inst getName] off the manufacturing grid"
+  }
+  foreach other [lrange $macros [expr {$first + 1}] end] {
+    set next [$other getBBox]
+    if {[$box xMax] > [$next xMin] && [$box xMin] < [$next xMax] && [$box yMax] > [$next yMin] && [$box yMin] < [$next yMax]} {
+      fail "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+}
+
 # KEEP-OUTS
 set halo [expr {round([dict get $target halo] * $dbu)}]
 set intruders 0
@@ -183,6 +201,32 @@ foreach bterm [$block getBTerms] {
 }
 if {!$wrong} {
   pass "signal pins on the [dict get $target edge] edge on [dict get $target pin_layers], supply pins on [dict get $target supply_layer]"
+}
+
+# SUPPLIES
+set loose_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr loose_supply
+      if {$loose_supply <= 5} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] not on a $type net"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  if {[catch {check_power_grid -net [$net getName]} message]} {
+    fail "grid of [$net getName]: $message"
+    incr loose_supply
+  }
+}
+if {!$loose_supply} {
+  pass "every supply pin on its net, grids connected"
 }
 
 # SCAN CHAINS

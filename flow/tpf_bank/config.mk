@@ -41,6 +41,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export TPF_SCAN_CHAINS = clk:0,1,2,3
 export TPF_SYNC_FIRST = */meta*
 export HOLD_SLACK_MARGIN = 20
@@ -49,6 +50,7 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export TPF_SDC = $(PROJECT_DIR)/sdc/tpf_bank.sdc
 

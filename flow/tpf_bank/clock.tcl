@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM is put back on the ungated register tree, on the buffer output
+# nearest to it whose slow-corner arrival lies 30 to 50 ps ahead of the mean
+# register arrival. The early clock eases hold at the SRAM inputs and gives
+# the read path the same time.
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set mean [mean_clock_arrival clk slow]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $net]} continue
+  set pin [get_pins [$inst getName]/Y]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+  set lead [expr {$mean - [sta::time_sta_ui $arrival]}]
+  if {$lead >= 30 && $lead <= 50} {
+    lappend candidates [list $net {*}[$inst getLocation]]
+  }
+}
+if {![llength $candidates]} {
+  error "no clock buffer 30 to 50 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
+}
+
+foreach iterm $::sram_clock_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] clocked from [$best getName]"
+}
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC counts port delays from the mean register arrival, which exists only
+# now, so it is read again before timing is repaired.
+source $::env(TPF_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
