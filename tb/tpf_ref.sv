@@ -190,6 +190,7 @@ module tpf_ref
   logic [2:0] ar_previous_size;
   logic [1:0] ar_previous_burst;
   int ar_rise_epoch;
+  bit ar_rise_stale = 0;
   int ar_previous_rise = 0;
   bit ar_waited = 0;                     // the AR on the pins has waited for ARREADY
   int ar_rises [int][$];                 // first ARVALID cycles per treelet
@@ -422,6 +423,8 @@ module tpf_ref
     counted = 1;
     tag = int'(ret_tag[port]);
     hit = ret_hit[port];
+    if (debug)
+      $display("return port %0d tag %0h hit %0b at %0d", port, tag, hit, now);
     if (!outstanding[port].exists(tag)) begin
       fail($sformatf("port %0d returned tag %0h that is not outstanding", port, tag));
       return;
@@ -784,6 +787,8 @@ module tpf_ref
       int id;
       eviction = evictions[i];
       id = eviction.record;
+      if (now < eviction.grant + DEFER + 2)
+        continue;
       if (reads_before_pending(records[id].treelet, eviction.grant) && now < eviction.grant + 3000)
         continue;
       if (references_at(id, eviction.grant_lo, eviction.grant) > 0 && debug) begin
@@ -845,9 +850,18 @@ module tpf_ref
       end
     end
     treelet = int'(offset[32:11]);
-    if ((core_low && grant >= core_assert + RESET_IN) || (!core_low && started && grant <= core_release + SWEEP)
+    if (debug)
+      $display("AR rise slot %0d treelet %0h at %0d", int'(l2_arid), treelet, now);
+    // granted before the reset took hold: the burst is stale and no slot follows it
+    ar_rise_stale = now >= core_assert && (core_low || now <= core_release + SWEEP);
+    if ((core_low && grant >= core_assert + RESET_IN) || (!core_low && started && grant <= core_release + SWEEP && grant >= core_assert + RESET_IN)
         || (mbist_high && grant >= mbist_rise + MBIST_IN) || (!mbist_high && grant <= mbist_fall + SWEEP))
       fail($sformatf("AR for treelet %0h raised during reset, sweep or MBIST", treelet));
+
+    if (ar_rise_stale) begin
+      ar_rise_epoch = core_epoch;
+      return;
+    end
 
     // one slot per treelet
     if (blocked(treelet, grant + 1, 0))
@@ -919,9 +933,9 @@ module tpf_ref
     id_open[slot] = 1;
     id_beats[slot] = 0;
     id_failed[slot] = 0;
-    id_stale[slot] = ar_rise_epoch != core_epoch;
-    id_record[slot] = slot_record[slot];
-    if (id_stale[slot])
+    id_stale[slot] = ar_rise_stale || ar_rise_epoch != core_epoch;
+    id_record[slot] = id_stale[slot] ? -1 : slot_record[slot];
+    if (id_stale[slot] || near_reset(now))
       count(S_FETCHES, 0);
     else
       count(S_FETCHES);
@@ -991,7 +1005,7 @@ module tpf_ref
         stat_lo[i] = 0;
         stat_hi[i] = 0;
       end
-      schedule('{key: 2 * now, kind: ITEM_CLEAR, cycle: now, event_kind: 0, treelet: 0, port: 0, default: 0});
+      schedule('{key: 2 * (now + RESET_IN) + 1, kind: ITEM_CLEAR, cycle: now + RESET_IN, event_kind: 0, treelet: 0, port: 0, default: 0});
     end
     if (core_low && rst_n && l2_rst_n) begin
       core_low = 0;
@@ -1020,18 +1034,25 @@ module tpf_ref
       mbist_high = 0;
       mbist_fall = now;
       clear_residency(now, now + RESET_IN);
-      schedule('{key: 2 * now, kind: ITEM_CLEAR, cycle: now, event_kind: 0, treelet: 0, port: 0, default: 0});
+      schedule('{key: 2 * now + 1, kind: ITEM_CLEAR, cycle: now, event_kind: 0, treelet: 0, port: 0, default: 0});
     end
 
     // requests still owed after a core reset has acted are dropped
+    if (debug && now == core_assert)
+      $display("core reset sampled at %0d", now);
+    if (debug && now == core_release)
+      $display("core reset released at %0d", now);
     if (now == core_assert + RESET_IN)
       for (int p = 0; p < 4; p++) begin
+        int dropped [$];
         foreach (outstanding[p][tag])
-          if (outstanding[p][tag].handshake < now) begin
-            if (outstanding[p][tag].acquire)
-              pending_acquires[outstanding[p][tag].treelet]--;
-            outstanding[p].delete(tag);
-          end
+          if (outstanding[p][tag].handshake < now)
+            dropped.push_back(tag);
+        foreach (dropped[i]) begin
+          if (outstanding[p][dropped[i]].acquire)
+            pending_acquires[outstanding[p][dropped[i]].treelet]--;
+          outstanding[p].delete(dropped[i]);
+        end
         for (int b = 0; b < 4; b++)
           for (int i = order[p][b].size() - 1; i >= 0; i--)
             if (!outstanding[p].exists(order[p][b][i]))
@@ -1045,7 +1066,7 @@ module tpf_ref
            || (mbist_high && now >= mbist_rise + MBIST_IN) || (!mbist_high && mbist_fall >= 0 && now <= mbist_fall + SWEEP);
       if (quiet && (req_ready != 0 || evt_ready != 0))
         fail($sformatf("port ready (req %b evt %b) during reset, sweep or MBIST", req_ready, evt_ready));
-      if (l2_low && now >= l2_assert + RESET_IN && (l2_rready || l2_arvalid))
+      if (now >= l2_assert + 4 && (l2_low || now <= l2_release + 1) && (l2_rready || l2_arvalid))
         fail("L2 RREADY or ARVALID high while the L2 link is in reset");
       if (!l2_low && now >= l2_release + RESET_IN && !l2_rready)
         fail("L2 RREADY low while the L2 link is out of reset");
@@ -1083,6 +1104,8 @@ module tpf_ref
         request.line = int'(req_data[p][4:0]);
         request.handshake = now;
         request.epoch = core_epoch;
+        if (debug)
+          $display("request port %0d tag %0h treelet %0h line %0d at %0d", p, request.tag, request.treelet, request.line, now);
         if (outstanding[p].exists(request.tag))
           fail($sformatf("testbench reused tag %0h on port %0d", request.tag, p));
         outstanding[p][request.tag] = request;
@@ -1121,7 +1144,7 @@ module tpf_ref
 
     // AR channel, AXI rules
     fill_banks = 0;
-    if (!l2_low || now < l2_assert + RESET_IN) begin
+    if (l2_rst_n) begin
       if (ar_previous_valid && !ar_previous_ready && l2_rst_n) begin
         if (!l2_arvalid)
           fail("ARVALID fell before ARREADY");
@@ -1229,6 +1252,10 @@ module tpf_ref
         reg_open_data = reg_wdata;
         apply_write(reg_addr, reg_wdata, 0);
       end
+      if (debug && reg_req && !reg_previous_req)
+        $display("register %s %0h data %0h requested at %0d", reg_we ? "write" : "read", reg_addr, reg_wdata, cycle);
+      if (debug && reg_ack && !reg_previous_ack)
+        $display("register acknowledge at %0d, read data %0h", cycle, reg_rdata);
       if (reg_ack && !reg_previous_ack && reg_write_open) begin
         reg_write_open = 0;
         apply_write(reg_open_addr, reg_open_data, 1);

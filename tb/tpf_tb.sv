@@ -1065,8 +1065,8 @@ module tpf_tb;
       end
       drain();
       reg_read(REG_THRESHOLD, value);
-      if (value != 3 && value != 16 && value != 2)
-        fail($sformatf("THRESHOLD reads %0d after a reset mid-write", value));
+      if (register ? (value != 3 && value != (core || link ? 16 : 2)) : value != 3)
+        fail($sformatf("THRESHOLD reads %0d after a write that met a reset (core %0b link %0b register %0b)", value, core, link, register));
       set_threshold(2);
       if (core || link) begin
         reg_expect(REG_CONTROL, 1);
