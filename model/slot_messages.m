@@ -11,6 +11,7 @@ const
   -- the failing case can be shown again.
   OPEN_AT_GRANT: true;        -- ID is open from the grant, not from the AR handshake
   EXIT_AFTER_DRAIN: true;     -- falling mbist_mode clears the table only once drained
+  FAILED_UNTIL_RLAST: true;   -- an error response keeps the slot failed until RLAST
 
 type
   Slot: 0..SLOT_COUNT-1;
@@ -359,7 +360,7 @@ ruleset id: Slot; error_response: boolean do
         if error_response then
           table[id].state := Failed;
           undefine table[id].fill;
-          if last then
+          if last | !FAILED_UNTIL_RLAST then
             free_slot(id);
           end;
         else
