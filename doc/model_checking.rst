@@ -115,6 +115,9 @@ The following are left out of both models:
   such a crossing for another treelet, is not modelled.
 * The RTL's second AR entry, which takes a grant while an AR waits for ARREADY. The model grants
   only while the AR register is free.
+* The RTL's update stage, which counts a lookup's hit and a RELEASE one edge after the dispatch
+  edge. It masks a slot with such a hit out of the victim choice and forwards the updated reference
+  count to the next lookups. The model counts at the dispatch edge, as the plan does.
 * RELEASE events that find no reference. These are ignored and only counted, so the pipeline model
   offers a RELEASE only for a treelet that holds a reference.
 * Resets of idle links. The pipeline model applies a reset only while an AR or a burst is open.

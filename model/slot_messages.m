@@ -1,5 +1,3 @@
--- Slot protocol of the treelet prefetcher at message level.
-
 const
   SLOT_COUNT: 2;
   PORT_COUNT: 2;

@@ -1,5 +1,3 @@
--- Residency pipeline of the treelet prefetcher, one rule firing per clock edge.
-
 const
   SLOT_COUNT: 2;
   PORT_COUNT: 2;
