@@ -143,6 +143,36 @@ module tpf_ref
 
   acquire_t same_cycle_acquires [$];
 
+  // A miss on a resident slot is judged once no granted AR can still be hidden
+  // behind one that waits for ARREADY, because that grant may have taken the slot.
+  typedef struct {
+    int    record;
+    int    lookup;
+    int    finish;
+    string text;
+  } doubt_t;
+
+  doubt_t doubtful_misses [$];
+  int last_stall = -1;
+
+  function automatic void doubt_miss(int record, int lookup, int finish, string text);
+    doubt_t doubt;
+    doubt.record = record;
+    doubt.lookup = lookup;
+    doubt.finish = finish;
+    doubt.text = text;
+    doubtful_misses.push_back(doubt);
+  endfunction
+
+  function automatic void judge_misses(int now);
+    while (doubtful_misses.size() > 0 && last_stall < now - 2 && doubtful_misses[0].finish < now - 2) begin
+      doubt_t doubt;
+      doubt = doubtful_misses.pop_front();
+      if (certainly_resident(doubt.record, doubt.lookup))
+        fail(doubt.text);
+    end
+  endfunction
+
   request_t outstanding [4][int];
   int order [4][4][$];
   int pending_acquires [int];            // acquires on a treelet not yet returned
@@ -221,6 +251,7 @@ module tpf_ref
   int returns_total = 0;
   int hits_total = 0;
   int uncontended_total = 0;
+  int outstanding_peak = 0;
 
   initial begin
     for (int s = 0; s < 32; s++) begin
@@ -505,10 +536,12 @@ module tpf_ref
       if (taken - released_early >= MAX_REFS && hit)
         fail($sformatf("port %0d tag %0h acquired treelet %0h beyond %0d references", port, tag, request.treelet, MAX_REFS));
       if (taken + unknown - released_late < MAX_REFS && !hit && surely_hit && request.epoch == core_epoch)
-        fail($sformatf("port %0d tag %0h acquire missed resident treelet %0h with %0d references", port, tag, request.treelet, taken - released_late));
+        doubt_miss(candidate, lookup, now, $sformatf("port %0d tag %0h acquire missed resident treelet %0h with %0d references",
+                                                     port, tag, request.treelet, taken - released_late));
     end
     else if (!hit && surely_hit && request.epoch == core_epoch)
-      fail($sformatf("port %0d tag %0h missed resident treelet %0h line %0d (lookup %0d)", port, tag, request.treelet, request.line, lookup));
+      doubt_miss(candidate, lookup, now, $sformatf("port %0d tag %0h missed resident treelet %0h line %0d (lookup %0d)",
+                                                   port, tag, request.treelet, request.line, lookup));
 
     if (before_reset(lookup))
       counted = 0;
@@ -1156,6 +1189,8 @@ module tpf_ref
         on_ar_rise(now);
       if (l2_arvalid && l2_arready)
         on_ar_handshake(now);
+      if (debug && l2_arvalid)
+        $display("ARVALID slot %0d ARREADY %0b at %0d", l2_arid, l2_arready, now);
       if (l2_rvalid && l2_rready)
         on_beat(now);
     end
@@ -1171,8 +1206,11 @@ module tpf_ref
     ar_previous_burst = l2_arburst;
     history_fill.push_back(fill_banks);
     history_stall.push_back(l2_arvalid && !l2_arready);
-    if (l2_arvalid && !l2_arready)
+    if (l2_arvalid && !l2_arready) begin
       ar_waited = 1;
+      last_stall = now;
+    end
+    judge_misses(now);
     history_ar_free.push_back((history_ar_free.size() ? history_ar_free[$] : 0) + (l2_arvalid ? 0 : 1));
 
     // MBIST drain and results
@@ -1190,6 +1228,8 @@ module tpf_ref
     if (!mbist_high && now > mbist_fall + 4 && (bist_done || bist_fail) && started)
       fail("bist_done or bist_fail high outside MBIST");
 
+    if (outstanding_total() > outstanding_peak)
+      outstanding_peak = outstanding_total();
     run_timeline(now);
     if (now % 16 == 0)
       judge_evictions(now);
@@ -1348,6 +1388,8 @@ module tpf_ref
           fail($sformatf("port %0d tag %0h never returned", p, tag));
           break;
         end
+    last_stall = -1;
+    judge_misses(cycle + 4);
     run_timeline(cycle + DEFER + 1);
     judge_evictions(cycle + 4000);
   endfunction

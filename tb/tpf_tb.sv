@@ -511,6 +511,7 @@ module tpf_tb;
   int acquire_percent = 10;
   int release_percent = 50;
   int hot_bank = -1;
+  localparam int ROTATE = -2;            // each port walks the banks in turn
   int acquired [$];
 
   initial begin
@@ -526,6 +527,8 @@ module tpf_tb;
             line = $urandom_range(31);
             if (hot_bank >= 0)
               line = (line & ~3) | hot_bank;
+            else if (hot_bank == ROTATE)
+              line = (line & ~3) | ((next_tag[p] + p) % 4);
             acquire = $urandom_range(99) < acquire_percent;
             if (acquire)
               acquired.push_back(treelet);
@@ -1144,17 +1147,20 @@ module tpf_tb;
     drain();
     hot = treelets[u_ref.slot_treelet(0) == treelets[0] ? 0 : 0];
 
-    // every port reads the oldest slot while fills of new treelets steal bank cycles
+    // every port reads the oldest slot, spread over all banks, while back-to-back
+    // fills of new treelets steal one bank cycle in four, so all 16 queues fill up
     traffic_pool = {hot};
     request_percent = 100;
     event_percent = 0;
     acquire_percent = 0;
+    hot_bank = ROTATE;
     traffic_on = 1;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 30; i++) begin
       post(i % 4, QUEUE, fresh_treelet());
-      step(30);
+      step(24);
     end
     traffic_on = 0;
+    hot_bank = -1;
     wait_events();
     drain();
 
@@ -1500,8 +1506,8 @@ module tpf_tb;
     endcase
     drain();
     u_ref.finish_checks();
-    $display("returns %0d, hits %0d, uncontended %0d, fetch latency samples %0d", u_ref.returns_total, u_ref.hits_total,
-             u_ref.uncontended_total, u_ref.fetch_latency_samples);
+    $display("returns %0d, hits %0d, uncontended %0d, fetch latency samples %0d, most requests owed %0d", u_ref.returns_total,
+             u_ref.hits_total, u_ref.uncontended_total, u_ref.fetch_latency_samples, u_ref.outstanding_peak);
     if (test == "workload") begin
       $display("FIGURE node_latency_cycles %0d", u_ref.node_latency_max);
       $display("FIGURE fetch_latency_cycles %0d", u_ref.fetch_latency_max);
