@@ -110,3 +110,10 @@ timing-%: $(BUILD)/%/$(REPORT_STAGE).odb
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$mode > /dev/null; \
 	  grep '^REPORT' $(BUILD)/$*/logs/asap7/$*/base/timing_$(REPORT_STAGE)_$$mode.log; \
 	done
+
+# CI
+# Placement of the bank, the floorplan check and its failing case, and the
+# early sign-off of the bank's constraints and taps on the placed database.
+ci-tpf_bank: check-floorplan-tpf_bank check-floorplan-fault-tpf_bank
+	signoff run signoff/tpf_bank.toml --early $(BUILD)/tpf_bank/place.odb
+.PHONY: ci-tpf_bank

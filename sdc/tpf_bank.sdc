@@ -62,3 +62,10 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The implementation mode times scan_en at the functional clock only so that
+# hold on the shift paths is repaired. Shift gives it half of the test cycle,
+# so here it keeps the whole cycle rather than the functional budget.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

@@ -5,7 +5,7 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # Each SRAM is put back on the ungated register tree, on the buffer output
-# nearest to it whose slow-corner arrival lies 30 to 50 ps ahead of the mean
+# nearest to it whose slow-corner arrival lies about 40 ps ahead of the mean
 # register arrival. The early clock eases hold at the SRAM inputs and gives
 # the read path the same time.
 proc ungated {net} {
@@ -28,21 +28,25 @@ proc ungated {net} {
 }
 
 set mean [mean_clock_arrival clk slow]
-set candidates {}
+set buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm Y]
-  set net [$output getNet]
+  set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $net]} continue
   set pin [get_pins [$inst getName]/Y]
   set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-  set lead [expr {$mean - [sta::time_sta_ui $arrival]}]
-  if {$lead >= 30 && $lead <= 50} {
-    lappend candidates [list $net {*}[$inst getLocation]]
+  lappend buffers [list $net {*}[$inst getLocation] [expr {$mean - [sta::time_sta_ui $arrival]}]]
+}
+
+# Tree stages lie about 30 ps apart, so the window is wider than the aim.
+set candidates {}
+foreach buffer $buffers {
+  if {[lindex $buffer 3] >= 20 && [lindex $buffer 3] <= 70} {
+    lappend candidates $buffer
   }
 }
 if {![llength $candidates]} {
-  error "no clock buffer 30 to 50 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
+  error "no ungated clock buffer 20 to 70 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
 }
 
 foreach iterm $::sram_clock_pins {
@@ -51,15 +55,16 @@ foreach iterm $::sram_clock_pins {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach candidate $candidates {
-    lassign $candidate net net_x net_y
+    lassign $candidate net net_x net_y lead
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
+      set best_lead $lead
     }
   }
   $iterm connect $best
-  puts "[[$iterm getInst] getName] clocked from [$best getName]"
+  puts [format "%s clocked from %s, %.1f ps ahead of the mean" [[$iterm getInst] getName] [$best getName] $best_lead]
 }
 
 # PORT BUDGETS ON THE BUILT TREE

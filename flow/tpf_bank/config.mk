@@ -44,12 +44,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export TPF_SCAN_CHAINS = clk:0,1,2,3
 export TPF_SYNC_FIRST = */meta*
-export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export TPF_SDC = $(PROJECT_DIR)/sdc/tpf_bank.sdc
