@@ -66,8 +66,6 @@ module tpf_residency
   logic [SLOTS-1:0]                         victim_onehot;
   logic [SLOTS-1:0]                         victim_cut;
   logic [PORTS-1:0]                         victim_hit;
-  logic                                     evt_victim;
-  logic                                     evt_nonfree;
   logic [PORTS-1:0][SLOTS-1:0]              match;
   logic [SLOTS-1:0][3:0]                    slot_room;
   logic [PORTS-1:0][3:0]                    room;
@@ -179,17 +177,16 @@ module tpf_residency
   end
 
   // EVENT LOOKUP
-  // A slot being evicted no longer counts as present, the slot being filled does.
+  // A slot being evicted no longer counts as present, the slot being filled
+  // does. A free slot keeps its old treelet, so only its state decides.
   always_comb begin
-    evt_victim  = 1'b0;
-    evt_nonfree = 1'b0;
+    evt_present = alloc_valid && alloc_treelet == evt_treelet;
     for (int s = 0; s < SLOTS; s++) begin
       evt_match[s]    = treelet[s] == evt_treelet;
       release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && refs_live[s] != '0;
-      evt_nonfree     = evt_nonfree | (evt_match[s] && state[s] != FREE);
-      evt_victim      = evt_victim | (evt_match[s] && victim_onehot[s]);
+      if (evt_match[s] && state[s] != FREE && !victim_cut[s])
+        evt_present = 1'b1;
     end
-    evt_present = (evt_nonfree && !(alloc_valid && evt_victim)) || (alloc_valid && alloc_treelet == evt_treelet);
   end
 
   // UPDATE STAGE
