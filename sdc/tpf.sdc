@@ -124,6 +124,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$register -min 0 [get_ports scan_en] -add_delay
 }
 
+# The flow times the test controls at the functional clock only so that hold
+# on the shift paths is repaired. Shift gives them half of the test cycle, so
+# here they keep the whole cycle rather than the test pins' budget.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$register -max 0 [get_ports scan_en] -add_delay
+}
+
 # The core and register resets get the test pins' budget. In func and mbist
 # it only starts the bound below, and in the flow and in shift it also times
 # the test bypass into every register.

@@ -45,6 +45,7 @@ export TPF_BAND ?= 99.9
 
 # Timing is repaired at placement, where wires are known.
 export REMOVE_ABC_BUFFERS = 1
+export SKIP_REPORT_METRICS = 1
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/swap.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -58,6 +59,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export TPF_SCAN_CHAINS = clk:16,17,18,19,20,21,22,23 reg_clk:24
 export TPF_SYNC_FIRST = */meta*
 export HOLD_SLACK_MARGIN = 20
