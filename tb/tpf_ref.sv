@@ -114,6 +114,7 @@ module tpf_ref
   int mbist_fall = -INF;
   bit started = 0;
   bit bist_done_seen = 0;
+  bit ports_opened = 0;
   int event_wait [4] = '{0, 0, 0, 0};
 
   function automatic bit core_disturbed(int from, int to);
@@ -847,6 +848,10 @@ module tpf_ref
           idle = 0;
         if (reads_before_pending(records[other].treelet, eviction.grant + 1))
           idle = 0;
+        if (idle && debug)
+          $display("older slot %0d: treelet %0h grant %0d last beat %0d acquires %p good releases %p hits %p returns %p", records[other].slot,
+                   records[other].treelet, records[other].grant, records[other].last_beat, records[other].acquire_lookups,
+                   records[other].good_releases, records[other].hit_lookups, records[other].hit_returns);
         if (idle)
           fail($sformatf("slot %0d evicted at cycle %0d although older slot %0d was evictable", records[id].slot,
                          eviction.grant, records[other].slot));
@@ -1012,6 +1017,8 @@ module tpf_ref
     if (l2_rlast) begin
       id_open[slot] = 0;
       id_close[slot] = now;
+      if (debug)
+        $display("RLAST slot %0d at %0d", slot, now);
     end
   endfunction
 
@@ -1060,10 +1067,14 @@ module tpf_ref
       l2_release = now;
     end
     if (!mbist_high && mbist_mode) begin
+      if (debug)
+        $display("mbist_mode rise at %0d", now);
       mbist_high = 1;
       mbist_rise = now;
     end
     if (mbist_high && !mbist_mode) begin
+      if (debug)
+        $display("mbist_mode fall at %0d", now);
       mbist_high = 0;
       mbist_fall = now;
       clear_residency(now, now + RESET_IN);
@@ -1107,8 +1118,14 @@ module tpf_ref
 
     if (started && !core_low && !mbist_high && now == core_release + 270 && mbist_fall + SWEEP + 16 < now && req_ready != 4'hf)
       fail($sformatf("request ports %b not ready 270 cycles after reset", req_ready));
+    // The acceptance bound holds once the ports have opened after a reset or MBIST;
+    // how long an MBIST exit waits for open bursts is not bounded.
+    if (core_low || mbist_high)
+      ports_opened = 0;
+    else if (req_ready == 4'hf)
+      ports_opened = 1;
     for (int p = 0; p < 4; p++) begin
-      if (evt_valid[p] && !evt_ready[p] && l2_arready && started && !core_disturbed(now - 40, now))
+      if (evt_valid[p] && !evt_ready[p] && l2_arready && started && ports_opened && !core_disturbed(now - 40, now))
         event_wait[p]++;
       else
         event_wait[p] = 0;

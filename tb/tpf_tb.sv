@@ -1212,11 +1212,11 @@ module tpf_tb;
     request_percent = 80;
     event_percent = 40;
     acquire_percent = 5;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       traffic_on = 1;
-      hot_bank = round == 1 ? 2 : -1;
+      hot_bank = round == 2 ? 2 : -1;
       step(300);
-      if (round == 2)
+      if (round == 3)
         u_l2.ready_hold_low = 1;
       step(10);
       traffic_on = 0;
@@ -1229,11 +1229,20 @@ module tpf_tb;
       for (int p = 0; p < 4; p++)
         evt_queue[p] = {};
       acquired = {};
+      if (round == 1) begin
+        if (u_ref.open_bursts() == 0)
+          fail("no burst open when mbist_mode falls early");
+        mbist_mode = 0;
+        wait_ready(3000);
+        reg_expect(REG_BIST_STATUS, 32'h1);
+        drain();
+        continue;
+      end
       while (u_ref.outstanding_total() != 0 || u_ref.open_bursts() != 0 || l2_arvalid)
         step();
       step(100);
       reg_read(REG_BIST_STATUS, value);
-      if (round < 2) begin
+      if (round != 3) begin
         int waited;
         waited = 0;
         while (!bist_done && waited < 20000) begin
@@ -1249,7 +1258,7 @@ module tpf_tb;
       mbist_mode = 0;
       held_accesses();
       wait_ready();
-      if (round == 2)
+      if (round == 3)
         reg_expect(REG_BIST_STATUS, 0);
       drain();
       for (int p = 0; p < 4; p++)
@@ -1341,6 +1350,27 @@ module tpf_tb;
     pulse_resets(1, 0, 0, 4, 0);
     wait_ready();
     reg_expect(REG_BIST_STATUS, 0);
+
+    // a core reset stops a march, and a new one runs after the sweep
+    tpf_sram_fault::add_fault(17, 99, 5, 1);
+    mbist_mode = 1;
+    step(1200);
+    pulse_resets(1, 0, 0, 4, 0);
+    step(300);
+    begin
+      int waited;
+      waited = 0;
+      while (!bist_done && waited < 4000) begin
+        step();
+        waited++;
+      end
+    end
+    if (!bist_done || !bist_fail)
+      fail($sformatf("march after a core reset in MBIST: done %0b fail %0b", bist_done, bist_fail));
+    reg_expect(REG_BIST_STATUS, 32'h3 | (32'(17) << 8) | (32'(99) << 16));
+    mbist_mode = 0;
+    tpf_sram_fault::clear_faults();
+    wait_ready();
   endtask
 
   // REGISTER MAP AND STATISTICS
@@ -1434,6 +1464,28 @@ module tpf_tb;
       reg_write(8'(address), 0);
     end
     check_stats();
+    release_all();
+    check_stats();
+
+    // test_mode bypasses the reset synchronisers; it opens every clock gate as
+    // well, so it is raised only while the core is held in reset
+    rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 1;
+    step(2);
+    if (req_ready != 0 || evt_ready != 0 || reg_ack !== 0)
+      fail("ready or acknowledge high two cycles into a reset with test_mode");
+    step(4);
+    test_mode = 0;
+    step(4);
+    rst_n = 1;
+    reg_rst_n = 1;
+    wait_ready();
+    reg_expect(REG_THRESHOLD, 16);
+    set_threshold(2);
+    traffic_on = 1;
+    step(600);
+    traffic_on = 0;
     release_all();
     check_stats();
   endtask
