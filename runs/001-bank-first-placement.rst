@@ -32,15 +32,23 @@ about 48 um of logic west of the row and 8 um above it.
 Results
 -------
 
-=========================  ===========  ==========
-figure                     func         mbist
-=========================  ===========  ==========
-setup WNS, slow            +11.9 ps     +11.9 ps
-setup TNS, slow            0            0
-hold WNS, fast             -15.5 ps     -15.5 ps
-utilisation (cells+SRAM)   57%          57%
-global route overflow      0            (not run)
-=========================  ===========  ==========
+The second column is the rerun after the fixes below (supplies connected after
+placement, and ``scan_en`` given the whole cycle in the implementation mode).
+Func and mbist gave the same figures, since the bank has no mode pin of its
+own.
+
+============================  ============  ============
+figure                        first run     after fixes
+============================  ============  ============
+setup WNS, slow, func/mbist   +11.9 ps      +10.5 ps
+setup TNS, slow               0             0
+hold WNS, fast (ideal clock)  -15.5 ps      -14.7 ps
+utilisation (cells+SRAM)      57%           57%
+global route usage            16.7%         16.7%
+global route overflow         0             0
+SLVT share of cells           not taken     20.3%
+check_floorplan               5 failures    pass
+============================  ============  ============
 
 The worst path runs from ``grant_port[0]`` through the queue's pop logic to
 ``g_port[2].u_queue/count[4]``, 335 ps of the 400 ps inside budget::
@@ -64,7 +72,7 @@ Faults found
 The port buffers and the repair cells added during placement had no supply
 connection, because ORFS connects supplies only when the grid is built. A
 ``global_connect`` after detailed placement (``flow/tpf_bank/place.tcl``)
-fixes it. The run of the early sign-off with a trial configuration passed lock,
+fixes it. The second fix came from the first clock tree (run 002). The run of the early sign-off with a trial configuration passed lock,
 placement (taps), exceptions, constrained and sdc once the configuration gave
 the ports' driver, load and shift budgets.
 

@@ -5,9 +5,10 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # Each SRAM is put back on the ungated register tree, on the buffer output
-# nearest to it whose slow-corner arrival lies about 40 ps ahead of the mean
-# register arrival. The early clock eases hold at the SRAM inputs and gives
-# the read path the same time.
+# nearest to it whose slow-corner arrival lies 50 to 80 ps ahead of the mean
+# register arrival. The SRAM inputs need 50 ps of hold at every corner, and
+# at 30 ps ahead the hold repair on the 139 inputs of each SRAM ran out of
+# buffers (RSZ-0060). The read path gains the same time.
 proc ungated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -38,15 +39,15 @@ foreach inst [$block getInsts] {
   lappend buffers [list $net {*}[$inst getLocation] [expr {$mean - [sta::time_sta_ui $arrival]}]]
 }
 
-# Tree stages lie about 30 ps apart, so the window is wider than the aim.
+# Tree stages lie about 30 ps apart
 set candidates {}
 foreach buffer $buffers {
-  if {[lindex $buffer 3] >= 20 && [lindex $buffer 3] <= 70} {
+  if {[lindex $buffer 3] >= 50 && [lindex $buffer 3] <= 80} {
     lappend candidates $buffer
   }
 }
 if {![llength $candidates]} {
-  error "no ungated clock buffer 20 to 70 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
+  error "no ungated clock buffer 50 to 80 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
 }
 
 foreach iterm $::sram_clock_pins {
