@@ -44,8 +44,8 @@ module tpf_ref
 );
 
   // TIMING FREEDOM
-  // Where the specification fixes a cycle the model is exact; elsewhere it
-  // accepts either outcome inside these windows (cycles).
+  // Either outcome is accepted inside these windows of cycles; fixed timing is
+  // checked to the cycle.
   localparam int INF = 32'h3fff_ffff;
   localparam int NODE_LATENCY = 6;       // uncontended request to return
   localparam int NODE_LIMIT = 8;

@@ -923,7 +923,7 @@ module tpf_tb;
       fail("no fill error counted");
   endtask
 
-  // R2-1 AND THE SECOND REVIEW: CORE RESET WITH BURSTS OPEN
+  // R2-1: CORE RESET WITH BURSTS OPEN
   task automatic test_bursts_reset();
     int treelets [$];
     set_threshold(1);
