@@ -65,7 +65,8 @@
       "+test=mbist",
       "+test=bist",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"
