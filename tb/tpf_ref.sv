@@ -175,6 +175,7 @@ module tpf_ref
   endfunction
 
   request_t outstanding [4][int];
+  request_t reset_dropped [$];
   int order [4][4][$];
   int pending_acquires [int];            // acquires on a treelet not yet returned
 
@@ -848,6 +849,10 @@ module tpf_ref
           idle = 0;
         if (reads_before_pending(records[other].treelet, eviction.grant + 1))
           idle = 0;
+        foreach (reset_dropped[j])
+          if (reset_dropped[j].treelet == records[other].treelet && reset_dropped[j].handshake + 1 < eviction.grant
+              && reset_dropped[j].handshake + 1 >= records[other].last_beat)
+            idle = 0;
         if (idle && debug)
           $display("older slot %0d: treelet %0h grant %0d last beat %0d acquires %p good releases %p hits %p returns %p", records[other].slot,
                    records[other].treelet, records[other].grant, records[other].last_beat, records[other].acquire_lookups,
@@ -1095,6 +1100,7 @@ module tpf_ref
         foreach (dropped[i]) begin
           if (outstanding[p][dropped[i]].acquire)
             pending_acquires[outstanding[p][dropped[i]].treelet]--;
+          reset_dropped.push_back(outstanding[p][dropped[i]]);
           outstanding[p].delete(dropped[i]);
         end
         for (int b = 0; b < 4; b++)
