@@ -34,6 +34,20 @@ if {$::env(REPORT_TREE)} {
   }
 }
 
+if {$::env(REPORT_TREE)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins [$inst getName]/clk] {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $corners {
+          puts [format "REPORT %s clock %s %.1f ps, %.1f ps ahead of the mean" [$inst getName] $corner \
+            [expr {$time * 1e12}] [expr {[mean_clock_arrival $clock $corner] - [sta::time_sta_ui $time]}]]
+        }
+      }
+    }
+  }
+}
+
 set counts {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

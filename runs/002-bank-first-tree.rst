@@ -61,17 +61,28 @@ data inputs::
     5070 | ... | -31.688 | -10144.170 | u_sram/g_macro[3].u_sram/wd_in[124]
     [ERROR RSZ-0060] Max buffer count reached.
 
-The window for the SRAM clock tap was then moved to 50 to 80 ps ahead of the
-mean, still inside the skew cap of 100 ps.
+Moving the tap to 50 to 80 ps ahead did not help: all four SRAMs landed on the
+top net of the register tree, and the estimate gave the long wire to each
+SRAM pin 101 ps at FF, so the SRAMs were clocked late and hold at their data
+inputs read -82 ps. Each SRAM now gets a BUFx24 of its own beside its clock
+pin, fed from an ungated tree buffer 60 to 100 ps ahead of the mean, and the
+hold repair may use buffers up to 40% of the instances.
 
-=============================  ==================  ==================
-figure                         first tree          SRAMs re-hung
-=============================  ==================  ==================
-setup WNS after repair         -76.5 ps            stopped (RSZ-0060)
-setup TNS after repair         -2,400 ps           stopped
-hold buffers                   10,085              2,694 when stopped
-insertion at SS (registers)    255 to 355 ps       not measured
-=============================  ==================  ==================
+=============================  ===============  ===============  ===============
+figure                         first tree       SRAMs re-hung    own SRAM buffer
+=============================  ===============  ===============  ===============
+setup WNS after repair, SS     -76.5 ps         stopped          -68.9 ps
+setup TNS after repair, SS     -2,400 ps        (RSZ-0060)       -2,127 ps
+hold WNS, SS / FF              not taken        stopped          +15.6 / +8.9 ps
+hold buffers                   10,085           2,694 (cap)      1,556
+insertion at SS                255 to 355 ps    not taken        288 to 352 ps
+insertion at FF                148 to 224 ps    not taken        167 to 213 ps
+SRAM clock ahead of mean, SS   own macro tree   21 ps (target)   29 to 38 ps
+utilisation                    not taken        not taken        62%
+=============================  ===============  ===============  ===============
+
+The 64 endpoints still failing setup are the clock gate enables fed from
+ports, at about -70 ps each.
 
 Open
 ----

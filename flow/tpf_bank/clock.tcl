@@ -4,11 +4,12 @@ source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# Each SRAM is put back on the ungated register tree, on the buffer output
-# nearest to it whose slow-corner arrival lies 50 to 80 ps ahead of the mean
-# register arrival. The SRAM inputs need 50 ps of hold at every corner, and
-# at 30 ps ahead the hold repair on the 139 inputs of each SRAM ran out of
-# buffers (RSZ-0060). The read path gains the same time.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from an ungated
+# tree buffer whose slow-corner arrival lies 60 to 100 ps ahead of the mean
+# register arrival, so that the SRAM is clocked about 50 ps early. The SRAM
+# inputs need 50 ps of hold at every corner, which at 20 ps ahead ran the hold
+# repair out of buffers (RSZ-0060). Hung straight on a tree net, a pin far from
+# its driver added 100 ps of wire.
 proc ungated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -29,27 +30,24 @@ proc ungated {net} {
 }
 
 set mean [mean_clock_arrival clk slow]
-set buffers {}
+set candidates {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $net]} continue
   set pin [get_pins [$inst getName]/Y]
   set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-  lappend buffers [list $net {*}[$inst getLocation] [expr {$mean - [sta::time_sta_ui $arrival]}]]
-}
-
-# Tree stages lie about 30 ps apart
-set candidates {}
-foreach buffer $buffers {
-  if {[lindex $buffer 3] >= 50 && [lindex $buffer 3] <= 80} {
-    lappend candidates $buffer
+  set lead [expr {$mean - [sta::time_sta_ui $arrival]}]
+  if {$lead >= 60 && $lead <= 100} {
+    lappend candidates [list $net {*}[$inst getLocation] $lead]
   }
 }
 if {![llength $candidates]} {
-  error "no ungated clock buffer 50 to 80 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
+  error "no ungated clock buffer 60 to 100 ps ahead of the mean register arrival ([format %.1f $mean] ps)"
 }
 
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set index 0
 foreach iterm $::sram_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -64,9 +62,25 @@ foreach iterm $::sram_clock_pins {
       set best_lead $lead
     }
   }
-  $iterm connect $best
-  puts [format "%s clocked from %s, %.1f ps ahead of the mean" [[$iterm getInst] getName] [$best getName] $best_lead]
+
+  set sram [$iterm getInst]
+  set macro_box [$sram getBBox]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  set buffer_x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $x - $step : $x + $step}]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set local [odb::dbNet_create $block "sram_clock_$index"]
+  $local setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $local
+  $iterm connect $local
+  puts [format "%s clocked from %s, its driver %.1f ps ahead of the mean" [$sram getName] [$best getName] $best_lead]
+  incr index
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC counts port delays from the mean register arrival, which exists only
@@ -75,7 +89,9 @@ source $::env(TPF_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Port inputs carry no minimum delay and the gated registers sit late in the
+# tree, so hold takes about one buffer in three cells, over the default cap.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
