@@ -306,8 +306,8 @@ Requests that meet
    * - statistic written while counting
      - The write clears it. Events of the clearing cycle are counted after the clear.
    * - register access against a core reset
-     - A write carried out before or during the reset is carried out again after it. A read
-       returns the value of its access, before the reset or after it.
+     - A write whose transfer has not ended is carried out again after the reset, as given under
+       Register port. A read returns the value of its access, before the reset or after it.
    * - register access against ``reg_rst_n``
      - The transfer is abandoned. A write that the clk side has sampled stays applied, otherwise it
        is lost.
@@ -326,8 +326,12 @@ low.
   the first edge that sees ``reg_req``.
 * A new ``reg_req`` may rise in the cycle after ``reg_ack`` falls. The block starts it once the last
   acknowledge has fallen on the clk side, about three ``reg_clk`` cycles later.
-* The clk side does nothing while the core is in reset, so ``reg_ack`` waits until the core reset
-  ends. Registers are accessible during the counter sweep and MBIST.
+* The clk side does nothing while the core is in reset, so an access not yet acknowledged waits
+  until the core reset ends. A write is carried out after a core reset that is asserted before the
+  ``reg_clk`` edge that samples ``reg_req`` low at the end of its transfer. A reset asserted in the
+  two ``reg_clk`` cycles after that edge may or may not carry it out again, and a later reset clears
+  it like any earlier write. The next transfer starts once the write has been carried out again.
+  Registers are accessible during the counter sweep and MBIST.
 * Configuration and statistics live on ``clk`` and are reset by the core reset. Statistics are 32
   bits, wrap, and are written with any value to clear them. A read taken in traffic may miss the
   events of the last three ``clk`` cycles. It is exact once the block has been idle for 8 cycles.

@@ -11,6 +11,7 @@ module tpf_regfile
   input  logic [7:0]               held_addr,
   input  logic [31:0]              held_wdata,
   output logic                     core_ack,
+  output logic                     core_intact,
   output logic [31:0]              held_rdata,
 
   // CONFIGURATION
@@ -65,7 +66,6 @@ module tpf_regfile
   logic sample;
   logic pending;
   logic decoded;
-  logic replay;
   logic access;
   logic we_q;
   logic [7:0] addr_q;
@@ -74,7 +74,7 @@ module tpf_regfile
   logic [SELECTS-1:0] write;
 
   assign sample = !rst && req_sync && !core_ack && !pending && !decoded;
-  assign access = !rst && (decoded || replay);
+  assign access = !rst && decoded;
 
   always_ff @(posedge clk) begin
     if (sample) begin
@@ -109,23 +109,33 @@ module tpf_regfile
     end
   end
 
-  // The acknowledge is cleared by the falling request and not by rst. A core reset therefore never
-  // shortens an acknowledge that the reg_clk side may be sampling, and held_rdata stays stable under it.
+  // ACKNOWLEDGE
+  // Not cleared by rst, so a core reset never cuts short an acknowledge that the reg_clk side may
+  // be sampling. It falls three cycles after the request, by which time a core reset asserted
+  // before the request fell has cleared core_intact.
+  logic [1:0] req_history;
+  logic released;
+
   always_ff @(posedge clk) begin
-    if (!req_sync) begin
+    req_history <= {req_history[0], req_sync};
+  end
+
+  assign released = !req_sync && req_history == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (released) begin
       core_ack <= 1'b0;
-    end else if (decoded && !rst) begin
+    end else if (access && req_sync) begin
       core_ack <= 1'b1;
     end
   end
 
-  // A write acknowledged on this side but not yet seen by the reg_clk side is applied again after a
-  // core reset, so every transfer that meets the reset takes effect after it.
+  // Low when a core reset came after the last access, so the reg_clk side asks for the write again.
   always_ff @(posedge clk) begin
     if (rst) begin
-      replay <= core_ack && req_sync;
+      core_intact <= 1'b0;
     end else if (access) begin
-      replay <= 1'b0;
+      core_intact <= 1'b1;
     end
   end
 
@@ -248,9 +258,9 @@ module tpf_regfile
     end
   end
 
-  // Loaded only by a first access, never by a replay or a reset, because the reg_clk side samples it.
+  // Loaded only while the acknowledge is low, so it holds still while the reg_clk side samples it.
   always_ff @(posedge clk) begin
-    if (decoded && !rst) begin
+    if (access) begin
       held_rdata <= read_value;
     end
   end

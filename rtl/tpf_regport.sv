@@ -37,26 +37,28 @@ module tpf_regport
 
   logic        core_req;
   logic        core_ack;
+  logic        core_intact;
   logic        held_we;
   logic [7:0]  held_addr;
   logic [31:0] held_wdata;
   logic [31:0] held_rdata;
 
   tpf_regport_reg u_reg (
-    .reg_clk    (reg_clk),
-    .reg_rst    (reg_rst),
-    .reg_req    (reg_req),
-    .reg_ack    (reg_ack),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata),
-    .core_req   (core_req),
-    .held_we    (held_we),
-    .held_addr  (held_addr),
-    .held_wdata (held_wdata),
-    .core_ack   (core_ack),
-    .held_rdata (held_rdata)
+    .reg_clk     (reg_clk),
+    .reg_rst     (reg_rst),
+    .reg_req     (reg_req),
+    .reg_ack     (reg_ack),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata),
+    .core_req    (core_req),
+    .held_we     (held_we),
+    .held_addr   (held_addr),
+    .held_wdata  (held_wdata),
+    .core_ack    (core_ack),
+    .core_intact (core_intact),
+    .held_rdata  (held_rdata)
   );
 
   tpf_regfile u_file (
@@ -67,6 +69,7 @@ module tpf_regport
     .held_addr         (held_addr),
     .held_wdata        (held_wdata),
     .core_ack          (core_ack),
+    .core_intact       (core_intact),
     .held_rdata        (held_rdata),
     .cfg_enable        (cfg_enable),
     .cfg_threshold     (cfg_threshold),
