@@ -2,7 +2,8 @@
 
 | run | cycle | what the bench sees | rule |
 |---|---|---|---|
-| test=resets (every seed) | 12988 at seed=3 | A THRESHOLD write of 73 is requested at cycle 12678 and applied. The core reset (12690 to 12694) clears it, and the acknowledge at 12698 ends the transfer without carrying the write out again, so THRESHOLD reads 16. Seen for resets 15 to 24 ns into the write. | A write carried out before or during a core reset is carried out again after it. |
+
+Resolved: a THRESHOLD write that met a core reset (test=resets, every seed) was lost; the register port now carries such a write out after the reset.
 
 Resolved: the eviction at cycle 7376 of test=resets seed=4 was a bench error. The core reset sampled at 7378 dropped a hit read of slot 29 looked up at 7375, so slot 29 was not evictable at the grant and slot 1 was the right victim; the reference model now keeps the requests that a reset drops when it judges older slots.
 
