@@ -82,7 +82,7 @@ module tpf_bank
   assign in_entry[3] = {req3_miss, req3_slot, req3_line, req3_tag};
 
   // QUEUES
-  // A grant to an empty queue takes the incoming entry, which is then not written.
+  // A grant to an empty queue takes the incoming entry, which is then not pushed.
   logic [PORTS-1:0]              granted;
   logic [PORTS-1:0]              empty;
   logic [PORTS-1:0][ENTRY_W-1:0] head;
@@ -96,7 +96,7 @@ module tpf_bank
     ) u_queue (
       .clk        (clk),
       .rst        (rst),
-      .test_mode  (test_mode),
+      .write      (in_valid[p]),
       .push       (in_valid[p] && !(granted[p] && empty[p])),
       .push_entry (in_entry[p]),
       .pop        (granted[p] && !empty[p]),
@@ -149,7 +149,6 @@ module tpf_bank
   logic [1:0]        access_port;
   logic [SLOT_W-1:0] access_slot;
   logic [TAG_W-1:0]  access_tag;
-  logic              grant_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,18 +162,15 @@ module tpf_bank
     end
   end
 
-  tpf_clock_gate u_grant_gate (
-    .clk         (clk),
-    .enable      (grant_valid),
-    .test_enable (test_mode),
-    .gclk        (grant_clk)
-  );
-
-  always_ff @(posedge grant_clk) begin
-    address_hit <= !read_miss;
-    address_port <= grant_port;
-    address_slot <= read_slot;
-    address_tag <= read_tag;
+  // The grant comes from a port, so its registers hold by a data enable rather than a clock
+  // gate, whose early clock pin would leave too little of the port budget.
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      address_hit <= !read_miss;
+      address_port <= grant_port;
+      address_slot <= read_slot;
+      address_tag <= read_tag;
+    end
   end
 
   always_ff @(posedge clk) begin

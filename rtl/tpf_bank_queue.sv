@@ -1,4 +1,4 @@
-// Request queue of one port in one bank, a circular buffer of clock-gated entries.
+// Request queue of one port in one bank, a circular buffer of entries with data enables.
 module tpf_bank_queue
   import tpf_pkg::*;
 #(
@@ -7,8 +7,7 @@ module tpf_bank_queue
 (
   input  logic             clk,
   input  logic             rst,
-  input  logic             test_mode,
-
+  input  logic             write,            // store push_entry at the write pointer
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   input  logic             pop,
@@ -47,20 +46,16 @@ module tpf_bank_queue
   assign empty = (count == '0);
 
   // ENTRIES
-  // Each entry sits behind its own clock gate, which costs one cell instead of a hold mux per bit.
+  // An entry is written whenever its port presents a request, even one that the grant takes
+  // straight past an empty queue, so that the enable does not wait for the grant inputs.
+  // The pointer does not advance then, and the entry it overwrites is free.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-    logic             entry_clk;
     logic [WIDTH-1:0] stored;
 
-    tpf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push && write_ptr == PTR_W'(i)),
-      .test_enable (test_mode),
-      .gclk        (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= push_entry;
+    always_ff @(posedge clk) begin
+      if (write && write_ptr == PTR_W'(i)) begin
+        stored <= push_entry;
+      end
     end
 
     assign entries[i] = stored;
@@ -69,6 +64,7 @@ module tpf_bank_queue
   assign head = entries[read_ptr];
 
   // CHECKS
+  push_without_write: assert property (@(posedge clk) disable iff (rst) !(push && !write));
   overflow: assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == OCC_W'(QUEUE_DEPTH)));
   underflow: assert property (@(posedge clk) disable iff (rst) !(pop && empty));
 

@@ -78,7 +78,6 @@ module tpf_bank_sram
     logic                 we_reg;
     logic [7:0]           addr_reg;
     logic [SRAM_BITS-1:0] wdata_reg;
-    logic                 write_clk;
 
     logic                 ce_pin;
     logic                 we_pin;
@@ -107,15 +106,13 @@ module tpf_bank_sram
       addr_reg <= addr;
     end
 
-    tpf_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (ce && we),
-      .test_enable (test_mode),
-      .gclk        (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      wdata_reg <= wdata[k*SRAM_BITS +: SRAM_BITS];
+    // The write enable comes from a port, so the data register holds by a data enable. It uses
+    // we alone to keep the read-side ce logic off the select of 128 muxes, and a load without
+    // ce is harmless because the pin writes only with ce_reg.
+    always_ff @(posedge clk) begin
+      if (we) begin
+        wdata_reg <= wdata[k*SRAM_BITS +: SRAM_BITS];
+      end
     end
 
     // test mux, the only cell between register and pin
@@ -135,6 +132,7 @@ module tpf_bank_sram
 
     // read staging
     // The macro drives X after a cycle without a read, so the staging register loads only after a read.
+    // Its gate enable is a register of its own and has the whole cycle.
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
