@@ -43,15 +43,21 @@ Top (``tpf``):
   no two banks return to one port in a cycle, it needs no arbitration or buffer.
 * Counter table. 1,024 direct-mapped entries (valid, tag ``treelet[21:10]``, 16-bit count) in four
   256x32 SRAMs, one per ``treelet[1:0]``. Each SRAM has its own read-modify-write pipeline with
-  forwarding, so back-to-back updates of one entry see each other, and one pending slot request.
+  forwarding, so back-to-back updates of one entry see each other. Each pipeline holds one pending
+  slot request and a hold register for a crossing that finds the pending request still waiting, so
+  up to eight slot requests can wait. CONTROL.ENABLE acts at the threshold compare only.
 * Event input. At most one event a cycle over the four ports, round-robin, with ``evt_ready`` paced
-  per counter SRAM and by the slot requests already waiting.
+  per counter SRAM and by the slot requests already waiting. A counter SRAM takes at most 2 QUEUE
+  events in 5 cycles and a port at most one event every 2 cycles. The pacing keeps every event at a
+  fixed latency to its compare, which the fetch latency bound needs.
 * Fetch and eviction. One slot grant a cycle, round-robin over the four counter pipelines, while
-  the AR stage has room. The evictable vector is registered from the table's next state.
+  the second entry of the AR stage is empty. The evictable vector is registered from the table's
+  next state.
 * Fill path. The fill register takes each R beat and writes it to bank ``line[1:0]`` on a 512-bit
   bus shared by all banks, with one write strobe per bank.
-* L2 link. The AR register, an open-burst flag per ID and a stale flag per ID for bursts that
-  outlive a core reset. It has its own reset.
+* L2 link. A two-entry AR stage, so that a grant never waits on ARREADY in its own cycle, an
+  open-burst flag per ID and a stale flag per ID for bursts that outlive a core reset. It has its
+  own reset.
 * Mode control (reset sweep, MBIST drain and exit), the BIST controller, the register port and the
   statistics.
 
@@ -67,10 +73,52 @@ Bank (``tpf_bank``):
 * BIST collar. Registers for the 16 BIST signals, one 2:1 mux at each SRAM input after the
   functional register, and the compare on the staging registers.
 
-Planned sizes. The specification estimates 22,000 cells per bank and 18,000 at the top. A count of
-the top's units gives more (the lookup alone is 5,632 XNORs and 2,304 tree gates, the crossbar
-4,272 mux cells, the strip registers 2,136 flops and the residency table about 1,600 flops), so we
-plan the top at 30,000 to 40,000 cells. The first synthesis corrects these figures.
+Sizes
+-----
+
+The specification estimates 22,000 cells per bank and 18,000 at the top. The first synthesis in
+the flow (ASAP7, ``make tpf_bank-synth``) gave the bank 9,395 cells at ``QUEUE_DEPTH`` 16, with
+1,455 in each queue, 2,835 in the SRAM wrapper and 3,084 flops. The planned bank size of 22,000
+was far above what the function needs. We neither pad the bank nor cut function to meet the
+estimate, and the figures below replace the planned ones.
+
+Generic synthesis of the bank (yosys and abc without the kit) gave 3,532, 4,567 and 6,685 cells at
+``QUEUE_DEPTH`` 4, 8 and 16, so 16, the largest accepted depth, comes nearest
+the estimate. It is the chosen depth and the default in ``tpf_pkg``.
+
+The bank's queue entries were first behind clock gates, and the gate enables fed from the bank's
+request ports missed setup after the clock tree (run record "Bank, first clock trees"). The
+entries, the grant registers and the SRAM write data now load through plain data enables, which
+adds roughly one cell per register bit that lost its gate. The bank's count with data enables
+follows from the next run record.
+
+With the banks as black boxes the top's own logic mapped to about 35,200 cells, against the
+specification's 18,000 and our planned 30,000 to 40,000:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - cells
+   * - residency table, with lookups and victim choice
+     - about 16,600
+   * - request path
+     - about 8,400
+   * - of which the return crossbar
+     - about 4,500
+   * - counter table
+     - about 3,800
+   * - register port
+     - about 1,840
+   * - L2 link
+     - about 1,270
+   * - fill path
+     - about 840
+   * - BIST controller
+     - about 400
+   * - other units (by difference)
+     - about 2,000
 
 .. list-table::
    :header-rows: 1
@@ -81,19 +129,22 @@ plan the top at 30,000 to 40,000 cells. The first synthesis corrects these figur
      - measured at first synthesis
    * - bank cells
      - 22,000
-     - pending
+     - 9,395 with gated queue entries, the count with data enables follows
    * - top cells (without banks)
      - 30,000 to 40,000
-     - pending
+     - about 35,200
    * - ``QUEUE_DEPTH``
      - 8 (accepted 4 to 16)
-     - pending
+     - 16
    * - bank flops
      - about 3,000 at depth 8
-     - pending
+     - 3,084 at depth 16
    * - top flops
      - about 6,000
-     - pending
+     - not yet taken
+   * - bank outline
+     - 150 x 102 um
+     - 138.8 x 94.2 um
 
 Pipelines
 ---------
@@ -187,8 +238,8 @@ block M1 to M4. Their only timing views are typical, so we derate them by 10% an
 that rests on them as an estimate. Their 50 ps hold at every corner would need delay on each input.
 We clock the SRAMs 30 to 50 ps ahead of their registers, within the skew cap, to avoid most hold
 buffers. The kit's model drives read data to X when ``ce_in`` is low, so read data is used only in
-the cycle after the read. Macro instances are ``u_bank<b>/u_sram/u_sram<k>`` and
-``u_counter_sram<k>/u_sram``.
+the cycle after the read. The line SRAMs are ``u_bank<b>/u_sram/g_macro[k].u_sram``, where k is
+the 128-bit lane, and the counter SRAMs are ``u_counter/g_pipe[k].u_sram/u_sram``.
 
 Clocks, resets and modes
 ------------------------
@@ -217,8 +268,8 @@ Clocks, resets and modes
   asserted asynchronously and each is synchronised in its own domain by ``tpf_reset_sync``, with a
   ``test_mode`` bypass. Registers use synchronous resets, because no ASAP7 scan flop has an
   asynchronous one. The banks take their reset from a register in the top.
-* A core reset alone keeps the L2 link, so an AR already valid completes and beats of bursts that
-  were open are accepted and dropped, their IDs closed until RLAST. Only ``l2_rst_n``, asserted with
+* A core reset alone keeps the L2 link, so ARs already granted are still issued and beats of
+  bursts that were open are accepted and dropped, their IDs closed until RLAST. Only ``l2_rst_n``, asserted with
   L2's own reset, forgets open bursts.
 * After a core reset the counter table is cleared by a 256-cycle sweep. No port is ready during the
   reset or the sweep.
@@ -243,8 +294,11 @@ plan with 290 ps, from the ratio of buffer delays between the kit's FF and SS li
   each bank's pin edge) and to the top's registers.
 * Each bank's own insertion, from its clock pin to its registers, comes from its timing model, and
   the top drives each bank pin that much earlier.
-* Rarely loaded registers (residency slots, configuration, fill register, the bank's grant-side
-  registers) sit behind ``tpf_clock_gate``.
+* Rarely loaded registers sit behind ``tpf_clock_gate``: the residency slots, the fill register,
+  the L2 link's beat data and the bank's read staging. The configuration registers use enable
+  muxes, because the register port has no ``test_mode`` input. The bank's queue entries, grant
+  registers and SRAM write data use data enables, because a gate enable fed from a bank port
+  cannot meet the port budget once the gate's clock pin leads the registers by its subtree.
 * Port budgets are checked by our flat-timing script against the absolute agreed arrival at the
   port registers, at both corners, not against the block's own mean arrival.
 
@@ -272,33 +326,38 @@ Test
 Floorplan
 ---------
 
-All sizes below are planned and are corrected from the first synthesis. Utilisation is counted as
+The bank outline is measured from the flow. The top's figures are planned, and the top-level flow
+gives the die and the band height from its global route (pending). Utilisation is counted as
 OpenROAD counts it, with the macros in the used area.
 
 Bank outline:
 
-* Cells: 22,000 at a planned average of 0.118 um2 give 2,600 um2.
+* Cells: 9,395 at first synthesis, 1,350 um2 (0.144 um2 on average).
 * SRAMs: 4 x 16.72 x 84.0 = 5,618 um2.
-* At 54%: (2,600 + 5,618) / 0.54 = 15,220 um2. We draw 150 x 102 um (15,300 um2, 53.7%).
-* The SRAMs stand upright in one row along the outer edge (south in the R0 view), at the end away
-  from the vertical channel. Each pair is mirrored (``u_sram0`` MY, ``u_sram1`` R0, and the same for
-  2 and 3) so that their pins face a shared collar channel of 14 um. Each SRAM's collar holds about
-  138 input registers, 138 muxes, 128 staging flops and the compare, about 130 um2, so a pair
-  fills only 3 um of the 84 um high channel. The rest is for access to the 2 x 267 M4 pins, the
-  1.08 um halos and buffering. The two pairs abut back to back, and the row is 4 x 16.72 + 2 x 14
-  = 95 um wide.
-* The logic lies in the 53 x 102 um region beside the row, next to the channel, and in the 18 um
-  between the row and the pin edge. The cell density outside the SRAMs is about 27%, which leaves
-  room for ``QUEUE_DEPTH`` 16 (about 930 more flops).
+* At 54% of the synthesised 6,968 um2 and an aspect ratio of 0.68 the flow draws a core of
+  138.8 x 94.2 um (13,075 um2), against the planned 150 x 102 um. The outline with data-enabled
+  queue entries follows with the bank's count.
+* The SRAMs stand upright in one row on the south edge (R0 view), flush with the east edge, in the
+  order MY, R0, MY, R0 (``g_macro[0]`` to ``g_macro[3]``). Each pair faces its pins into a shared
+  collar channel of 14 um, and the two pairs abut back to back, so the row is 4 x 16.72 + 2 x 14
+  = 95 um wide. Each SRAM's collar holds about 138 input registers, 138 muxes, 128 staging flops and
+  the compare, about 130 um2, so a pair fills only 3 um of the 84 um high channel. The rest is for
+  access to the 2 x 267 M4 pins, the 1.08 um halos and buffering.
+* The logic lies west of the row and in the strip between the row and the pin edge. In the die the
+  east edge of ``u_bank0`` faces the vertical channel, so the SRAM rows, and not the banks' logic,
+  lie next to the channels where the clock trunk runs. The top's first placement shows whether this
+  costs the trunk or the bank ports anything.
 * Pins: about 1,210 (four request groups of 30, grant 3, fill 521, return 541, BIST 16, scan and
   test 10, clock and reset 2), all on the north edge in the R0 view, on M3 and M5. At every other
-  track the 150 um edge offers about 3,600 places.
+  track the 139 um edge offers about 3,300 places.
 
 Top die:
 
-* Width: 2 x 150 + 12 = 312 um, with a plain vertical channel of 12 um between the banks of each
-  row.
-* Height: 2 x 102 + 100 (band) + 12 (south strip) = 316 um. The die is about 312 x 316 um.
+* Width: two banks and a plain vertical channel of 12 um between the banks of each row, planned
+  as 2 x 150 + 12 = 312 um.
+* Height: two banks, the band and the south strip of 12 um, planned as 2 x 102 + 100 + 12 = 316 um.
+* The die closes on the banks as placed. Its size and the band height from the first global route
+  are pending from the top-level flow.
 * ``u_bank0`` is south-west (R0), ``u_bank1`` south-east (MY), ``u_bank2`` north-west (MX) and
   ``u_bank3`` north-east (R180). Every bank's pins face the central band, the four SRAM rows lie
   along the north and south edges away from each other and from the crossbar, and the banks' logic
@@ -317,12 +376,12 @@ run east-west across the band, and M2 serves the band's own cells.
 * At 70% of them: 2,136 wires need 84 um and 2,648 wires need 104 um.
 * We draw 100 um (3,650 tracks). The crossbar uses 59% and the worst case with the fill bus 73%. The
   first global route of the top checks it, and the band grows before the banks shrink.
-* Cells do not set the band: 30,000 to 40,000 top cells (3,500 to 4,700 um2) and the four counter
-  SRAMs (1,404 um2) fill 16 to 20% of its 31,200 um2.
+* Cells do not set the band: about 35,200 top cells (4,150 to 5,070 um2 at 0.118 to 0.144 um2 a
+  cell) and the four counter SRAMs (1,404 um2) fill 18 to 21% of its planned 31,200 um2.
 * The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar,
-  counter table, fetch, BIST and, at its west end, the register port. ``u_counter_sram0`` and ``1``
-  stand in a column west of the crossbar (MY, pins facing east) and ``u_counter_sram2`` and ``3`` in
-  a column east of it (R0, pins facing west), 84 um of the 100 um height.
+  counter table, fetch, BIST and, at its west end, the register port. The counter SRAMs
+  ``u_counter/g_pipe[k].u_sram/u_sram`` of pipelines 0 and 1 stand west of the crossbar and those of
+  pipelines 2 and 3 east of it.
 
 South strip. It holds the four ports' return registers (2,136 flops, about 780 um2) and the pin
 buffers in 312 x 12 um (3,744 um2, 21% before buffering), so each return leaves from a register next
@@ -395,8 +454,9 @@ Sign-off set-up
   top's levels check needs the bank's pass on the same GDS and RTL.
 * Modes ``func``, ``mbist`` and ``shift`` with clocks ``clk`` and ``reg_clk``.
 * Bank: ``cells`` = 44,000, top layer M6, IR 0.5%. Top: ``cells`` = 36,000, top layer M7, supply up
-  to M9, IR 2.5%. Each ceiling is twice the specification's estimate, and our planned counts are
-  tracked against it.
+  to M9, IR 2.5%. Each setting is twice the specification's estimate, and the size check allows
+  1.5 times it in the synthesised netlist. The measured counts (bank 9,395 at first synthesis, top
+  about 35,200) lie well inside.
 * The top's workload run prints ``FIGURE bytes_per_cycle``, ``FIGURE node_latency_cycles`` and
   ``FIGURE fetch_latency_cycles``, held to at least 256, at most 8 and at most 8. Bytes per cycle
   counts returned bytes over a steady window of at least 1,000 cycles in which every port requests
@@ -408,7 +468,9 @@ Sign-off set-up
   simulation, the BIST signal count, the four-state reset simulation and the floorplan rules.
 * The slot protocol (allocation, fill, failed bursts, references, reads in flight, eviction, core
   reset with bursts open and MBIST entry) is model-checked at two slots, two ports and two treelets
-  by ``make model``. Its results are pending.
+  by ``make model``. All four runs pass, and the three counterexamples that the plan allowed
+  (MC1 to MC3) became rules for the RTL, as given in "Jota-TPF slot protocol model checking",
+  section Counterexamples and decisions.
 
 Risks
 -----
