@@ -186,8 +186,9 @@ row ``{slot, line[4:2]}``. Every accepted request returns exactly once, on its o
 * Order. Returns of one port from one bank come back in request order, hits and misses alike.
   Returns of one port from different banks may come back in any order.
 * Latency. Without contention the return is at the pin in cycle 6 (node latency 6, limit 8). A
-  request waits longer only behind earlier requests of any port to the same bank, or behind a fill
-  write to that bank.
+  request waits longer only behind earlier requests of any port to the same bank, behind a fill
+  write to that bank, or behind an earlier request of the same port to another bank, because a port
+  takes only one return a cycle.
 * Throughput. Each bank reads one line a cycle. With every port requesting every cycle, the four
   ports naming four different banks and no fill, every port is ready every cycle and the block
   returns 256 B a cycle.
@@ -209,8 +210,10 @@ are accepted and have no effect.
   port. A port may therefore see ready without valid in the cycle after a handshake.
 * Pacing. Ready for a QUEUE event is withheld while its counter SRAM (``treelet[1:0]``) already has
   an event that would be ahead of it by more than one, and while the slot requests already waiting
-  could push its first AR past the fetch-latency limit. RELEASE and kinds 2 and 3 are not paced.
-  While ``l2_arready`` is high, an event held valid is accepted within 32 cycles.
+  could push its first AR past the fetch-latency limit. A counter SRAM takes at most 2 QUEUE events
+  per 5 cycles, and a port at most one event every 2 cycles. RELEASE and kinds 2 and 3 are not
+  paced by their SRAM. On an open port with ``l2_arready`` high, an event held valid is accepted
+  within 32 cycles.
 * Counting. The counter entry is ``treelet[9:0]`` (SRAM ``treelet[1:0]``, row ``treelet[9:2]``) and
   its tag is ``treelet[21:10]``. A matching valid entry counts up by one and saturates at 65535. A
   tag mismatch or an invalid entry restarts the entry at count 1 with the new tag. Back-to-back
@@ -226,10 +229,13 @@ are accepted and have no effect.
 Slots, fetch and eviction
 -------------------------
 
-* Slot grant. One slot request is granted per cycle, round-robin over the four counter SRAMs, and
-  only while the AR stage has room. With ``l2_arready`` high the grant is made in the cycle before
-  ``l2_arvalid`` rises for it. While an AR waits for ``l2_arready``, at most one more granted AR
-  waits behind it. The granted entry's count is cleared.
+* Slot grant. One slot request is granted per cycle, round-robin over the four counter SRAMs. The
+  AR stage has two entries, and grants go on while the second is empty. With ``l2_arready`` high
+  the grant is made in the cycle before ``l2_arvalid`` rises for it. While an AR waits for
+  ``l2_arready``, at most one more granted AR waits behind it. The granted entry's count is
+  cleared.
+* Waiting requests. Each counter pipeline holds one pending slot request and one held crossing, so
+  up to eight slot requests can wait.
 * Victim. The lowest-numbered free slot whose ID has no open burst, else the resident slot allocated
   longest ago with zero references and no hit read to return. Filling and failed slots are never
   victims. If there is no victim the request is dropped and the count is kept, so the next QUEUE
@@ -268,8 +274,10 @@ Requests that meet
      - Every update sees the one before it. At most one slot request is raised for the treelet
        until its slot is freed.
    * - QUEUE update of an entry that meets the grant of that entry
-     - An event handshaken within the five cycles before ``l2_arvalid`` rises for that treelet may
-       or may not be counted after the clear. Later events count from zero.
+     - An event handshaken in the grant cycle or in the four cycles before it may or may not be
+       counted after the clear. Later events count from zero. With ``l2_arready`` high the grant
+       is in the cycle before ``l2_arvalid`` rises for that treelet, and behind a waiting AR it is
+       earlier.
    * - request to a slot chosen as victim
      - A lookup in the grant cycle or later misses. With ``l2_arready`` high that is a request
        handshaken two cycles or fewer before ``l2_arvalid`` rises for the new burst, or later.
@@ -298,8 +306,9 @@ Requests that meet
    * - two grants on one slot
      - Never. Consecutive grants take different slots.
    * - CONTROL.ENABLE cleared
-     - Counting goes on. No crossing after the write takes effect raises a request. Slot requests
-       already waiting (at most four) and an AR already valid are still issued.
+     - Counting goes on. ENABLE acts at the threshold compare only, so no crossing after the write
+       takes effect raises a request. Slot requests already waiting (at most eight) are still
+       granted, and ARs already granted are still issued.
    * - THRESHOLD or L2_BASE written in traffic
      - Applies to compares and ARs after the write takes effect. Against events in flight the order
        is free.
@@ -349,7 +358,7 @@ low.
      - CONTROL
      - rw
      - 0x1
-     - bit 0 ENABLE (fetching allowed)
+     - bit 0 ENABLE (crossings raise slot requests)
    * - 0x01
      - THRESHOLD
      - rw
@@ -420,11 +429,13 @@ and the pins act directly.
    * - ``rst_n``
      - Resets every core register except the L2 link. Residency is cleared, requests, returns and
        events in flight are dropped (no return is given for them), configuration takes its reset
-       values and statistics and BIST status read 0. The 256-cycle counter sweep follows. An AR
-       already valid completes its handshake. Beats of bursts open at the reset are accepted and
-       dropped, and their IDs stay closed to allocation until their ``l2_rlast``.
+       values and statistics and BIST status read 0. A register write still in transfer is carried
+       out again after the reset, as given under Register port. The 256-cycle counter sweep follows. ARs
+       already granted are issued and complete their handshake. Beats of bursts open at the reset
+       are accepted and dropped, and their IDs stay closed to allocation until their
+       ``l2_rlast``.
    * - ``l2_rst_n``
-     - Resets the L2 link (AR register, open-burst and stale flags) and the whole core as
+     - Resets the L2 link (AR stage, open-burst and stale flags) and the whole core as
        ``rst_n`` does. ``l2_arvalid`` and ``l2_rready`` are low while it is asserted. It must be
        asserted together with L2's own reset, because bursts open at L2 are forgotten.
    * - ``reg_rst_n``
@@ -453,7 +464,7 @@ MBIST
 -----
 
 A rising ``mbist_mode`` drops every ready within 4 cycles. Slot requests not yet granted are
-dropped, an AR already valid completes, and dispatched reads and open bursts finish, with their
+dropped, ARs already granted complete, and dispatched reads and open bursts finish, with their
 returns and fills as in normal operation. The march then runs and BIST_STATUS.RUNNING is 1.
 
 The march is March C- at 1 GHz on all 20 macros in parallel: up(w0), up(r0,w1), up(r1,w0),
@@ -467,8 +478,10 @@ A falling ``mbist_mode`` stops the march if it still runs, clears the residency 
 counter sweep before any port is ready again. The line SRAMs are not cleared, and no slot is
 resident afterwards.
 
-* ``mbist_mode`` falling before the drain ends: no march runs, the table is cleared, the sweep runs
-  and BIST_STATUS is unchanged.
+* ``mbist_mode`` falling before the drain ends: no march runs, the table is cleared once the drain
+  has ended, the sweep runs and BIST_STATUS is unchanged. The ports stay closed until the last open
+  burst ends, plus the 256-cycle sweep. The open bursts are L2's to finish, so the block sets no
+  bound of its own on the first part.
 * ``mbist_mode`` falling during the march: DONE and FAIL read 0, MACRO and ADDRESS hold the first
   failure seen so far or 0, and the pins stay low.
 * A core reset during MBIST stops the march. If ``mbist_mode`` is still high after the sweep, the
@@ -482,10 +495,10 @@ resident afterwards.
      - macro
      - contents
    * - 4b + k (0 to 15)
-     - bank b (``u_bank<b>``), line SRAM ``u_sram<k>``
-     - data bits 128k+127:128k of every line of the bank
+     - ``u_bank<b>/u_sram/g_macro[k].u_sram``
+     - data bits 128k+127:128k of every line of bank b
    * - 16 + k (16 to 19)
-     - counter SRAM ``u_counter_sram<k>``
+     - ``u_counter/g_pipe[k].u_sram/u_sram``
      - counter entries with ``treelet[1:0]`` = k
 
 Test
