@@ -23,21 +23,21 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        slot from a stale vector.
      - The evictable vector is registered from the table's next state. Lookups in the grant cycle
        treat the victim as a miss.
-     - ``victim_hit``, slot-protocol model
+     - ``victim``, slot-protocol model
    * - R1-2
      - serious
      - QUEUE events on two counter SRAMs cross the threshold in one cycle. One is granted, the other
        is refused and waits for an event that may never come.
      - Each counter pipeline holds one pending request, granted round-robin. Only a missing victim
        drops a request, and the kept count retries at the next QUEUE.
-     - ``crossings``, fetch latency figure
+     - ``crossings``, fetch latency figure (``workload``)
    * - R1-3
      - serious
      - Threshold 1 and two QUEUE events for one absent treelet in one pipeline. The second's lookup
        predates the first's allocation, and the treelet gets two slots.
      - A request whose treelet was given a slot after its lookup is dropped. An assertion checks one
        slot per treelet.
-     - ``threshold_one``, assertion, slot-protocol model
+     - ``crossings`` (threshold 1 at every spacing), assertion, slot-protocol model
    * - R1-4
      - serious
      - Slot 3's burst returns an error on beat 5 and the slot is freed at once. Slot 3 is allocated
@@ -45,15 +45,15 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        25.
      - An error marks the slot failed. A failed slot never hits, drops its remaining beats and is
        freed at RLAST. No slot is allocated while its ID is open.
-     - ``error_reuse``, slot-protocol model
+     - ``errors``, slot-protocol model
    * - R2-1
      - serious
      - A core reset alone while L2 holds an accepted AR for slot 3. After the sweep ID 3 is reused,
        and the old burst fills the new treelet. An ARVALID still waiting for ARREADY is dropped,
        which breaks AXI.
-     - The L2 link keeps running through a core reset. An AR already valid completes, old beats are
-       accepted and dropped, and their IDs stay closed until RLAST.
-     - ``core_reset`` (bursts open, AR stalled), slot-protocol model
+     - The L2 link keeps running through a core reset. ARs already granted are issued, old beats
+       are accepted and dropped, and their IDs stay closed until RLAST.
+     - ``bursts_reset`` (bursts open, AR stalled), slot-protocol model
    * - R1-5
      - moderate
      - A collar register before every SRAM input adds a cycle to the node read, and a fallback when
@@ -68,22 +68,22 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        0, and the slot is evicted with reads queued.
      - The in-flight count is sized from ``QUEUE_DEPTH`` (9 bits at 16), and an assertion guards it
        against wrap.
-     - ``hot_slot`` at depth 16, assertion
+     - ``hot`` (``QUEUE_DEPTH`` 16 is the default), assertion
    * - R2-3
      - serious
      - ``mbist_mode`` rises with slots resident and a fill open. The march overwrites every row, hits
        then return march data, a fill is lost behind the test mux, and the counter table is left
        dirty.
      - Rising ``mbist_mode`` drops every ready and drains reads and bursts first. Falling
-       ``mbist_mode`` clears the residency table and reruns the counter sweep before any port is
-       ready.
+       ``mbist_mode`` clears the residency table once the drain has ended and reruns the counter
+       sweep before any port is ready.
      - ``mbist``
    * - R2-4
      - moderate
      - ARREADY low with the AR register full. The next grant allocates a slot with nowhere to put
        its AR, so a burst is lost and its slot fills forever, or ARADDR changes under ARVALID.
-     - A slot request is granted only while the AR register is free.
-     - ``arready_low``
+     - The AR stage has two entries, and a slot request is granted only while the second is empty.
+     - ``crossings`` (ARREADY held low), ``random``
    * - R2-5
      - moderate
      - ``scan_en`` held at 1 in ``shift`` leaves the 100 MHz capture cycle, and the ``scan_en`` net
@@ -95,7 +95,7 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - 2,136 to 2,648 wires cross the band's centre line on M2, M4 and M6 only, 117% of the 2,187
        M4/M6 tracks of a 60 um band.
      - The band is drawn at 100 um, the banks at 150 x 102 um and the die at about 312 x 316 um.
-     - first global route of the top (congestion map)
+     - first global route of the top (congestion map), not yet run
    * - R3-2
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID
@@ -111,7 +111,7 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - The plan states 30,000 to 40,000 and corrects the size from the first synthesis. Clock gates
        replace enable muxes where registers load rarely. ``cells`` stays at twice the
        specification's estimate, as the ceiling rule sets it.
-     - first synthesis, cell count per unit
+     - first synthesis: about 35,200 cells by unit (plan, section Sizes)
    * - R3-4
      - moderate
      - Cycle 2 carries a 280 um wire, the 32-way compare and a two-stage matcher, about 995 ps of
@@ -135,7 +135,7 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        then return as hits.
      - The L2 link has its own reset ``l2_rst_n``, asserted with L2's reset. ``rst_n`` and
        ``reg_rst_n`` alone or together keep the link and drain its bursts.
-     - ``resets``, ``core_reset``
+     - ``resets``, ``bursts_reset``
    * - S2
      - serious
      - The clock tree aims at its own 450 ps insertion while neighbours on the core spine sit at up
@@ -144,20 +144,85 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - The block is balanced to the core spine's agreed insertion (540 ps at SS) within the cap. The
        figure is an integration input in "Jota-TPF integration notes", and the flat-timing script checks
        the port registers against that absolute arrival at both corners.
-     - not built yet (clock tree in the next milestone)
+     - not yet tested (the top's clock tree is not built)
    * - S3
      - serious
      - A request that misses without an immediate grant has no way to return its miss, since only a
        granted read returns.
      - A miss bit in the bank request, the queue entry and the return. A granted miss does not read
        the SRAM and returns with ``ret_hit`` = 0 in its own slot.
-     - ``workload``, ``hot_slot``
+     - ``workload``, ``errors`` (misses that wait for their grant), ``hot``
    * - S4
      - serious
      - Threshold crossings in successive cycles on several ports pile up slot requests, and the
        later ones exceed the 8-cycle fetch latency.
      - One event a cycle over the four ports, round-robin, and ``evt_ready`` pacing that counts the
        slot requests already waiting.
-     - ``crossings`` (sustained crossings in the latency test)
+     - ``crossings``, ``workload`` (sustained crossings and the fetch latency figure)
 
 The BIST path itself, with a fault injected in each of the 20 macros, is covered by ``bist``.
+
+Findings during implementation
+------------------------------
+
+These came from our own synthesis, flow runs and bench, after the plan was fixed. Severity and
+columns are as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - I1
+     - serious
+     - The bank's queue entries sat behind clock gates whose enables came from the bank's request
+       ports. After the clock tree a gate's clock pin leads the registers by its own subtree, and
+       the 64 entry enables missed setup by about 70 ps against the bank's port budget (run 002).
+     - The queue entries, grant registers and SRAM write data load through plain data enables. Only
+       the read staging keeps its gates.
+     - bank clock tree with data enables (run 003, pending)
+   * - I2
+     - moderate
+     - The bench's reference model judged an eviction wrong around a core reset. A hit read of the
+       oldest slot, looked up just before a grant, was dropped by a reset two cycles after the grant.
+       The read still kept the slot busy at the grant, so the RTL rightly took the next-oldest
+       slot, but the model had forgotten the dropped read and expected the oldest.
+     - Bench fix: the reference model keeps the requests that a reset drops when it judges older
+       slots. The RTL was right.
+     - ``resets`` seed 4
+   * - I3
+     - serious
+     - A register write whose transfer met a core reset was lost, so a THRESHOLD written around a
+       reset read back its reset value.
+     - RTL fix in the register port: a write whose transfer has not ended is carried out again after
+       the reset, with the window given in "Jota-TPF interface", section Register port.
+     - ``resets`` seeds 1 to 14
+   * - I4
+     - moderate
+     - The plan paces ``evt_ready`` to one event ahead at each counter SRAM, which allows one event
+       every other cycle per SRAM. The RTL accepts at most 2 QUEUE events per 5 cycles at one
+       counter SRAM, and one event every 2 cycles at one port.
+     - None. Pacing at a fixed latency to the compare is what keeps the fetch latency within 8
+       cycles with successive crossings, and the block still takes one event a cycle when the
+       events spread over the four SRAMs. The rates are stated in "Jota-TPF interface", section Ray events.
+     - ``crossings``, ``workload`` (fetch latency figure)
+
+Known deviations
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - deviation
+     - reason
+     - covered by
+   * - The configuration registers (CONTROL, THRESHOLD, L2_BASE) load through enable muxes, not
+       through clock gates as the plan gives for rarely loaded registers.
+     - The register port has no ``test_mode`` input to open a gate in scan, and the 46 register bits
+       cost one mux each.
+     - ``registers``
