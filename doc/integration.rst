@@ -2,8 +2,9 @@ Jota-TPF integration notes
 ==========================
 
 Jota-TPF is placed once per ray-tracing core, 128 times on the chip, next to the core's four
-traversal units and across the core from L2. It is a hard macro of about 312 x 316 um in ASAP7 that
-uses M1 to M7 for signals and M8 and M9 for power only. These notes give what chip integration must
+traversal units and across the core from L2. It is a hard macro in ASAP7, planned at about
+312 x 316 um, that uses M1 to M7 for signals and M8 and M9 for power only. The die closes on the
+banks as placed, and its final size follows from the top-level flow. These notes give what chip integration must
 provide and what it receives.
 
 Clocks
@@ -113,8 +114,8 @@ Test pins
      - end and result of the march, held until ``mbist_mode`` falls.
 
 The failing macro number (0 to 19) and row are read from BIST_STATUS through the register port.
-Macro 4b + k is line SRAM ``u_bank<b>/u_sram/u_sram<k>`` and macro 16 + k is
-``u_counter_sram<k>/u_sram``. The test pins lie on the west edge at the band, with the register
+Macro 4b + k is line SRAM ``u_bank<b>/u_sram/g_macro[k].u_sram`` and macro 16 + k is counter SRAM
+``u_counter/g_pipe[k].u_sram/u_sram``. The test pins lie on the west edge at the band, with the register
 port, on M4 and M6.
 
 Pins
