@@ -267,7 +267,7 @@ the AR register for slot 0 and a core reset clears the table. Then the AR comple
 arrive for a free slot whose ID is not stale. Slot 0 could then be filled under a treelet it no
 longer holds.
 
-Decision: an ID is open from the edge at which its grant loads the AR register. At a core reset
+Decision: an ID is open from the edge at which its grant loads the AR stage. At a core reset
 every open ID turns stale, including an ID granted at that same edge. The stale flags are therefore
 loaded from the open flags' next state, at every reset edge.
 
@@ -291,10 +291,9 @@ while the drain still has a burst open clears a filling slot. Its ID is open but
 remaining beats arrive for a free slot.
 
 Decision: the drain always ends before the table is cleared. When ``mbist_mode`` has fallen by
-then, no march runs. The drain waits for the AR register to empty, for no open or stale ID, for no
-read in flight and for an empty fill register. The interface note's wording, "``mbist_mode``
-falling before the drain ends: no march runs, the table is cleared", should add "once the drain has
-ended".
+then, no march runs. The drain waits for the AR stage to empty, for no open or stale ID, for no
+read in flight and for an empty fill register. "Jota-TPF interface", section MBIST, states that the
+table is then cleared once the drain has ended.
 
 Bench scenario:
 
@@ -339,8 +338,8 @@ Bench scenario:
 3. The grant must take the next-oldest slot and not slot 5. The read returns T's line with
    ``ret_hit`` = 1.
 
-MC5: a hit in the grant cycle (review R1-1, ``victim_hit``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+MC5: a hit in the grant cycle (review R1-1, ``victim``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This is the same set-up with the read handshaken in cycle 3, so that it is looked up in the grant
 cycle. Slot 5 is the victim, and the read must miss (``ret_hit`` = 0) and take no reference. A hit
@@ -382,7 +381,7 @@ Rules for the RTL
 The models pass only with the following rules. The plan does not state them, and the RTL must keep
 them:
 
-* An ID is open from the edge at which its grant loads the AR register, not from the AR handshake.
+* An ID is open from the edge at which its grant loads the AR stage, not from the AR handshake.
 * At every core reset edge the stale flags are loaded from the open flags' next state, which
   includes the ID granted at that edge and excludes an ID closed by RLAST at that edge. Beats that
   the link takes during a core reset update no slot.
@@ -397,5 +396,5 @@ them:
 * A slot turns resident at the edge after its last beat, and that beat's line is written one edge
   later. The first read of that line is at least two edges after the write.
 * The MBIST drain ends before the table is cleared, even when ``mbist_mode`` falls first. It waits
-  for an empty AR register, for no open or stale ID, for no read in flight and for an empty fill
+  for an empty AR stage, for no open or stale ID, for no read in flight and for an empty fill
   register.
