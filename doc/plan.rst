@@ -302,8 +302,9 @@ plan with 290 ps, from the ratio of buffer delays between the kit's FF and SS li
 * Port budgets are checked by our flat-timing script against the absolute agreed arrival at the
   port registers, at both corners, not against the block's own mean arrival.
 
-The clock tree is built in the next milestone. Until then the clocks are ideal and the figures above
-are targets.
+The bank's first trees put its registers at 288 to 352 ps at SS and 167 to 213 ps at FF, with each
+SRAM fed from a buffer of its own 29 to 38 ps ahead of the mean (run 002). The top's tree is not
+built yet, so the figures above remain targets.
 
 Test
 ----
