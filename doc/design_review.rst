@@ -184,7 +184,7 @@ columns are as above.
        the 64 entry enables missed setup by about 70 ps against the bank's port budget (run 002).
      - The queue entries, grant registers and SRAM write data load through plain data enables. Only
        the read staging keeps its gates.
-     - bank clock tree with data enables (run 003, pending)
+     - bank clock tree with data enables (run 003): setup +0.5 ps, TNS 0 at SS
    * - I2
      - moderate
      - The bench's reference model judged an eviction wrong around a core reset. A hit read of the

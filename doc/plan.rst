@@ -88,9 +88,10 @@ the estimate. It is the chosen depth and the default in ``tpf_pkg``.
 
 The bank's queue entries were first behind clock gates, and the gate enables fed from the bank's
 request ports missed setup after the clock tree (run record "Bank, first clock trees"). The
-entries, the grant registers and the SRAM write data now load through plain data enables, which
-adds roughly one cell per register bit that lost its gate. The bank's count with data enables
-follows from the next run record.
+entries, the grant registers and the SRAM write data now load through plain data enables. ASAP7
+has no flop with an enable, so each hold mux maps to two cells a bit (AO21 and NOR2), and the bank
+grew to 14,662 cells (2,517 in each queue, 3,969 in the SRAM wrapper) with its 3,084 flops
+unchanged (run 003). This is still well under the estimate, and it is the bank's current size.
 
 With the banks as black boxes the top's own logic mapped to about 35,200 cells, against the
 specification's 18,000 and our planned 30,000 to 40,000:
@@ -129,7 +130,7 @@ specification's 18,000 and our planned 30,000 to 40,000:
      - measured at first synthesis
    * - bank cells
      - 22,000
-     - 9,395 with gated queue entries, the count with data enables follows
+     - 9,395 with gated queue entries, 14,662 with data enables
    * - top cells (without banks)
      - 30,000 to 40,000
      - about 35,200
@@ -144,7 +145,7 @@ specification's 18,000 and our planned 30,000 to 40,000:
      - not yet taken
    * - bank outline
      - 150 x 102 um
-     - 138.8 x 94.2 um
+     - 138.8 x 94.2 um, 143.2 x 97.2 um with data enables
 
 Pipelines
 ---------
@@ -302,9 +303,10 @@ plan with 290 ps, from the ratio of buffer delays between the kit's FF and SS li
 * Port budgets are checked by our flat-timing script against the absolute agreed arrival at the
   port registers, at both corners, not against the block's own mean arrival.
 
-The bank's first trees put its registers at 288 to 352 ps at SS and 167 to 213 ps at FF, with each
-SRAM fed from a buffer of its own 29 to 38 ps ahead of the mean (run 002). The top's tree is not
-built yet, so the figures above remain targets.
+With data enables the bank's tree puts its registers at 278 to 310 ps at SS (skew 32 ps) and 154
+to 177 ps at FF, with each SRAM fed from a buffer of its own 33 to 40 ps ahead of the mean, and
+closes setup at +0.5 ps (run 003). The top's tree is not built yet, so the figures above remain
+targets.
 
 Test
 ----
@@ -333,11 +335,12 @@ OpenROAD counts it, with the macros in the used area.
 
 Bank outline:
 
-* Cells: 9,395 at first synthesis, 1,350 um2 (0.144 um2 on average).
+* Cells: 9,395 at first synthesis, 1,350 um2 (0.144 um2 on average), and 14,662 with data
+  enables, about 1,800 um2.
 * SRAMs: 4 x 16.72 x 84.0 = 5,618 um2.
-* At 54% of the synthesised 6,968 um2 and an aspect ratio of 0.68 the flow draws a core of
-  138.8 x 94.2 um (13,075 um2), against the planned 150 x 102 um. The outline with data-enabled
-  queue entries follows with the bank's count.
+* At 54% of the synthesised area and an aspect ratio of 0.68 the flow drew a core of 138.8 x 94.2 um
+  at first synthesis (6,968 um2 synthesised) and draws 143.2 x 97.2 um with data enables
+  (7,420 um2), against the planned 150 x 102 um.
 * The SRAMs stand upright in one row on the south edge (R0 view), flush with the east edge, in the
   order MY, R0, MY, R0 (``g_macro[0]`` to ``g_macro[3]``). Each pair faces its pins into a shared
   collar channel of 14 um, and the two pairs abut back to back, so the row is 4 x 16.72 + 2 x 14
@@ -350,7 +353,7 @@ Bank outline:
   costs the trunk or the bank ports anything.
 * Pins: about 1,210 (four request groups of 30, grant 3, fill 521, return 541, BIST 16, scan and
   test 10, clock and reset 2), all on the north edge in the R0 view, on M3 and M5. At every other
-  track the 139 um edge offers about 3,300 places.
+  track the 143 um edge offers about 3,400 places.
 
 Top die:
 
@@ -456,8 +459,8 @@ Sign-off set-up
 * Modes ``func``, ``mbist`` and ``shift`` with clocks ``clk`` and ``reg_clk``.
 * Bank: ``cells`` = 44,000, top layer M6, IR 0.5%. Top: ``cells`` = 36,000, top layer M7, supply up
   to M9, IR 2.5%. Each setting is twice the specification's estimate, and the size check allows
-  1.5 times it in the synthesised netlist. The measured counts (bank 9,395 at first synthesis, top
-  about 35,200) lie well inside.
+  1.5 times it in the synthesised netlist. The measured counts (bank 14,662, top about 35,200) lie
+  well inside.
 * The top's workload run prints ``FIGURE bytes_per_cycle``, ``FIGURE node_latency_cycles`` and
   ``FIGURE fetch_latency_cycles``, held to at least 256, at most 8 and at most 8. Bytes per cycle
   counts returned bytes over a steady window of at least 1,000 cycles in which every port requests
