@@ -282,7 +282,7 @@ module tpf_tb;
   bit reg_busy = 0;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit done);
+                            output logic [31:0] read_data, output bit done, input int hold = 0);
     int waited;
     while (reg_busy)
       @(posedge reg_clk);
@@ -313,6 +313,12 @@ module tpf_tb;
           fail($sformatf("register %0h %s never acknowledged", address, write ? "write" : "read"));
           break;
         end
+      end
+      // requester slow to lower reg_req
+      for (int i = 0; i < hold && done && reg_rst_n; i++) begin
+        @(posedge reg_clk);
+        if (!reg_ack && reg_rst_n)
+          fail($sformatf("register %0h acknowledge fell while reg_req was still high", address));
       end
       #(reg_period_ns / 4);
       reg_req = 0;
@@ -692,6 +698,14 @@ module tpf_tb;
       wait_resident(treelets[i]);
     drain();
 
+    // port 1 takes and drops a reference on the third oldest slot, then stays idle,
+    // so the slot is the third victim below
+    send(1, treelets[2], 1, 1);
+    drain();
+    post(1, RELEASE, treelets[2]);
+    wait_events();
+    step(10);
+
     // a read of the victim in each cycle around its grant, plain and acquiring
     for (int variant = 0; variant < 3; variant++)
       for (int offset = 0; offset <= 9; offset++) begin
@@ -743,6 +757,24 @@ module tpf_tb;
   // R1-2, R3-2, R1-3, R2-4: CROSSINGS
   task automatic test_crossings();
     int treelets [$];
+    // ARREADY low with two crossings on every counter SRAM and slots free: the
+    // second crossing of each waits behind the first, and both must be fetched
+    set_threshold(1);
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+    for (int round = 0; round < 2; round++) begin
+      u_l2.ready_hold_low = 1;
+      for (int k = 0; k < 4; k++)
+        post(k, QUEUE, fresh_treelet(k));
+      for (int k = 0; k < 4; k++)
+        post(k, QUEUE, fresh_treelet(k));
+      step(100 + round);
+      u_l2.ready_hold_low = 0;
+      wait_events();
+      step(100);
+      drain();
+    end
+
     set_threshold(3);
     u_l2.latency_min = 4;
     u_l2.latency_max = 30;
@@ -1010,6 +1042,72 @@ module tpf_tb;
     wait_events();
     drain();
     check_stats();
+
+    // stale bursts on slots 8 to 15 still open while slots 0 to 7 fill afresh
+    pulse_resets(1, 0, 0, 4, 0);
+    wait_ready();
+    drain();
+    set_threshold(1);
+    treelets = {};
+    for (int i = 0; i < 24; i++)
+      treelets.push_back(fresh_treelet());
+    for (int i = 0; i < 8; i++)
+      post(i % 4, QUEUE, treelets[i]);
+    for (int i = 0; i < 8; i++)
+      wait_resident(treelets[i]);
+    drain();
+    u_l2.freeze = 1;
+    for (int i = 8; i < 16; i++)
+      post(i % 4, QUEUE, treelets[i]);
+    wait_events();
+    step(40);
+    pulse_resets(1, 0, 0, 4, 0);
+    wait_ready();
+    set_threshold(1);
+    for (int i = 16; i < 24; i++)
+      post(i % 4, QUEUE, treelets[i]);
+    wait_events();
+    step(40);
+    u_l2.freeze = 0;
+    for (int i = 16; i < 24; i++)
+      wait_resident(treelets[i]);
+    for (int i = 16; i < 24; i++)
+      send(i % 4, treelets[i], i);
+    drain();
+    check_stats();
+
+    // l2_rst_n with L2's own reset while bursts are open: the link forgets
+    // them and every slot can be fetched again
+    u_l2.freeze = 1;
+    treelets = {};
+    for (int i = 0; i < 12; i++) begin
+      treelets.push_back(fresh_treelet());
+      post(i % 4, QUEUE, treelets[i]);
+    end
+    wait_events();
+    step(40);
+    for (int p = 0; p < 4; p++)
+      send(p, treelets[p], p);
+    step(4);
+    pulse_resets(0, 1, 0, 4, 0);
+    u_l2.freeze = 0;
+    for (int p = 0; p < 4; p++)
+      req_queue[p] = {};
+    wait_ready();
+    drain();
+    set_threshold(1);
+    treelets = {};
+    for (int i = 0; i < 32; i++) begin
+      treelets.push_back(fresh_treelet());
+      post(i % 4, QUEUE, treelets[i]);
+    end
+    wait_events();
+    foreach (treelets[i])
+      wait_resident(treelets[i]);
+    for (int i = 0; i < 32; i++)
+      send(i % 4, treelets[i], 31 - i);
+    drain();
+    check_stats();
   endtask
 
   // RESETS: EACH ALONE, AT MINIMUM LENGTH, IN MID-TRAFFIC AND MID-TRANSFER
@@ -1111,6 +1209,32 @@ module tpf_tb;
         reg_write(REG_THRESHOLD, 7);
         reg_expect(REG_THRESHOLD, 7);
       end
+
+    // reg_req held high after reg_ack rises: the block keeps reg_ack up, and a core
+    // reset asserted before reg_req falls still finds the write and carries it out
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] written;
+      logic [31:0] unused;
+      bit done;
+      written = 40 + round;
+      reg_write(REG_THRESHOLD, 9);
+      fork
+        reg_access(1, REG_THRESHOLD, written, unused, done, 12);
+        begin
+          @(posedge reg_ack);
+          repeat (2 + round) @(posedge reg_clk);
+          if (round % 3 != 2)
+            pulse_resets(1, round % 3 == 1, 0, 4, 0);
+        end
+      join
+      if (!done)
+        fail("register write with reg_req held never acknowledged");
+      if (round % 3 != 2)
+        wait_ready();
+      reg_expect(REG_THRESHOLD, written);
+      reg_expect(REG_THRESHOLD, written);
+    end
+    reg_write(REG_THRESHOLD, 7);
 
     // a register access in the first cycle after reg_rst_n ends
     for (int round = 0; round < 4; round++) begin
@@ -1475,10 +1599,17 @@ module tpf_tb;
     step(2);
     if (req_ready != 0 || evt_ready != 0 || reg_ack !== 0)
       fail("ready or acknowledge high two cycles into a reset with test_mode");
-    step(4);
+    if (l2_rready !== 1)
+      fail("l2_rready low with l2_rst_n high");
+    l2_rst_n = 0;
+    step(2);
+    if (l2_rready !== 0 || l2_arvalid !== 0)
+      fail("l2_rready or l2_arvalid high two cycles into l2_rst_n with test_mode");
+    step(2);
     test_mode = 0;
     step(4);
     rst_n = 1;
+    l2_rst_n = 1;
     reg_rst_n = 1;
     wait_ready();
     reg_expect(REG_THRESHOLD, 16);
