@@ -125,9 +125,17 @@ place_edge_pins south {clk rst_n} [expr {$middle - 1.0}] [expr {$middle + 1.0}] 
 
 # L2 READ MASTER
 # North edge on M7, over the north banks to the link registers in the band.
-set l2 [group_bits {l2_rst_n l2_arvalid l2_arready "l2_arid*" "l2_araddr*" "l2_arlen*" "l2_arsize*" \
-  "l2_arburst*" l2_rvalid l2_rready "l2_rid*" "l2_rresp*" l2_rlast "l2_rdata*"}]
-place_north_pins $l2 2.0 [expr {$die_width - 2.0}] {M7}
+# The handshake, ID and response pins take the channel's mouth, the straight
+# way down to the link, since l2_arready reaches the AR register's load enable
+# within the cycle. Address and read data spread either side.
+set l2_control [group_bits {l2_rst_n l2_arvalid l2_arready "l2_arid*" "l2_arlen*" "l2_arsize*" \
+  "l2_arburst*" l2_rvalid l2_rready "l2_rid*" "l2_rresp*" l2_rlast}]
+place_north_pins $l2_control [expr {$middle - 5.0}] [expr {$middle + 5.0}] {M7}
+
+set l2_wide [group_bits {"l2_araddr*" "l2_rdata*"}]
+set half [expr {[llength $l2_wide] / 2}]
+place_north_pins [lrange $l2_wide 0 [expr {$half - 1}]] 2.0 [expr {$middle - 6.0}] {M7}
+place_north_pins [lrange $l2_wide $half end] [expr {$middle + 6.0}] [expr {$die_width - 2.0}] {M7}
 
 # REGISTER, SCAN AND BIST PINS
 # West edge, within the band's height.

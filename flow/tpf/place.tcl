@@ -1,2 +1,10 @@
 # Port buffers and repair cells join the supplies only by a new global connect.
 global_connect
+
+# PLACED TIMING
+# Setup is repaired once on placement parasitics, so that the placed figures
+# show what the RTL leaves rather than what sizing has yet to do.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 0
+detailed_placement
+global_connect
