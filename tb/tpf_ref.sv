@@ -134,6 +134,9 @@ module tpf_ref
     bit    acquire;
     int    handshake;
     int    epoch;
+    int    ahead;                        // requests of any port to the bank handshaken no later
+    int    own_ahead;                    // the same port's earlier requests to the bank
+    bit    fair;                         // handshaken while the wait bound is checked
   } request_t;
 
   typedef struct {
@@ -254,6 +257,8 @@ module tpf_ref
   int hits_total = 0;
   int uncontended_total = 0;
   int outstanding_peak = 0;
+  int wait_excess_max = -INF;
+  bit fair_window = 0;
 
   initial begin
     for (int s = 0; s < 32; s++) begin
@@ -493,6 +498,27 @@ module tpf_ref
     end
     if (now - request.handshake > 2000)
       fail($sformatf("port %0d tag %0h took %0d cycles", port, tag, now - request.handshake));
+
+    // A request waits behind earlier requests to its bank and the bank's fill writes.
+    // The arbitration order is free, so up to three later requests of other ports
+    // may also go ahead for each of its own port's requests to the bank.
+    if (request.epoch == core_epoch && !core_disturbed(request.handshake - 16, now)) begin
+      int fills;
+      int excess;
+      fills = 0;
+      for (int c = request.handshake - 4; c <= now; c++)
+        if (c >= 0 && history_fill[c][bank])
+          fills++;
+      excess = now - request.handshake - NODE_LATENCY - request.ahead - fills - 3 * (request.own_ahead + 1);
+      if (excess > wait_excess_max)
+        wait_excess_max = excess;
+      if (debug && excess > 0)
+        $display("port %0d tag %0h waited %0d cycles: %0d ahead, %0d of its own, %0d fills", port, tag,
+                 now - request.handshake, request.ahead, request.own_ahead, fills);
+      if (request.fair && excess > 0)
+        fail($sformatf("port %0d tag %0h waited %0d cycles for bank %0d behind %0d earlier requests and %0d fills",
+                       port, tag, now - request.handshake, bank, request.ahead, fills));
+    end
 
     // which allocation could serve it
     candidate = -1;
@@ -1139,9 +1165,9 @@ module tpf_ref
         fail($sformatf("event on port %0d held valid 33 cycles with ARREADY high", p));
     end
 
-    // returns
+    // returns; outputs before the power-on reset has acted are not judged
     for (int p = 0; p < 4; p++)
-      if (ret_valid[p])
+      if (ret_valid[p] && (started || !core_low || now >= core_assert + RESET_IN))
         check_return(p, now);
     while (same_cycle_acquires.size() > 0 && same_cycle_acquires[0].lookup < now - 4000)
       void'(same_cycle_acquires.pop_front());
@@ -1160,6 +1186,16 @@ module tpf_ref
         request.line = int'(req_data[p][4:0]);
         request.handshake = now;
         request.epoch = core_epoch;
+        request.ahead = 0;
+        request.own_ahead = order[p][request.line % 4].size();
+        request.fair = fair_window;
+        for (int q = 0; q < 4; q++) begin
+          foreach (outstanding[q][tag])
+            if (outstanding[q][tag].line % 4 == request.line % 4 && outstanding[q][tag].handshake < now)
+              request.ahead++;
+          if (q != p && req_valid[q] && req_ready[q] && req_data[q][1:0] == req_data[p][1:0])
+            request.ahead++;
+        end
         if (debug)
           $display("request port %0d tag %0h treelet %0h line %0d at %0d", p, request.tag, request.treelet, request.line, now);
         if (outstanding[p].exists(request.tag))

@@ -1288,6 +1288,27 @@ module tpf_tb;
     wait_events();
     drain();
 
+    // two, then four ports streaming into one bank, the last time beside back-to-back fills
+    begin
+      int target;
+      target = fresh_treelet();
+      post(0, QUEUE, target);
+      wait_resident(target);
+      drain();
+      for (int round = 0; round < 4; round++) begin
+        if (round >= 2)
+          for (int i = 0; i < 6; i++)
+            post(i % 4, QUEUE, fresh_treelet());
+        u_ref.fair_window = 1;
+        for (int i = 0; i < 48; i++)
+          for (int p = 0; p < (round == 0 ? 2 : 4); p++)
+            send(p, target, 4 * (i % 8) + (round == 3 ? 2 : 0));
+        wait_events();
+        u_ref.fair_window = 0;
+        drain();
+      end
+    end
+
     // and then it is the victim
     post(0, QUEUE, fresh_treelet());
     wait_events();
