@@ -85,6 +85,11 @@ endef
 
 $(eval $(call stages,tpf_bank))
 
+# The top reads the banks as black boxes through their views.
+tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
+$(eval $(call stages,tpf))
+$(BUILD)/tpf/synth.v: $(BUILD)/tpf_bank/views/tpf_bank.lef
+
 .PHONY: FORCE
 FORCE:
 
@@ -117,3 +122,37 @@ timing-%: $(BUILD)/%/$(REPORT_STAGE).odb
 ci-tpf_bank: check-floorplan-tpf_bank check-floorplan-fault-tpf_bank
 	signoff run signoff/tpf_bank.toml --early $(BUILD)/tpf_bank/place.odb
 .PHONY: ci-tpf_bank
+
+# FUNCTION
+# The bench with mutants at the top, where the banks are tested where they
+# stand, and the bench alone at the bank level.
+ci-function:
+	signoff run signoff/tpf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tpf.ci
+	signoff run signoff/tpf_bank.toml --only lock,design,bench --out $(BUILD)/signoff/tpf_bank.ci
+.PHONY: ci-function
+
+# The top's constraints on its synthesised netlist, with the bank's views.
+ci-tpf: $(BUILD)/tpf/synth.v
+	signoff run signoff/tpf.toml --early $(BUILD)/tpf/synth.v
+.PHONY: ci-tpf
+
+ci: ci-function ci-tpf_bank ci-tpf
+.PHONY: ci
+
+# BANK VIEWS
+# The top reads the bank through an abstract LEF and one Liberty view a corner,
+# each written in a session of its own. CI writes them from the placed bank.
+VIEWS_STAGE ?= place
+bank_views := $(BUILD)/tpf_bank/views
+$(bank_views)/tpf_bank.lef: $(BUILD)/tpf_bank/$(VIEWS_STAGE).odb flow/lib/views.tcl
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  $(call orfs,tpf_bank) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl CORNERS=$$corner \
+	    VIEWS_ODB=$(CURDIR)/$< VIEWS_DIR=$(CURDIR)/$(@D) VIEWS_NAME=$$corner \
+	    VIEWS_LEF=$$([[ $$corner == slow ]] && echo 1 || echo 0) \
+	    VIEWS_TREE=$(if $(filter place floorplan,$(VIEWS_STAGE)),0,1) \
+	    RUN_LOG_NAME_STEM=views_$$corner > /dev/null; \
+	done
+	ls $(@D)/tpf_bank_slow.lib $(@D)/tpf_bank_fast.lib $(@D)/tpf_bank_typical.lib $@
+tpf_bank-views: $(bank_views)/tpf_bank.lef
+.PHONY: tpf_bank-views
