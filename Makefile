@@ -24,7 +24,7 @@ model:
 # hash file that is rewritten only when the hash differs.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  PROJECT_DIR=$(CURDIR) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  PROJECT_DIR=$(CURDIR) TPF_BANK_VIEWS=$(CURDIR)/$(BUILD)/tpf_bank/views NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
   VERILOG_FILES='$(addprefix $(CURDIR)/,$($(1)_rtl))'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
