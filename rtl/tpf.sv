@@ -276,7 +276,7 @@ module tpf
   logic                             victim_valid;
   logic [SLOT_W-1:0]                victim_slot;
   logic                             victim_resident;
-  logic [SLOTS-1:0]                 id_open;
+  logic [SLOTS-1:0]                 id_open_next;
   logic                             beat_valid;
   logic [SLOT_W-1:0]                beat_slot;
   logic                             beat_error;
@@ -308,7 +308,7 @@ module tpf
     .victim_valid     (victim_valid),
     .victim_slot      (victim_slot),
     .victim_resident  (victim_resident),
-    .id_open          (id_open),
+    .id_open_next     (id_open_next),
     .beat_valid       (beat_valid),
     .beat_slot        (beat_slot),
     .beat_error       (beat_error),
@@ -344,35 +344,35 @@ module tpf
   );
 
   tpf_l2_link u_l2_link (
-    .clk         (clk),
-    .l2_rst      (l2_rst),
-    .core_rst    (rst),
-    .test_mode   (test_mode),
-    .alloc_valid (alloc_valid),
-    .alloc_slot  (victim_slot),
-    .alloc_addr  (alloc_addr),
-    .ar_free     (ar_free),
-    .id_open     (id_open),
-    .idle        (link_idle),
-    .l2_arvalid  (l2_arvalid),
-    .l2_arready  (l2_arready),
-    .l2_arid     (l2_arid),
-    .l2_araddr   (l2_araddr),
-    .l2_arlen    (l2_arlen),
-    .l2_arsize   (l2_arsize),
-    .l2_arburst  (l2_arburst),
-    .l2_rvalid   (l2_rvalid),
-    .l2_rready   (l2_rready),
-    .l2_rid      (l2_rid),
-    .l2_rdata    (l2_rdata),
-    .l2_rresp    (l2_rresp),
-    .l2_rlast    (l2_rlast),
-    .beat_valid  (beat_valid),
-    .beat_slot   (beat_slot),
-    .beat_error  (beat_error),
-    .beat_last   (beat_last),
-    .beat_data   (beat_data),
-    .stat_fetch  (stat_fetch)
+    .clk          (clk),
+    .l2_rst       (l2_rst),
+    .core_rst     (rst),
+    .test_mode    (test_mode),
+    .alloc_valid  (alloc_valid),
+    .alloc_slot   (victim_slot),
+    .alloc_addr   (alloc_addr),
+    .ar_free      (ar_free),
+    .id_open_next (id_open_next),
+    .idle         (link_idle),
+    .l2_arvalid   (l2_arvalid),
+    .l2_arready   (l2_arready),
+    .l2_arid      (l2_arid),
+    .l2_araddr    (l2_araddr),
+    .l2_arlen     (l2_arlen),
+    .l2_arsize    (l2_arsize),
+    .l2_arburst   (l2_arburst),
+    .l2_rvalid    (l2_rvalid),
+    .l2_rready    (l2_rready),
+    .l2_rid       (l2_rid),
+    .l2_rdata     (l2_rdata),
+    .l2_rresp     (l2_rresp),
+    .l2_rlast     (l2_rlast),
+    .beat_valid   (beat_valid),
+    .beat_slot    (beat_slot),
+    .beat_error   (beat_error),
+    .beat_last    (beat_last),
+    .beat_data    (beat_data),
+    .stat_fetch   (stat_fetch)
   );
 
   // FILL PATH

@@ -12,7 +12,7 @@ module tpf_l2_link
   input  logic [SLOT_W-1:0]         alloc_slot,
   input  logic [L2_ADDR_W-1:0]      alloc_addr,
   output logic                      ar_free,
-  output logic [SLOTS-1:0]          id_open,
+  output logic [SLOTS-1:0]          id_open_next,   // open flags at the next edge
   output logic                      idle,
 
   // L2 READ MASTER
@@ -45,6 +45,7 @@ module tpf_l2_link
   logic [L2_ADDR_W-1:0]    spare_addr;
   logic                    ar_handshake;
   logic                    head_free;
+  logic [SLOTS-1:0]        id_open;
   logic [SLOTS-1:0]        id_stale;
   logic [SLOTS-1:0]        open_next;
   logic                    r_valid;
@@ -130,6 +131,8 @@ module tpf_l2_link
     if (alloc_valid)
       open_next[alloc_slot] = 1'b1;
   end
+
+  assign id_open_next = l2_rst ? '0 : open_next;
 
   always_ff @(posedge clk) begin
     if (l2_rst) begin

@@ -177,6 +177,13 @@ module tpf_reqpath
   );
 
   // IDLE
-  assign req_idle = !(|(tp_req_valid & tp_req_ready)) && !(|request_valid) && !(|queued) && !(|grant_valid) && !returning;
+  // Registered to keep the pins out of the mode control. The drain reads it a
+  // cycle late, which is safe because ready is already low by then.
+  always_ff @(posedge clk) begin
+    if (rst)
+      req_idle <= 1'b0;
+    else
+      req_idle <= !(|(tp_req_valid & tp_req_ready)) && !(|request_valid) && !(|queued) && !(|grant_valid) && !returning;
+  end
 
 endmodule

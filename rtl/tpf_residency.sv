@@ -29,7 +29,7 @@ module tpf_residency
   output logic                              victim_valid,
   output logic [SLOT_W-1:0]                 victim_slot,
   output logic                              victim_resident,
-  input  logic [SLOTS-1:0]                  id_open,
+  input  logic [SLOTS-1:0]                  id_open_next,
 
   // FILL BEATS
   input  logic                              beat_valid,
@@ -60,7 +60,7 @@ module tpf_residency
   logic [SLOTS-1:0][REF_W-1:0]              refs;
   logic [SLOTS-1:0][INFLIGHT_W-1:0]         inflight;
   logic [SLOTS-1:0][FILL_W-1:0]             fill_count;
-  logic [SLOTS-1:0]                         evictable;
+  slot_state_t [SLOTS-1:0]                  state_after;    // state at the next edge, clear included
 
   // LOOKUP RESULTS
   logic [SLOTS-1:0]                         victim_onehot;
@@ -87,50 +87,78 @@ module tpf_residency
   logic [SLOTS-1:0]                         count_zero;   // no references and no reads, updates applied
 
   // VICTIM
+  logic [SLOTS-1:0]                         looked_up;      // hit by a lookup of this cycle
+  logic [SLOTS-1:0]                         free_next;
   logic [SLOTS-1:0]                         free_first;
-  logic [SLOTS-1:0]                         candidate;
+  logic [SLOTS-1:0]                         evictable;
   logic [SLOTS-1:0]                         oldest;
-  logic [SLOTS-1:0][SLOTS-1:0]              older;          // older[j][i]: j allocated first i
+  logic [SLOTS-1:0]                         onehot_next;
+  logic                                     resident_next;
+  logic [SLOT_W-1:0]                        slot_next;
+  logic [SLOTS-1:0][SLOTS-1:0]              older_next;     // older_next[j][i]: j allocated first i
   logic                                     age_clk;
 
   // VICTIM CHOICE
+  // The victim of the next cycle is chosen here from the table's next state
+  // and registered, so a grant only reads flops. This cycle's hits are not in
+  // the next state yet, so they block their slots directly.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      free_first[s] = state[s] == FREE && !id_open[s];
-      for (int j = 0; j < s; j++) begin
-        if (state[j] == FREE && !id_open[j])
-          free_first[s] = 1'b0;
+      looked_up[s] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        looked_up[s] = looked_up[s] | (lk_valid[p] && match[p][s]);
       end
     end
   end
 
-  // A hit of the last cycle is not yet in the counts, so it blocks its slot here.
   always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      candidate[i] = evictable[i] && !took_any[i];
+    for (int s = 0; s < SLOTS; s++) begin
+      free_next[s] = state_after[s] == FREE && !id_open_next[s];
+      evictable[s] = state_after[s] == RESIDENT && count_zero[s] && !looked_up[s];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      free_first[s] = free_next[s];
+      for (int j = 0; j < s; j++) begin
+        if (free_next[j])
+          free_first[s] = 1'b0;
+      end
     end
     for (int i = 0; i < SLOTS; i++) begin
-      oldest[i] = candidate[i];
+      oldest[i] = evictable[i];
       for (int j = 0; j < SLOTS; j++) begin
-        if (j != i && candidate[j] && older[j][i])
+        if (j != i && evictable[j] && older_next[j][i])
           oldest[i] = 1'b0;
       end
     end
   end
 
-  assign victim_resident = free_first == '0;
-  assign victim_onehot   = victim_resident ? oldest : free_first;
-  assign victim_valid    = |victim_onehot;
-  assign victim_cut      = alloc_valid ? victim_onehot : '0;
-  assign alloc_slot      = victim_cut;
+  assign resident_next = free_next == '0;
+  assign onehot_next   = resident_next ? oldest : free_first;
 
   always_comb begin
-    victim_slot = '0;
+    slot_next = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (victim_onehot[s])
-        victim_slot = victim_slot | SLOT_W'(s);
+      if (onehot_next[s])
+        slot_next = slot_next | SLOT_W'(s);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_onehot   <= '0;
+      victim_valid    <= 1'b0;
+      victim_resident <= 1'b0;
+      victim_slot     <= '0;
+    end else begin
+      victim_onehot   <= onehot_next;
+      victim_valid    <= onehot_next != '0;
+      victim_resident <= resident_next;
+      victim_slot     <= slot_next;
+    end
+  end
+
+  assign victim_cut = alloc_valid ? victim_onehot : '0;
+  assign alloc_slot = victim_cut;
 
   // REQUEST LOOKUPS
   always_comb begin
@@ -267,17 +295,17 @@ module tpf_residency
       end
     end
 
+    assign state_after[s] = (rst || table_clear) ? FREE : state_next;
+
     always_ff @(posedge clk) begin
       if (rst || table_clear) begin
-        state[s]     <= FREE;
-        refs[s]      <= '0;
-        inflight[s]  <= '0;
-        evictable[s] <= 1'b0;
+        state[s]    <= FREE;
+        refs[s]     <= '0;
+        inflight[s] <= '0;
       end else begin
-        state[s]     <= state_next;
-        refs[s]      <= refs_next[REF_W-1:0];
-        inflight[s]  <= inflight_next[INFLIGHT_W-1:0];
-        evictable[s] <= state_next == RESIDENT && count_zero[s];
+        state[s]    <= state_next;
+        refs[s]     <= refs_next[REF_W-1:0];
+        inflight[s] <= inflight_next[INFLIGHT_W-1:0];
       end
     end
 
@@ -341,16 +369,22 @@ module tpf_residency
       if (j < i) begin : g_pair
         // One flop per pair: the newly allocated slot becomes the youngest.
         logic first;
-        always_ff @(posedge age_clk) begin
+        logic first_next;
+        always_comb begin
           if (alloc_slot[i])
-            first <= 1'b1;
+            first_next = 1'b1;
           else if (alloc_slot[j])
-            first <= 1'b0;
+            first_next = 1'b0;
+          else
+            first_next = first;
         end
-        assign older[j][i] = first;
-        assign older[i][j] = !first;
+        always_ff @(posedge age_clk) begin
+          first <= first_next;
+        end
+        assign older_next[j][i] = first_next;
+        assign older_next[i][j] = !first_next;
       end else if (j == i) begin : g_self
-        assign older[j][i] = 1'b0;
+        assign older_next[j][i] = 1'b0;
       end
     end
   end
