@@ -775,6 +775,26 @@ module tpf_tb;
       drain();
     end
 
+    // a second QUEUE of a waiting treelet meets its grant: the AR stage is held full,
+    // and ARREADY returns at every offset around the second event
+    for (int offset = 0; offset < 10; offset++) begin
+      int treelet;
+      u_l2.ready_hold_low = 1;
+      post(0, QUEUE, fresh_treelet(1));
+      post(1, QUEUE, fresh_treelet(2));
+      wait_events();
+      step(12);
+      treelet = fresh_treelet(3);
+      post(2, QUEUE, treelet);
+      wait_events();
+      step(8);
+      post(3, QUEUE, treelet);
+      step(offset);
+      u_l2.ready_hold_low = 0;
+      step(40);
+      drain();
+    end
+
     set_threshold(3);
     u_l2.latency_min = 4;
     u_l2.latency_max = 30;
@@ -906,6 +926,30 @@ module tpf_tb;
     for (int p = 0; p < 4; p++)
       send(p, bad, 31 - p);
     drain();
+
+    // the grant clears the count: after a failed fetch, two more QUEUE events stay
+    // below a threshold of 3 and the third fetches again
+    set_threshold(3);
+    for (int k = 0; k < 4; k++) begin
+      int treelet;
+      treelet = fresh_treelet(k);
+      u_l2.error_beat_for[40'(treelet) << 11] = 31;
+      for (int i = 0; i < 3; i++)
+        post(k, QUEUE, treelet);
+      wait_events();
+      step(20);
+      drain();
+      for (int i = 0; i < 2; i++)
+        post((k + i) % 4, QUEUE, treelet);
+      wait_events();
+      step(60);
+      if (u_ref.treelet_allocated(treelet))
+        fail($sformatf("treelet %0h fetched again after two QUEUE events below the threshold", treelet));
+      post(k, QUEUE, treelet);
+      wait_resident(treelet);
+      drain();
+    end
+    set_threshold(1);
 
     // errors on every beat position, with interleaving and other fills open
     for (int beat = 0; beat < 32; beat += 3) begin
