@@ -13,4 +13,4 @@ Resolved: treelet 220c63 in slots 7 and 27 (test=resets seed=1, cycle 9066), no 
 
 Under back-to-back fills the matcher's priority diagonal holds, and later requests of other ports can go ahead of a waiting one many times. In test=hot a request at the head of its own queue waited 86 cycles: 32 behind earlier requests of its bank, 22 behind fill writes and 26 behind later requests of other ports. The specification lets a request wait only behind earlier requests to its bank and fill writes, and the arbitration order within a cycle is free. The bench therefore holds a request to its earlier requests, its fills and three later requests per request of its own port only in the streaming section of test=hot, where the design stays within that bound. Elsewhere only the 2,000-cycle limit applies.
 
-Two matcher mutants survive: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:23, request[12] stuck at 1) and the diagonal never held (the blocked term stuck at 0). The second starves port 3 on bank 3 for about 580 cycles in the full-queue section of test=hot, but the design itself lets a request wait 26 cycles beyond the bound there, so no bound separates the two without failing the design.
+Two matcher mutants survive: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:23, request[12] stuck at 1) and the diagonal never held (the blocked term stuck at 0). The second starves port 3 on bank 3 for about 580 cycles in the full-queue section of test=hot. The design itself waits up to 23 cycles beyond the bound in that section, and a looser limit would be a number taken from this run rather than from the specification, so none is applied there.
