@@ -34,7 +34,7 @@ proc setting {name} {
 # TARGETS
 set targets {
   tpf_bank {
-    utilisation 54 placed_max 70 edge north pin_layers {M3 M5} supply_layer M6
+    utilisation 54 placed_max 70 edge north pin_layers {M3} supply_layer M6
     min_layer M2 max_layer M6 macro fakeram_256x128 orientations {MY R0 MY R0}
     channel 10.0 halo 1.0 chains {clk {0 1 2 3}}
   }

@@ -20,7 +20,7 @@ set test_x0 [expr {$row_x1 - 10.0}]
 
 # CLOCK AND RESET
 # The top's tree reaches each bank at the middle of its pin edge.
-place_north_pins {rst_n clk test_mode} [expr {$middle - 1.0}] [expr {$middle + 1.0}] {M3 M5 M3}
+place_north_pins {rst_n clk test_mode} [expr {$middle - 1.0}] [expr {$middle + 1.0}] {M3}
 
 # REQUESTS AND GRANT
 set requests {}
@@ -30,7 +30,7 @@ foreach port {0 1 2 3} {
   }
 }
 lappend requests {*}[port_bits grant_valid] {*}[port_bits grant_port*]
-place_north_pins $requests [expr {$core_x0 + 1.0}] [expr {$row_x0 - 1.0}] {M3 M5}
+place_north_pins $requests [expr {$core_x0 + 1.0}] [expr {$row_x0 - 1.0}] {M3}
 
 # FILL AND RETURN BUSES
 set fill {}
@@ -43,7 +43,7 @@ set return {}
 foreach field {valid hit port slot tag data} {
   lappend return {*}[port_bits "ret_${field}*"]
 }
-place_north_pins $return $row_x0 $test_x0 {M5}
+place_north_pins $return $row_x0 $test_x0 {M3}
 
 # BIST AND SCAN
 set test {}
@@ -51,7 +51,7 @@ foreach field {en we re addr data fail} {
   lappend test {*}[port_bits "bist_${field}*"]
 }
 lappend test {*}[port_bits scan_en] {*}[port_bits scan_in*] {*}[port_bits scan_out*]
-place_north_pins $test $test_x0 $core_x1 {M3 M5}
+place_north_pins $test $test_x0 $core_x1 {M3}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
