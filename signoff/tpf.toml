@@ -32,6 +32,13 @@ sdc = ["sdc/tpf.sdc"]
 name = "shift"
 sdc = ["sdc/tpf.sdc"]
 
+# Test pins outside shift: half the cycle on each side, as the top's SDC gives them.
+[[timing.port]]
+name = ["scan_in", "scan_out", "bist_done", "bist_fail"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
