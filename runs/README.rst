@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV, 10% on the SRAMs' typical views and 30 ps setup uncertainty, from placement
+parasitics unless the stage says otherwise, so every figure here is an estimate. Hold is at the
+fast corner. Overflow is the global router's total. Nothing has been routed in detail yet, so no
+run has a DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - 001
+     - tpf_bank
+     - placement, trial global route
+     - +10.5 ps
+     - 0
+     - -14.7 ps (ideal clock)
+     - 0
+     - not routed
+     - 138.8 x 94.2 um core, 57%
+   * - 002
+     - tpf_bank
+     - clock tree
+     - -68.9 ps
+     - -2,127 ps
+     - +8.9 ps
+     - not run
+     - not routed
+     - 138.8 x 94.2 um core
+   * - 003
+     - tpf_bank
+     - clock tree
+     - +0.5 ps (placed +11.1 ps)
+     - 0
+     - +7.4 ps
+     - 0 at placement
+     - not routed
+     - 143.2 x 97.2 um core
+   * - 004
+     - tpf
+     - placement, global route (CUGR)
+     - -189.3 ps
+     - -118 ns
+     - -5.7 ps (ideal clock)
+     - 242,921
+     - not routed
+     - 312.0 x 315.9 um die, 71%
+
+Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
+``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``.
