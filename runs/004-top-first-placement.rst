@@ -140,9 +140,13 @@ band height is therefore not settled by these runs. What they show is that
 the crossbar's wiring has to be steered: the return registers belong under
 their own port's pins, so that their wires climb straight over the banks on
 M7, and each port's 4:1 mux belongs above its own quarter of the strip, so
-that the crossing of the centre line is spread over the band's height. The
-first of the two is being tried (``flow/tpf/strip.tcl``, one region per port
-in the strip).
+that the crossing of the centre line is spread over the band's height. A first try at the return registers failed. One inclusive region per port in
+the strip, filled with that port's 534 return registers before global
+placement of the later RTL, gave a global placement whose global route
+overflowed by 978,844 (5,296 nets across the centre line), and detailed
+placement was stopped after 30 minutes without finishing. The script was
+dropped. Placing the registers by script after global placement, or a
+fence per port for the band's muxes as well, is still to be tried.
 
 Other findings
 --------------
