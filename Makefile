@@ -22,7 +22,7 @@ model:
 # ORFS RUNS
 # A stage is redone when the content of its inputs changes: each stage has a
 # hash file that is rewritten only when the hash differs.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   PROJECT_DIR=$(CURDIR) TPF_BANK_VIEWS=$(CURDIR)/$(BUILD)/tpf_bank/views NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
   VERILOG_FILES='$(addprefix $(CURDIR)/,$($(1)_rtl))'
