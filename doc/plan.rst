@@ -93,8 +93,11 @@ has no flop with an enable, so each hold mux maps to two cells a bit (AO21 and N
 grew to 14,662 cells (2,517 in each queue, 3,969 in the SRAM wrapper) with its 3,084 flops
 unchanged (run 003). This is still well under the estimate, and it is the bank's current size.
 
-With the banks as black boxes the top's own logic mapped to about 35,200 cells, against the
-specification's 18,000 and our planned 30,000 to 40,000:
+With the banks as black boxes, the flow's synthesis of the top (``make tpf-synth``, after the grant
+was moved a cycle ahead in the residency table) gave 47,842 cells, against the specification's
+18,000 and our planned 30,000 to 40,000. The sign-off ceiling ``cells = 36,000`` allows 54,000
+cells in the synthesised netlist, so the count lies within it, and the planned top size is
+corrected to about 48,000. Per unit:
 
 .. list-table::
    :header-rows: 1
@@ -103,23 +106,23 @@ specification's 18,000 and our planned 30,000 to 40,000:
    * - unit
      - cells
    * - residency table, with lookups and victim choice
-     - about 16,600
-   * - request path
-     - about 8,400
-   * - of which the return crossbar
-     - about 4,500
-   * - counter table
-     - about 3,800
+     - 23,799
+   * - return crossbar
+     - 9,688
+   * - rest of the request path (request registers, matcher, occupancy, dispatch)
+     - 2,172
+   * - counter table (four pipelines and SRAM collars)
+     - 5,089
    * - register port
-     - about 1,840
+     - 2,214
    * - L2 link
-     - about 1,270
+     - 1,928
    * - fill path
-     - about 840
+     - 1,487
    * - BIST controller
-     - about 400
-   * - other units (by difference)
-     - about 2,000
+     - 610
+   * - event input, fetch, mode control, reset synchronisers, clock gates and the four bank instances
+     - 855
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +136,7 @@ specification's 18,000 and our planned 30,000 to 40,000:
      - 9,395 with gated queue entries, 14,662 with data enables
    * - top cells (without banks)
      - 30,000 to 40,000
-     - about 35,200
+     - 47,842
    * - ``QUEUE_DEPTH``
      - 8 (accepted 4 to 16)
      - 16
@@ -380,8 +383,8 @@ run east-west across the band, and M2 serves the band's own cells.
 * At 70% of them: 2,136 wires need 84 um and 2,648 wires need 104 um.
 * We draw 100 um (3,650 tracks). The crossbar uses 59% and the worst case with the fill bus 73%. The
   first global route of the top checks it, and the band grows before the banks shrink.
-* Cells do not set the band: about 35,200 top cells (4,150 to 5,070 um2 at 0.118 to 0.144 um2 a
-  cell) and the four counter SRAMs (1,404 um2) fill 18 to 21% of its planned 31,200 um2.
+* Cells do not set the band: 47,842 top cells (about 7,000 um2 after placement) and the four
+  counter SRAMs (1,404 um2) fill about a quarter of its planned 31,200 um2.
 * The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar,
   counter table, fetch, BIST and, at its west end, the register port. The counter SRAMs
   ``u_counter/g_pipe[k].u_sram/u_sram`` of pipelines 0 and 1 stand west of the crossbar and those of
@@ -459,8 +462,8 @@ Sign-off set-up
 * Modes ``func``, ``mbist`` and ``shift`` with clocks ``clk`` and ``reg_clk``.
 * Bank: ``cells`` = 44,000, top layer M6, IR 0.5%. Top: ``cells`` = 36,000, top layer M7, supply up
   to M9, IR 2.5%. Each setting is twice the specification's estimate, and the size check allows
-  1.5 times it in the synthesised netlist. The measured counts (bank 14,662, top about 35,200) lie
-  well inside.
+  1.5 times it in the synthesised netlist. The measured counts (bank 14,662, top 47,842) lie
+  inside that.
 * The top's workload run prints ``FIGURE bytes_per_cycle``, ``FIGURE node_latency_cycles`` and
   ``FIGURE fetch_latency_cycles``, held to at least 256, at most 8 and at most 8. Bytes per cycle
   counts returned bytes over a steady window of at least 1,000 cycles in which every port requests
