@@ -37,8 +37,10 @@ set die_width [expr {2 * $bank_width + $channel}]
 set die_height [expr {$strip + 2 * $bank_height + $band}]
 puts "tpf die [format %.3f $die_width] x [format %.3f $die_height] um, band $band um, bank [format %.3f $bank_width] x [format %.3f $bank_height] um"
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
+# A micron of slack, since placement may shift a mirrored bank beyond the
+# outline to reach the tracks.
+initialize_floorplan -die_area [list 0 0 [expr {$die_width + 1.0}] [expr {$die_height + 1.0}]] \
+  -core_area [list 0 0 [expr {$die_width + 1.0}] [expr {$die_height + 1.0}]] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
 # BANKS
