@@ -73,6 +73,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/finish
 	$$(call orfs,$(1)) do-finish do-gds
 	cp $$(call results,$(1))/6_final.odb $$@
 	cp $$(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $$(call results,$(1))/6_final.v $(BUILD)/$(1)/final.v
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
@@ -92,6 +93,9 @@ $(BUILD)/tpf/synth.v: $(BUILD)/tpf_bank/views/tpf_bank.lef
 
 .PHONY: FORCE
 FORCE:
+
+# Checks and hand-off views of their own, one file each.
+include $(sort $(wildcard mk/*.mk))
 
 # FLOORPLAN CHECK
 check-floorplan-%: $(BUILD)/%/place.odb

@@ -46,7 +46,14 @@ if {$mode eq "shift"} {
 # PORT ELECTRICALS
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with no driver on the clock port: the model
+# writer counts that driver into every arc (about 25 ps), and at the top the
+# clock tree drives the port.
+set driven [all_inputs]
+if {[info exists ::TPF_VIEWS]} {
+  set driven $inputs
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 4 $outputs
 
 # PORT BUDGETS

@@ -8,6 +8,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # clock-to-output and hides hold misses at the top.
 set corner [lindex $::env(CORNERS) 0]
 set ::SIGNOFF_MODE func
+set ::TPF_VIEWS 1
 if {$::env(VIEWS_TREE)} {
   set ::clock_tree_built 1
 }
