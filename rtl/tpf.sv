@@ -93,7 +93,9 @@ module tpf
 
   // RESETS
   logic core_pin_rst;
+  logic core_sync_rst;
   logic l2_rst;
+  logic l2_sync_rst;
   logic reg_rst;
   logic rst;
   logic [BANKS-1:0] bank_rst_n;
@@ -102,21 +104,24 @@ module tpf
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst       (core_pin_rst)
+    .rst       (core_pin_rst),
+    .rst_sync  (core_sync_rst)
   );
 
   tpf_reset_sync u_l2_reset_sync (
     .clk       (clk),
     .rst_n_in  (l2_rst_n),
     .test_mode (test_mode),
-    .rst       (l2_rst)
+    .rst       (l2_rst),
+    .rst_sync  (l2_sync_rst)
   );
 
   tpf_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
-    .rst       (reg_rst)
+    .rst       (reg_rst),
+    .rst_sync  ()
   );
 
   // The L2 reset also resets the core. One register per bank drives its reset pin.
@@ -214,6 +219,7 @@ module tpf
   tpf_evt_in u_evt_in (
     .clk          (clk),
     .rst          (rst),
+    .ready_block  (core_sync_rst | l2_sync_rst),
     .enable       (evt_enable),
     .tp_evt_valid (tp_evt_valid),
     .tp_evt_ready (tp_evt_ready),
@@ -279,6 +285,7 @@ module tpf
   logic [SLOTS-1:0]                 id_open_next;
   logic                             beat_valid;
   logic [SLOT_W-1:0]                beat_slot;
+  logic [SLOTS-1:0]                 beat_onehot;
   logic                             beat_error;
   logic                             beat_last;
   logic [LINE_BITS-1:0]             beat_data;
@@ -369,6 +376,7 @@ module tpf
     .l2_rlast     (l2_rlast),
     .beat_valid   (beat_valid),
     .beat_slot    (beat_slot),
+    .beat_onehot  (beat_onehot),
     .beat_error   (beat_error),
     .beat_last    (beat_last),
     .beat_data    (beat_data),
@@ -389,6 +397,7 @@ module tpf
     .test_mode       (test_mode),
     .beat_valid      (beat_valid),
     .beat_slot       (beat_slot),
+    .beat_onehot     (beat_onehot),
     .beat_error      (beat_error),
     .beat_data       (beat_data),
     .slot_filling    (slot_filling),

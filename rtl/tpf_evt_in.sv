@@ -4,6 +4,7 @@ module tpf_evt_in
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          ready_block,    // rst without the scan bypass
   input  logic                          enable,
 
   // TRAVERSAL PORTS
@@ -80,8 +81,10 @@ module tpf_evt_in
   end
 
   // The ready register is masked by the reset, so no event is taken in the
-  // first cycle of a reset, before the register clears.
-  assign tp_evt_ready = ready & {PORTS{!rst}};
+  // first cycle of a reset, before the register clears. The mask is taken
+  // behind the synchroniser's test bypass, which would otherwise make a path
+  // from the reset pin to the ready pins in scan.
+  assign tp_evt_ready = ready & {PORTS{!ready_block}};
 
   always_ff @(posedge clk) begin
     if (rst) begin

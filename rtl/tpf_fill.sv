@@ -9,6 +9,7 @@ module tpf_fill
   // BEAT FROM THE L2 LINK
   input  logic                              beat_valid,
   input  logic [SLOT_W-1:0]                 beat_slot,
+  input  logic [SLOTS-1:0]                  beat_onehot,
   input  logic                              beat_error,
   input  logic [LINE_BITS-1:0]              beat_data,
   input  logic [SLOTS-1:0]                  slot_filling,
@@ -30,13 +31,19 @@ module tpf_fill
   logic [LINE_W-1:0] line;
   logic              data_clk;
 
-  assign beat_filling = beat_valid && slot_filling[beat_slot];
+  assign beat_filling = beat_valid && (beat_onehot & slot_filling) != '0;
   assign fill_write   = beat_filling && !beat_error;
   assign line         = slot_fill_count[beat_slot];
 
+  // The matcher waits on these, so the slot's bank is taken from the decoded
+  // beat ID rather than through the fill count multiplexer.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      fill_next[b] = fill_write && line[1:0] == 2'(b);
+      fill_next[b] = 1'b0;
+      for (int s = 0; s < SLOTS; s++) begin
+        fill_next[b] = fill_next[b] | (beat_onehot[s] && slot_filling[s] && slot_fill_count[s][1:0] == 2'(b));
+      end
+      fill_next[b] = fill_next[b] && beat_valid && !beat_error;
     end
   end
 

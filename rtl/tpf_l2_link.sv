@@ -33,6 +33,7 @@ module tpf_l2_link
   // BEAT TO THE FILL PATH
   output logic                      beat_valid,
   output logic [SLOT_W-1:0]         beat_slot,
+  output logic [SLOTS-1:0]          beat_onehot,    // beat_slot decoded
   output logic                      beat_error,
   output logic                      beat_last,
   output logic [LINE_BITS-1:0]      beat_data,
@@ -105,6 +106,7 @@ module tpf_l2_link
   always_ff @(posedge clk) begin
     if (r_accept) begin
       beat_slot  <= l2_rid;
+      beat_onehot <= SLOTS'(1) << l2_rid;
       beat_error <= l2_rresp[1];
       beat_last  <= l2_rlast;
     end
@@ -147,7 +149,7 @@ module tpf_l2_link
     end
   end
 
-  assign beat_valid = r_valid && !id_stale[beat_slot] && !core_rst;
+  assign beat_valid = r_valid && (beat_onehot & id_stale) == '0 && !core_rst;
   assign idle       = !l2_arvalid && !spare_valid && id_open == '0;
 
   // STATISTICS

@@ -3,7 +3,8 @@ module tpf_reset_sync (
   input  logic clk,
   input  logic rst_n_in,                             // asynchronous, active low
   input  logic test_mode,
-  output logic rst                                   // synchronous, active high
+  output logic rst,                                  // synchronous, active high
+  output logic rst_sync                              // the same without the test bypass
 );
 
   logic rst_n_sync;
@@ -16,5 +17,6 @@ module tpf_reset_sync (
 
   // Scan needs the reset controllable from the pin
   assign rst = test_mode ? !rst_n_in : !rst_n_sync;
+  assign rst_sync = !rst_n_sync;
 
 endmodule

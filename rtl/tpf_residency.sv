@@ -83,8 +83,11 @@ module tpf_residency
   logic                                     freed_valid;
   logic [SLOT_W-1:0]                        freed_slot;
   logic [SLOTS-1:0]                         took_any;
-  logic [SLOTS-1:0][REF_W-1:0]              refs_live;
-  logic [SLOTS-1:0]                         count_zero;   // no references and no reads, updates applied
+  logic [SLOTS-1:0]                         took_acquire_any;
+  logic [SLOTS-1:0]                         refs_live_zero;   // no references, updates applied
+  logic [SLOTS-1:0][4:0]                    refs_live_low;    // low bits of the count plus one, updates applied
+  logic [SLOTS-1:0]                         refs_high;        // count at least REF_MAX - 15 before the updates
+  logic [SLOTS-1:0]                         idle;             // no references and no reads before the updates
 
   // VICTIM
   logic [SLOTS-1:0]                         looked_up;      // hit by a lookup of this cycle
@@ -101,7 +104,9 @@ module tpf_residency
   // VICTIM CHOICE
   // The victim of the next cycle is chosen here from the table's next state
   // and registered, so a grant only reads flops. This cycle's hits are not in
-  // the next state yet, so they block their slots directly.
+  // the next state yet, so they block their slots directly. The counts are
+  // judged before this cycle's updates, so a slot whose last read returns or
+  // whose last reference is released becomes a candidate one cycle later.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       looked_up[s] = 1'b0;
@@ -114,7 +119,7 @@ module tpf_residency
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       free_next[s] = state_after[s] == FREE && !id_open_next[s];
-      evictable[s] = state_after[s] == RESIDENT && count_zero[s] && !looked_up[s];
+      evictable[s] = state_after[s] == RESIDENT && idle[s] && !took_any[s] && !looked_up[s];
     end
     for (int s = 0; s < SLOTS; s++) begin
       free_first[s] = free_next[s];
@@ -170,11 +175,12 @@ module tpf_residency
   end
 
   // Room for one more reference behind 0 to 3 earlier acquires of the same
-  // treelet, judged on the count with last cycle's updates applied.
+  // treelet, judged on the count with last cycle's updates applied. Below
+  // REF_MAX - 15 there is always room, so only the low bits are added.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int a = 0; a < 4; a++) begin
-        slot_room[s][a] = refs_live[s] < REF_MAX - REF_W'(a);
+        slot_room[s][a] = !refs_high[s] || refs_live_low[s] < 5'd16 - 5'(a);
       end
     end
   end
@@ -211,7 +217,7 @@ module tpf_residency
     evt_present = alloc_valid && alloc_treelet == evt_treelet;
     for (int s = 0; s < SLOTS; s++) begin
       evt_match[s]    = treelet[s] == evt_treelet;
-      release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && refs_live[s] != '0;
+      release_slot[s] = evt_release && evt_match[s] && state[s] == RESIDENT && !refs_live_zero[s];
       if (evt_match[s] && state[s] != FREE && !victim_cut[s])
         evt_present = 1'b1;
     end
@@ -277,9 +283,15 @@ module tpf_residency
     assign refs_step     = signed'({1'b0, acquires}) - signed'(4'(released));
     assign inflight_next = (INFLIGHT_W+2)'(inflight[s]) + (INFLIGHT_W+2)'(inflight_step);
     assign refs_next     = (REF_W+2)'(refs[s]) + (REF_W+2)'(refs_step);
-    assign refs_live[s]  = refs_next[REF_W-1:0];
     assign took_any[s]   = hits != '0;
-    assign count_zero[s] = refs_next[REF_W-1:0] == '0 && inflight_next[INFLIGHT_W-1:0] == '0;
+
+    // Count views for the lookups and the victim, from the registered counts
+    // and the pending step alone, so that no 12-bit adder lies on those paths.
+    assign took_acquire_any[s] = acquires != '0;
+    assign refs_high[s]        = refs[s][REF_W-1:4] == '1;
+    assign refs_live_low[s]    = 5'(refs[s][3:0]) + 5'(acquires) + 5'(!released);
+    assign refs_live_zero[s]   = !took_acquire_any[s] && (refs[s] == '0 || (refs[s] == REF_W'(1) && released));
+    assign idle[s]             = refs[s] == '0 && inflight[s] == '0;
 
     always_comb begin
       state_next = state[s];
@@ -342,7 +354,7 @@ module tpf_residency
     // CHECKS
     always_ff @(posedge clk) begin
       if (!rst && !table_clear) begin
-        assert (!(alloc_slot[s] && state[s] != FREE && (state[s] != RESIDENT || !count_zero[s] || took_any[s])))
+        assert (!(alloc_slot[s] && state[s] != FREE && (state[s] != RESIDENT || !idle[s] || took_any[s])))
           else $error("slot %0d evicted while in use", s);
         assert (inflight_next[INFLIGHT_W+1:INFLIGHT_W] == '0)
           else $error("slot %0d: in-flight count wraps", s);
