@@ -35,7 +35,7 @@ define stages
 common_$(1) := flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
 
 $(BUILD)/$(1)/hash/synth: FORCE
-	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl))
+	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl) $$(synth_inputs_$(1)))
 $(BUILD)/$(1)/hash/floorplan: FORCE
 	@$$(call hash,$(1),HEAD CORNERS FLOORPLAN,$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl)
 $(BUILD)/$(1)/hash/place: FORCE
@@ -86,10 +86,13 @@ endef
 
 $(eval $(call stages,tpf_bank))
 
-# The top reads the banks as black boxes through their views.
+# The top reads the banks as black boxes through their views. Its stages
+# follow the content of the bank's abstract, not the timing views, so that
+# views rewritten from a later bank stage leave the top's stages standing.
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
+synth_inputs_tpf := $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(eval $(call stages,tpf))
-$(BUILD)/tpf/synth.v: $(BUILD)/tpf_bank/views/tpf_bank.lef
+$(BUILD)/tpf/hash/synth: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 
 .PHONY: FORCE
 FORCE:
@@ -140,13 +143,17 @@ ci-tpf: $(BUILD)/tpf/synth.v
 	signoff run signoff/tpf.toml --early $(BUILD)/tpf/synth.v
 .PHONY: ci-tpf
 
-ci: ci-function ci-tpf_bank ci-tpf
-.PHONY: ci
+# CI builds the bank only through placement, so the top reads its placed views.
+ci:
+	$(MAKE) VIEWS_STAGE=place ci-parts
+ci-parts: ci-function ci-tpf_bank ci-tpf
+.PHONY: ci ci-parts
 
 # BANK VIEWS
 # The top reads the bank through an abstract LEF and one Liberty view a corner,
-# each written in a session of its own. CI writes them from the placed bank.
-VIEWS_STAGE ?= place
+# each written in a session of its own, from the routed bank unless a run asks
+# for an earlier stage. CI writes them from the placed bank.
+VIEWS_STAGE ?= final
 bank_views := $(BUILD)/tpf_bank/views
 $(bank_views)/tpf_bank.lef: $(BUILD)/tpf_bank/$(VIEWS_STAGE).odb flow/lib/views.tcl
 	mkdir -p $(@D)
