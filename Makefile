@@ -41,7 +41,7 @@ $(BUILD)/$(1)/hash/floorplan: FORCE
 $(BUILD)/$(1)/hash/place: FORCE
 	@$$(call hash,$(1),HEAD CORNERS PLACEMENT,$$(common_$(1)) scripts/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl))
 $(BUILD)/$(1)/hash/cts: FORCE
-	@$$(call hash,$(1),HEAD CORNERS CLOCK_TREE,$$(common_$(1)) $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/clock.tcl))
+	@$$(call hash,$(1),HEAD CORNERS CLOCK_TREE,$$(common_$(1)) $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/clock.tcl) $$(cts_inputs_$(1)))
 $(BUILD)/$(1)/hash/route: FORCE
 	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl))
 $(BUILD)/$(1)/hash/finish: FORCE
@@ -91,6 +91,7 @@ $(eval $(call stages,tpf_bank))
 # views rewritten from a later bank stage leave the top's stages standing.
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
 synth_inputs_tpf := $(BUILD)/tpf_bank/views/tpf_bank.lef
+cts_inputs_tpf := scripts/sram_clock.tcl
 $(eval $(call stages,tpf))
 $(BUILD)/tpf/hash/synth: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 

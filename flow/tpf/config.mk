@@ -68,6 +68,7 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 
 # ROUTING

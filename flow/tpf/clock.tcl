@@ -1,0 +1,27 @@
+source $::env(PROJECT_DIR)/scripts/sram_clock.tcl
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+
+# COUNTER SRAM CLOCKS
+# The counter SRAMs need 50 ps of hold on every input, so they are clocked
+# 30 to 50 ps ahead of their registers, within the skew cap.
+sram_clock_attach $::sram_clock_pins clk 50 80
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUDGETS ON THE BUILT TREE
+# The SDC counts port delays from the mean register arrival, which exists only
+# once the tree is built, so it is read again before timing is repaired.
+source $::env(TPF_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

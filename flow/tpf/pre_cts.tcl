@@ -1,0 +1,2 @@
+source $::env(PROJECT_DIR)/scripts/sram_clock.tcl
+set ::sram_clock_pins [sram_clock_detach fakeram7_*]
