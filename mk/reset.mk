@@ -1,0 +1,19 @@
+# RESET FROM AN UNKNOWN STATE
+# Icarus runs the RTL from X through each reset at its minimum length. Until
+# Icarus reads the RTL itself, RESET_XSIM_FRONT=yosys runs it after Yosys proc.
+RESET_XSIM_FRONT ?= icarus
+reset_xsim_dir := $(BUILD)/verify/reset_xsim
+
+reset-xsim:
+	scripts/reset_xsim --front $(RESET_XSIM_FRONT) --out $(reset_xsim_dir)/rtl
+
+# The check must reject a register port whose reg_ack has lost its reset.
+reset-xsim-fault:
+	mkdir -p $(reset_xsim_dir)
+	if scripts/reset_xsim --front $(RESET_XSIM_FRONT) --out $(reset_xsim_dir)/fault \
+	    --replace rtl/tpf_regport_reg.sv=tests/cases/reset_regport_ack.sv > $(reset_xsim_dir)/fault.log 2>&1; then \
+	  cat $(reset_xsim_dir)/fault.log; echo "reset_xsim passed a reg_ack without reset"; exit 1; fi
+	grep -q '^FAIL .*: reg_ack is x' $(reset_xsim_dir)/fault.log || { cat $(reset_xsim_dir)/fault.log; exit 1; }
+	@echo "reset_xsim rejects a reg_ack without reset"
+
+.PHONY: reset-xsim reset-xsim-fault

@@ -1,0 +1,269 @@
+`timescale 1ns/1ps
+module tpf_reset_tb;
+  import tpf_pkg::*;
+
+  // CLOCKS
+  localparam real PERIOD = 1.0;
+  localparam real REG_PERIOD = 5.0;
+  localparam int RESET_CYCLES = 4;
+  localparam int IDLE_CYCLES = 600;
+  localparam int OPEN_AFTER = 258;
+  localparam int OPEN_BY = 270;
+
+  logic clk = 0;
+  logic reg_clk = 0;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  initial begin
+    #1.37;
+    forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
+  end
+
+  // PINS
+  logic         rst_n = 1;
+  logic         l2_rst_n = 1;
+  logic         reg_rst_n = 1;
+  logic [3:0]   req_ready;
+  logic [3:0]   ret_valid;
+  logic [3:0]   ret_hit;
+  logic [19:0]  ret_tag [4];
+  logic [511:0] ret_data [4];
+  logic [3:0]   evt_ready;
+  logic         l2_arvalid;
+  logic [4:0]   l2_arid;
+  logic [39:0]  l2_araddr;
+  logic [7:0]   l2_arlen;
+  logic [2:0]   l2_arsize;
+  logic [1:0]   l2_arburst;
+  logic         l2_rready;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic         bist_done;
+  logic         bist_fail;
+
+  tpf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .l2_rst_n       (l2_rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .tp0_req_valid  (1'b0),
+    .tp0_req_ready  (req_ready[0]),
+    .tp0_req_data   (48'd0),
+    .tp0_ret_valid  (ret_valid[0]),
+    .tp0_ret_hit    (ret_hit[0]),
+    .tp0_ret_tag    (ret_tag[0]),
+    .tp0_ret_data   (ret_data[0]),
+    .tp0_evt_valid  (1'b0),
+    .tp0_evt_ready  (evt_ready[0]),
+    .tp0_evt_data   (24'd0),
+    .tp1_req_valid  (1'b0),
+    .tp1_req_ready  (req_ready[1]),
+    .tp1_req_data   (48'd0),
+    .tp1_ret_valid  (ret_valid[1]),
+    .tp1_ret_hit    (ret_hit[1]),
+    .tp1_ret_tag    (ret_tag[1]),
+    .tp1_ret_data   (ret_data[1]),
+    .tp1_evt_valid  (1'b0),
+    .tp1_evt_ready  (evt_ready[1]),
+    .tp1_evt_data   (24'd0),
+    .tp2_req_valid  (1'b0),
+    .tp2_req_ready  (req_ready[2]),
+    .tp2_req_data   (48'd0),
+    .tp2_ret_valid  (ret_valid[2]),
+    .tp2_ret_hit    (ret_hit[2]),
+    .tp2_ret_tag    (ret_tag[2]),
+    .tp2_ret_data   (ret_data[2]),
+    .tp2_evt_valid  (1'b0),
+    .tp2_evt_ready  (evt_ready[2]),
+    .tp2_evt_data   (24'd0),
+    .tp3_req_valid  (1'b0),
+    .tp3_req_ready  (req_ready[3]),
+    .tp3_req_data   (48'd0),
+    .tp3_ret_valid  (ret_valid[3]),
+    .tp3_ret_hit    (ret_hit[3]),
+    .tp3_ret_tag    (ret_tag[3]),
+    .tp3_ret_data   (ret_data[3]),
+    .tp3_evt_valid  (1'b0),
+    .tp3_evt_ready  (evt_ready[3]),
+    .tp3_evt_data   (24'd0),
+    .l2_arvalid     (l2_arvalid),
+    .l2_arready     (1'b1),
+    .l2_arid        (l2_arid),
+    .l2_araddr      (l2_araddr),
+    .l2_arlen       (l2_arlen),
+    .l2_arsize      (l2_arsize),
+    .l2_arburst     (l2_arburst),
+    .l2_rvalid      (1'b0),
+    .l2_rready      (l2_rready),
+    .l2_rid         (5'd0),
+    .l2_rdata       (512'd0),
+    .l2_rresp       (2'd0),
+    .l2_rlast       (1'b0),
+    .reg_req        (1'b0),
+    .reg_ack        (reg_ack),
+    .reg_we         (1'b0),
+    .reg_addr       (8'd0),
+    .reg_wdata      (32'd0),
+    .reg_rdata      (reg_rdata),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        ({SCAN_CHAINS{1'b0}}),
+    .scan_out       (scan_out),
+    .mbist_mode     (1'b0),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail)
+  );
+
+  // CONTROL OUTPUTS
+  // reg_rdata is data, but its reset value is given, so it is judged with the controls.
+  localparam int CONTROLS = 18;
+  logic [CONTROLS-1:0] control;
+  string control_name [CONTROLS];
+
+  assign control = {req_ready, ret_valid, evt_ready, l2_arvalid, l2_rready, reg_ack, bist_done, bist_fail,
+                    ^reg_rdata};
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      control_name[CONTROLS - 1 - p]  = $sformatf("tp%0d_req_ready", 3 - p);
+      control_name[CONTROLS - 5 - p]  = $sformatf("tp%0d_ret_valid", 3 - p);
+      control_name[CONTROLS - 9 - p]  = $sformatf("tp%0d_evt_ready", 3 - p);
+    end
+    control_name[5] = "l2_arvalid";
+    control_name[4] = "l2_rready";
+    control_name[3] = "reg_ack";
+    control_name[2] = "bist_done";
+    control_name[1] = "bist_fail";
+    control_name[0] = "reg_rdata";
+  end
+
+  // CHECKER
+  // Armed once the resets have acted, it reports every change to an unknown
+  // value, and the data that a high valid qualifies.
+  bit armed = 0;
+  string phase = "power-up";
+  int failures = 0;
+
+  task automatic report(string what);
+    failures++;
+    if (failures <= 20)
+      $display("FAIL %t, %s: %s", $realtime, phase, what);
+  endtask
+
+  task automatic check_controls();
+    for (int i = 0; i < CONTROLS; i++)
+      if (control[i] !== 1'b0 && control[i] !== 1'b1)
+        report($sformatf("%s is %b", control_name[i], control[i]));
+  endtask
+
+  always @(control)
+    if (armed)
+      check_controls();
+
+  always @(posedge clk)
+    if (armed) begin
+      for (int p = 0; p < 4; p++)
+        if (ret_valid[p] === 1'b1 && (^ret_hit[p] === 1'bx || ^ret_tag[p] === 1'bx))
+          report($sformatf("tp%0d return with an unknown hit or tag", p));
+      if (l2_arvalid === 1'b1 && (^l2_arid === 1'bx || ^l2_araddr === 1'bx))
+        report("AR with an unknown ID or address");
+      if (^{l2_arlen, l2_arsize, l2_arburst, scan_out} === 1'bx)
+        report("unknown constant output");
+    end
+
+  // RESET PULSES
+  realtime core_released;
+
+  // Each pin falls away from its clock's edges and rises exactly the minimum
+  // number of periods later.
+  task automatic pulse(bit core, bit link, bit register);
+    fork
+      if (core || link) begin
+        @(posedge clk);
+        #(0.3 * PERIOD);
+        if (core)
+          rst_n = 0;
+        if (link)
+          l2_rst_n = 0;
+        #(RESET_CYCLES * PERIOD);
+        rst_n = 1;
+        l2_rst_n = 1;
+        core_released = $realtime;
+      end
+      if (register) begin
+        @(posedge reg_clk);
+        #(0.3 * REG_PERIOD);
+        reg_rst_n = 0;
+        #(RESET_CYCLES * REG_PERIOD);
+        reg_rst_n = 1;
+      end
+    join
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  // The request ports open between 258 and 270 cycles after the core reset.
+  task automatic expect_open();
+    int cycles;
+    while (req_ready !== 4'hf && $realtime < core_released + (OPEN_BY + 10) * PERIOD)
+      @(posedge clk);
+    cycles = int'(($realtime - core_released) / PERIOD - 0.5);
+    if (req_ready !== 4'hf)
+      report($sformatf("request ports %b, not open %0d cycles after the reset", req_ready, cycles));
+    else if (cycles < OPEN_AFTER || cycles > OPEN_BY)
+      report($sformatf("request ports open %0d cycles after the reset", cycles));
+    else
+      $display("%s: request ports open %0d cycles after the reset", phase, cycles);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    $display("reset from X: clk %0.1f ns, reg_clk %0.1f ns, each reset %0d periods", PERIOD, REG_PERIOD, RESET_CYCLES);
+
+    // clocks run on an unknown state with every reset pin high
+    idle(20);
+
+    phase = "all three resets from X";
+    pulse(1, 1, 1);
+    armed = 1;
+    check_controls();
+    expect_open();
+    idle(IDLE_CYCLES);
+
+    phase = "rst_n alone";
+    pulse(1, 0, 0);
+    expect_open();
+    idle(IDLE_CYCLES / 2);
+
+    phase = "l2_rst_n alone";
+    pulse(0, 1, 0);
+    expect_open();
+    idle(IDLE_CYCLES / 2);
+
+    phase = "reg_rst_n alone";
+    pulse(0, 0, 1);
+    idle(IDLE_CYCLES / 2);
+    $display("%s: outputs known through %t", phase, $realtime);
+
+    if (failures == 0)
+      $display("X CHECK PASS");
+    else
+      $display("X CHECK FAIL: %0d findings", failures);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL watchdog");
+    $display("X CHECK FAIL: no end");
+    $finish;
+  end
+
+endmodule
