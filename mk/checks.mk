@@ -1,0 +1,151 @@
+# FLAT TIMING AND CLOCK TREE
+# Both levels are read flat from the sign-off runs: each level's final
+# netlist and extracted parasitics, the banks linked under the top, the top's
+# SDC in every mode, one corner a session.
+checks := $(BUILD)/checks
+TOP_OUT ?= $(BUILD)/signoff/tpf.full
+BANK_OUT ?= $(BUILD)/signoff/tpf_bank.full
+TOP_NETLIST ?= $(TOP_OUT)/layout/final.v
+BANK_NETLIST ?= $(BANK_OUT)/layout/final.v
+FLAT_MODES ?= func mbist shift
+FLAT_CORNERS ?= slow fast
+FLAT_DIR ?= $(checks)/flat
+FLAT_TABLE ?= $(checks)/flat_timing.txt
+CLOCK_DIR ?= $(checks)/clock
+CLOCK_TABLE ?= $(checks)/clock_tree.txt
+CLOCK_INSERTION_CAP ?= 590
+CLOCK_SKEW_CAP ?= 100
+FLAT_TIMEOUT ?= 3600
+
+# Development only: FLAT_ESTIMATE=1 stands placement estimates in for the
+# extracted parasitics, from each run's layout/final.odb, until the levels
+# are routed. The tables say so.
+FLAT_ESTIMATE ?= 0
+ifeq ($(FLAT_ESTIMATE),1)
+TOP_PARASITICS ?= $(checks)/estimate/tpf
+BANK_PARASITICS ?= $(checks)/estimate/tpf_bank
+flat_parasitics := parasitics estimated from placement (development only)
+else
+TOP_PARASITICS ?= $(TOP_OUT)/parasitics
+BANK_PARASITICS ?= $(BANK_OUT)/parasitics
+flat_parasitics := extracted parasitics
+endif
+
+# The kit's Liberty lists are the flow's own, for the top's threshold mix.
+# Each is asked for once, when a recipe first needs it.
+kit_nldm := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flow_list = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tpf/config.mk WORK_HOME=$(CURDIR)/$(checks)/orfs PROJECT_DIR=$(CURDIR) \
+  print-$(1) | sed -n 's/^$(1): //p')
+slow_libs = $(eval slow_libs := $(call flow_list,WC_NLDM_LIB_FILES))$(slow_libs)
+fast_libs = $(eval fast_libs := $(call flow_list,BC_NLDM_LIB_FILES))$(fast_libs)
+sram_libs := $(kit_nldm)/fakeram_256x128.lib $(kit_nldm)/fakeram7_256x32.lib
+
+# mode, corner
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=tpf FLAT_BANK=tpf_bank \
+  FLAT_BANKS='u_bank0 u_bank1 u_bank2 u_bank3' FLAT_LIBS='$($(2)_libs) $(sram_libs)' \
+  FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_BANK_NETLIST=$(BANK_NETLIST) \
+  FLAT_TOP_SPEF=$(TOP_PARASITICS)/$(2).spef FLAT_BANK_SPEF=$(BANK_PARASITICS)/$(2).spef \
+  FLAT_SDC=sdc/tpf.sdc
+
+# The sessions run side by side on one thread each.
+flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORT=$@ \
+  CLOCK_INSERTION_CAP=$(CLOCK_INSERTION_CAP) CLOCK_SKEW_CAP=$(CLOCK_SKEW_CAP) \
+  timeout $(FLAT_TIMEOUT) sta -no_splash -no_init -threads 1 -exit $(3) > $(@:.txt=.log) 2>&1 \
+  || { grep -E '^(FAIL|Error)' $(@:.txt=.log) | tail -5; exit 1; }
+
+$(FLAT_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	$(call flat_session,$(basename $*),$(subst .,,$(suffix $*)),scripts/flat_timing.tcl)
+	@grep '^SLACK' $(@:.txt=.log)
+
+$(CLOCK_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	$(call flat_session,func,$*,scripts/clock_tree.tcl)
+
+flat_reports = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).txt))
+clock_reports = $(foreach corner,$(FLAT_CORNERS),$(CLOCK_DIR)/$(corner).txt)
+
+flat-timing: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	rm -f $(flat_reports)
+	$(MAKE) --no-print-directory -k -j$(THREADS) $(flat_reports) || true
+	FLAT_PARASITICS='$(flat_parasitics)' scripts/flat_timing_table $(FLAT_TABLE) $(flat_reports)
+
+clock-tree: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	rm -f $(clock_reports)
+	$(MAKE) --no-print-directory -k -j$(THREADS) $(clock_reports) || true
+	{ for corner in $(FLAT_CORNERS); do \
+	    report=$(CLOCK_DIR)/$$corner.txt; \
+	    if [[ -s $$report ]]; then cat $$report; else echo "FAIL $$corner: no clock tree report"; fi; \
+	  done; \
+	  echo "Late arrivals in ps from the clk and reg_clk ports, with $(flat_parasitics)."; } > $(CLOCK_TABLE)
+	cat $(CLOCK_TABLE)
+	! grep -q '^FAIL' $(CLOCK_TABLE)
+
+# ESTIMATED PARASITICS
+# One estimate serves both corners, since placement gives no corner RC.
+# level, its run
+define estimate
+$(checks)/estimate/$(1)/slow.spef: $(2)/layout/final.odb
+	mkdir -p $$(@D)
+	ESTIMATE_LIBS='$$(slow_libs) $$(sram_libs)' ESTIMATE_ODB=$$< ESTIMATE_RC=flow/$(1)/setup.tcl ESTIMATE_SPEF=$$@ \
+	  timeout 1800 openroad -no_splash -no_init -threads $$(THREADS) -exit scripts/flat_timing_estimate.tcl > $$(@D)/estimate.log 2>&1
+	cp $$@ $$(@D)/fast.spef
+endef
+$(eval $(call estimate,tpf,$(TOP_OUT)))
+$(eval $(call estimate,tpf_bank,$(BANK_OUT)))
+
+flat-estimate: $(checks)/estimate/tpf/slow.spef $(checks)/estimate/tpf_bank/slow.spef
+
+.PHONY: flat-timing clock-tree flat-estimate
+
+# DESIGN CHECKS
+# Threshold mix, utilisation and BIST signals of one level's routed database.
+BLOCK ?= tpf_bank
+DESIGN_ODB ?= $(BUILD)/$(BLOCK)/final.odb
+design_check = DESIGN_BLOCK=$(BLOCK) DESIGN_ODB=$(1) \
+  timeout 600 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/design_checks.tcl
+
+design-checks:
+	@mkdir -p $(checks)
+	$(call design_check,$(DESIGN_ODB)) > $(checks)/design_$(BLOCK).log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|INFO|Error)' $(checks)/design_$(BLOCK).log; exit 1; }
+	grep -E '^(PASS|FAIL|INFO)' $(checks)/design_$(BLOCK).log | tee $(checks)/design_$(BLOCK).txt
+
+.PHONY: design-checks
+
+# FAILING CASES
+# Each check must reject a bad input, and each target succeeds only then.
+fault_dir := $(checks)/fault
+
+# A bank SPEF cut off halfway leaves half the bank's nets bare.
+flat-timing-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	mkdir -p $(fault_dir)/bank_parasitics
+	tests/cases/flat_truncated_spef $(BANK_PARASITICS)/slow.spef $(fault_dir)/bank_parasitics/slow.spef
+	if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow BANK_PARASITICS=$(fault_dir)/bank_parasitics \
+	    FLAT_DIR=$(fault_dir)/flat FLAT_TABLE=$(fault_dir)/flat_timing.txt > $(fault_dir)/flat.log 2>&1; then \
+	  echo "flat timing passed a truncated bank SPEF"; exit 1; fi
+	grep -q 'FAIL flat timing: parasitics missing' $(fault_dir)/flat/func.slow.log
+	@echo "flat timing rejects a truncated bank SPEF"
+
+# u_bank2 loses its clock connection in a copy of the top's netlist.
+clock-tree-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	mkdir -p $(fault_dir)
+	tests/cases/clock_open_bank $(TOP_NETLIST) u_bank2 $(fault_dir)/open_clock.v
+	if $(MAKE) --no-print-directory clock-tree FLAT_CORNERS=slow TOP_NETLIST=$(fault_dir)/open_clock.v \
+	    CLOCK_DIR=$(fault_dir)/clock CLOCK_TABLE=$(fault_dir)/clock_tree.txt > $(fault_dir)/clock.log 2>&1; then \
+	  echo "clock tree check passed a bank without a clock"; exit 1; fi
+	grep -q '^FAIL sinks u_bank2 flops' $(fault_dir)/clock/slow.log
+	@echo "clock tree check rejects a bank without a clock"
+
+# Every logic cell with an SLVT twin is swapped to it in a copy.
+design-checks-fault:
+	mkdir -p $(fault_dir)
+	CASE_IN=$(DESIGN_ODB) CASE_OUT=$(fault_dir)/slvt_$(BLOCK).odb \
+	  openroad -no_splash -no_init -exit tests/cases/design_slvt_swap.tcl > $(fault_dir)/slvt_$(BLOCK).log 2>&1
+	if $(call design_check,$(fault_dir)/slvt_$(BLOCK).odb) > $(fault_dir)/slvt_$(BLOCK).check 2>&1; then \
+	  echo "design checks passed a copy swapped to SLVT"; exit 1; fi
+	grep -q '^FAIL SLVT share' $(fault_dir)/slvt_$(BLOCK).check
+	@echo "design checks reject a copy swapped to SLVT"
+
+.PHONY: flat-timing-fault clock-tree-fault design-checks-fault
