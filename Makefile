@@ -35,11 +35,11 @@ define stages
 common_$(1) := flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
 
 $(BUILD)/$(1)/hash/synth: FORCE
-	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl) $$(synth_inputs_$(1)))
+	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl))
 $(BUILD)/$(1)/hash/floorplan: FORCE
-	@$$(call hash,$(1),HEAD CORNERS FLOORPLAN,$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl)
+	@$$(call hash,$(1),HEAD CORNERS FLOORPLAN,$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl $$(floorplan_inputs_$(1)))
 $(BUILD)/$(1)/hash/place: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT,$$(common_$(1)) scripts/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl))
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT,$$(common_$(1)) scripts/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl) $$(place_inputs_$(1)))
 $(BUILD)/$(1)/hash/cts: FORCE
 	@$$(call hash,$(1),HEAD CORNERS CLOCK_TREE,$$(common_$(1)) $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/clock.tcl) $$(cts_inputs_$(1)))
 $(BUILD)/$(1)/hash/route: FORCE
@@ -90,10 +90,11 @@ $(eval $(call stages,tpf_bank))
 # follow the content of the bank's abstract, not the timing views, so that
 # views rewritten from a later bank stage leave the top's stages standing.
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
-synth_inputs_tpf := $(BUILD)/tpf_bank/views/tpf_bank.lef
+floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
+place_inputs_tpf := flow/tpf/scan.tcl
 cts_inputs_tpf := scripts/sram_clock.tcl
 $(eval $(call stages,tpf))
-$(BUILD)/tpf/hash/synth: | $(BUILD)/tpf_bank/views/tpf_bank.lef
+$(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 
 .PHONY: FORCE
 FORCE:

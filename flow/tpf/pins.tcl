@@ -157,3 +157,5 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins left unplaced: [lrange $unplaced 0 19]"
 }
+
+source $::env(PROJECT_DIR)/flow/tpf/returns.tcl

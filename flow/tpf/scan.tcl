@@ -1,3 +1,11 @@
+# The return registers were held in the strip through global placement. They
+# are released so that legalisation can settle them once they are resized.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl
 
 # BANK CHAINS
