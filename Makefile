@@ -4,7 +4,10 @@ SHELL := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
-THREADS := 4
+# Threads of each block's flow, fixed since a run repeats exactly only at a
+# fixed count.
+THREADS_tpf_bank := 4
+THREADS_tpf := 8
 
 # Yosys maps every plain flop to DFFHQx4, which has no scan twin. The platform
 # sets DONT_USE_CELLS itself, so the list goes on make's command line.
@@ -24,12 +27,12 @@ model:
 # hash file that is rewritten only when the hash differs.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  PROJECT_DIR=$(CURDIR) TPF_BANK_VIEWS=$(CURDIR)/$(BUILD)/tpf_bank/views NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  PROJECT_DIR=$(CURDIR) TPF_BANK_VIEWS=$(CURDIR)/$(BUILD)/tpf_bank/views NUM_CORES=$(THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)' \
   VERILOG_FILES='$(addprefix $(CURDIR)/,$($(1)_rtl))'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-hash = scripts/stage_hash $@ flow/$(1)/config.mk '$(2)' '$(DONT_USE) $(THREADS) $($(1)_rtl)' $(3)
+hash = scripts/stage_hash $@ flow/$(1)/config.mk '$(2)' '$(DONT_USE) $(THREADS_$(1)) $($(1)_rtl)' $(3)
 
 define stages
 common_$(1) := flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
