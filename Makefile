@@ -48,7 +48,7 @@ $(BUILD)/$(1)/hash/cts: FORCE
 $(BUILD)/$(1)/hash/route: FORCE
 	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl))
 $(BUILD)/$(1)/hash/finish: FORCE
-	@$$(call hash,$(1),HEAD CORNERS FINISH,$$(common_$(1)))
+	@$$(call hash,$(1),HEAD CORNERS FINISH,$$(common_$(1)) $$(finish_inputs_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/hash/synth
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
@@ -96,8 +96,10 @@ tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.s
 floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
 place_inputs_tpf := flow/tpf/scan.tcl
 cts_inputs_tpf := scripts/sram_clock.tcl
+finish_inputs_tpf := flow/tpf/final_report.tcl $(BUILD)/tpf_bank/final.gds
 $(eval $(call stages,tpf))
 $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
+$(BUILD)/tpf/hash/finish: | $(BUILD)/tpf_bank/final.odb
 
 .PHONY: FORCE
 FORCE:

@@ -73,3 +73,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISH
+# The kit's SRAMs are abstracts with no layout. The bank's layout comes from
+# its own routed run. M8 and M9 have no resistance in the platform, which
+# stops the drop analysis of the final report.
+export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_GDS = $(TPF_BANK_VIEWS)/../final.gds
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

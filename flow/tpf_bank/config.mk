@@ -57,3 +57,7 @@ export TPF_SDC = $(PROJECT_DIR)/sdc/tpf_bank.sdc
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+
+# FINISH
+# The kit's SRAMs are abstracts with no layout of their own.
+export GDS_ALLOW_EMPTY = fakeram.*
