@@ -192,10 +192,15 @@ def platform_lefs():
 class Design:
     def __init__(self, netlists, lefs=None):
         self.modules = {}
+        self.files = {}
         for path in netlists:
             if not os.path.isfile(path):
                 raise ScanError(f"missing netlist {path}")
-            read_netlist(path, self.modules)
+            for name, module in read_netlist(path, {}).items():
+                if name in self.modules:
+                    raise ScanError(f"module {name} defined twice")
+                self.modules[name] = module
+                self.files[name] = os.path.abspath(path)
         self.cells = read_lef_directions(lefs if lefs is not None else platform_lefs())
         self.drivers = {}
         self.traced = {}
@@ -407,8 +412,14 @@ def main():
         print(f"scan_map: FAIL {error}")
         return 1
 
+    # A failed map is kept aside for diagnosis, never in the hand-off
     os.makedirs(os.path.dirname(os.path.abspath(options.out)), exist_ok=True)
-    write_map(rows, faults, options.top, options.out)
+    if faults:
+        if os.path.exists(options.out):
+            os.remove(options.out)
+        write_map(rows, faults, options.top, options.out + ".failed")
+    else:
+        write_map(rows, faults, options.top, options.out)
     for row in rows:
         if row["broken"]:
             print(f"scan_map: chain {row['chain']:2} broken")
@@ -418,7 +429,8 @@ def main():
     for fault in faults:
         print(f"scan_map: FAIL {fault}")
     total = sum(row.get("flops", 0) for row in rows)
-    print(f"scan_map: {options.top} {'FAIL' if faults else 'PASS'}, {len(rows)} chains, {total} flops, map in {options.out}")
+    written = options.out + (".failed" if faults else "")
+    print(f"scan_map: {options.top} {'FAIL' if faults else 'PASS'}, {len(rows)} chains, {total} flops, map in {written}")
     return 1 if faults else 0
 
 
