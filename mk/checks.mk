@@ -1,14 +1,15 @@
 # FLAT TIMING AND CLOCK TREE
 # Both levels are read flat from the sign-off runs: each level's final
 # netlist and extracted parasitics, the banks linked under the top, the top's
-# SDC in every mode, one corner a session.
+# SDC in every mode, one corner a session. Corners carry sign-off's names,
+# which are also those of its SPEF files: SS is the slow corner, FF the fast.
 checks := $(BUILD)/checks
 TOP_OUT ?= $(BUILD)/signoff/tpf.full
 BANK_OUT ?= $(BUILD)/signoff/tpf_bank.full
 TOP_NETLIST ?= $(TOP_OUT)/layout/final.v
 BANK_NETLIST ?= $(BANK_OUT)/layout/final.v
 FLAT_MODES ?= func mbist shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= SS FF
 FLAT_DIR ?= $(checks)/flat
 FLAT_TABLE ?= $(checks)/flat_timing.txt
 CLOCK_DIR ?= $(checks)/clock
@@ -16,6 +17,7 @@ CLOCK_TABLE ?= $(checks)/clock_tree.txt
 CLOCK_INSERTION_CAP ?= 590
 CLOCK_SKEW_CAP ?= 100
 FLAT_TIMEOUT ?= 3600
+CHECK_THREADS ?= 4
 
 # Development only: FLAT_ESTIMATE=1 stands placement estimates in for the
 # extracted parasitics, from each run's layout/final.odb, until the levels
@@ -37,8 +39,8 @@ kit_nldm := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 flow_list = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tpf/config.mk WORK_HOME=$(CURDIR)/$(checks)/orfs PROJECT_DIR=$(CURDIR) \
   print-$(1) | sed -n 's/^$(1): //p')
-slow_libs = $(eval slow_libs := $(call flow_list,WC_NLDM_LIB_FILES))$(slow_libs)
-fast_libs = $(eval fast_libs := $(call flow_list,BC_NLDM_LIB_FILES))$(fast_libs)
+SS_libs = $(eval SS_libs := $(call flow_list,WC_NLDM_LIB_FILES))$(SS_libs)
+FF_libs = $(eval FF_libs := $(call flow_list,BC_NLDM_LIB_FILES))$(FF_libs)
 sram_libs := $(kit_nldm)/fakeram_256x128.lib $(kit_nldm)/fakeram7_256x32.lib
 
 # mode, corner
@@ -68,12 +70,12 @@ clock_reports = $(foreach corner,$(FLAT_CORNERS),$(CLOCK_DIR)/$(corner).txt)
 
 flat-timing: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	rm -f $(flat_reports)
-	$(MAKE) --no-print-directory -k -j$(THREADS) $(flat_reports) || true
+	$(MAKE) --no-print-directory -k -j$(CHECK_THREADS) $(flat_reports) || true
 	FLAT_PARASITICS='$(flat_parasitics)' scripts/flat_timing_table $(FLAT_TABLE) $(flat_reports)
 
 clock-tree: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	rm -f $(clock_reports)
-	$(MAKE) --no-print-directory -k -j$(THREADS) $(clock_reports) || true
+	$(MAKE) --no-print-directory -k -j$(CHECK_THREADS) $(clock_reports) || true
 	{ for corner in $(FLAT_CORNERS); do \
 	    report=$(CLOCK_DIR)/$$corner.txt; \
 	    if [[ -s $$report ]]; then cat $$report; else echo "FAIL $$corner: no clock tree report"; fi; \
@@ -86,16 +88,16 @@ clock-tree: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 # One estimate serves both corners, since placement gives no corner RC.
 # level, its run
 define estimate
-$(checks)/estimate/$(1)/slow.spef: $(2)/layout/final.odb
+$(checks)/estimate/$(1)/SS.spef: $(2)/layout/final.odb
 	mkdir -p $$(@D)
-	ESTIMATE_LIBS='$$(slow_libs) $$(sram_libs)' ESTIMATE_ODB=$$< ESTIMATE_RC=flow/$(1)/setup.tcl ESTIMATE_SPEF=$$@ \
-	  timeout 1800 openroad -no_splash -no_init -threads $$(THREADS) -exit scripts/flat_timing_estimate.tcl > $$(@D)/estimate.log 2>&1
-	cp $$@ $$(@D)/fast.spef
+	ESTIMATE_LIBS='$$(SS_libs) $$(sram_libs)' ESTIMATE_ODB=$$< ESTIMATE_RC=flow/$(1)/setup.tcl ESTIMATE_SPEF=$$@ \
+	  timeout 1800 openroad -no_splash -no_init -threads $$(CHECK_THREADS) -exit scripts/flat_timing_estimate.tcl > $$(@D)/estimate.log 2>&1
+	cp $$@ $$(@D)/FF.spef
 endef
 $(eval $(call estimate,tpf,$(TOP_OUT)))
 $(eval $(call estimate,tpf_bank,$(BANK_OUT)))
 
-flat-estimate: $(checks)/estimate/tpf/slow.spef $(checks)/estimate/tpf_bank/slow.spef
+flat-estimate: $(checks)/estimate/tpf/SS.spef $(checks)/estimate/tpf_bank/SS.spef
 
 .PHONY: flat-timing clock-tree flat-estimate
 
@@ -104,7 +106,7 @@ flat-estimate: $(checks)/estimate/tpf/slow.spef $(checks)/estimate/tpf_bank/slow
 BLOCK ?= tpf_bank
 DESIGN_ODB ?= $(BUILD)/$(BLOCK)/final.odb
 design_check = DESIGN_BLOCK=$(BLOCK) DESIGN_ODB=$(1) \
-  timeout 600 openroad -no_splash -no_init -threads $(THREADS) -exit scripts/design_checks.tcl
+  timeout 600 openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/design_checks.tcl
 
 design-checks:
 	@mkdir -p $(checks)
@@ -121,21 +123,21 @@ fault_dir := $(checks)/fault
 # A bank SPEF cut off halfway leaves half the bank's nets bare.
 flat-timing-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	mkdir -p $(fault_dir)/bank_parasitics
-	tests/cases/flat_truncated_spef $(BANK_PARASITICS)/slow.spef $(fault_dir)/bank_parasitics/slow.spef
-	if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow BANK_PARASITICS=$(fault_dir)/bank_parasitics \
+	tests/cases/flat_truncated_spef $(BANK_PARASITICS)/SS.spef $(fault_dir)/bank_parasitics/SS.spef
+	if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS BANK_PARASITICS=$(fault_dir)/bank_parasitics \
 	    FLAT_DIR=$(fault_dir)/flat FLAT_TABLE=$(fault_dir)/flat_timing.txt > $(fault_dir)/flat.log 2>&1; then \
 	  echo "flat timing passed a truncated bank SPEF"; exit 1; fi
-	grep -q 'FAIL flat timing: parasitics missing' $(fault_dir)/flat/func.slow.log
+	grep -q 'FAIL flat timing: parasitics missing' $(fault_dir)/flat/func.SS.log
 	@echo "flat timing rejects a truncated bank SPEF"
 
 # u_bank2 loses its clock connection in a copy of the top's netlist.
 clock-tree-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	mkdir -p $(fault_dir)
 	tests/cases/clock_open_bank $(TOP_NETLIST) u_bank2 $(fault_dir)/open_clock.v
-	if $(MAKE) --no-print-directory clock-tree FLAT_CORNERS=slow TOP_NETLIST=$(fault_dir)/open_clock.v \
+	if $(MAKE) --no-print-directory clock-tree FLAT_CORNERS=SS TOP_NETLIST=$(fault_dir)/open_clock.v \
 	    CLOCK_DIR=$(fault_dir)/clock CLOCK_TABLE=$(fault_dir)/clock_tree.txt > $(fault_dir)/clock.log 2>&1; then \
 	  echo "clock tree check passed a bank without a clock"; exit 1; fi
-	grep -q '^FAIL sinks u_bank2 flops' $(fault_dir)/clock/slow.log
+	grep -q '^FAIL sinks u_bank2 flops' $(fault_dir)/clock/SS.log
 	@echo "clock tree check rejects a bank without a clock"
 
 # Every logic cell with an SLVT twin is swapped to it in a copy.
