@@ -1364,6 +1364,7 @@ module tpf_tb;
     // reference count limit of 4095
     begin
       int limited;
+      int held [$];
       limited = fresh_treelet();
       post(1, QUEUE, limited);
       wait_resident(limited);
@@ -1382,6 +1383,22 @@ module tpf_tb;
       for (int p = 0; p < 4; p++)
         send(p, limited, 8 + p, 0);
       drain();
+
+      // every other resident slot: four acquires in one cycle, four times, then
+      // the sixteen releases in successive cycles
+      for (int s = 0; s < 32; s++)
+        if (u_ref.slot_treelet(s) != limited && u_ref.treelet_resident(u_ref.slot_treelet(s)))
+          held.push_back(u_ref.slot_treelet(s));
+      for (int round = 0; round < 4; round++)
+        foreach (held[i])
+          for (int p = 0; p < 4; p++)
+            send(p, held[i], 4 * $urandom_range(7) + p, 1);
+      drain();
+      foreach (held[i])
+        for (int k = 0; k < 16; k++)
+          post(k % 4, RELEASE, held[i]);
+      wait_events();
+      check_stats();
     end
 
     // releases that find no reference
@@ -1389,6 +1406,33 @@ module tpf_tb;
     post(1, RELEASE, treelets[5]);
     wait_events();
     check_stats();
+  endtask
+
+  // mbist_mode high for the minimum four cycles while a lone request is taken:
+  // the request returns after the pin falls, so the drain outlasts the pulse,
+  // no march runs and BIST_STATUS keeps the last result.
+  task automatic short_mbist_pulses();
+    for (int offset = 0; offset < 3; offset++) begin
+      int raised;
+      drain();
+      step(20);
+      raised = now();
+      mbist_mode = 1;
+      step(offset);
+      send(offset, traffic_pool[offset], 5 * offset);
+      step(4 - offset);
+      mbist_mode = 0;
+      if (request_handshake[offset] < raised) begin
+        $display("mbist pulse %0d: request not taken before the ports closed", offset);
+        wait_ready(3000);
+        drain();
+        march(-1, 0);
+        break;
+      end
+      wait_ready(3000);
+      reg_expect(REG_BIST_STATUS, 32'h1);
+    end
+    drain();
   endtask
 
   // R2-3: MBIST ENTRY AND EXIT IN MID-TRAFFIC
@@ -1453,6 +1497,8 @@ module tpf_tb;
       for (int p = 0; p < 4; p++)
         send(p, traffic_pool[p], p);
       drain();
+      if (round == 0)
+        short_mbist_pulses();
     end
     traffic_on = 1;
     step(500);

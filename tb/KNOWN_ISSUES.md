@@ -14,3 +14,11 @@ Resolved: treelet 220c63 in slots 7 and 27 (test=resets seed=1, cycle 9066), no 
 Under back-to-back fills the matcher's priority diagonal holds, and later requests of other ports can go ahead of a waiting one many times. In test=hot a request at the head of its own queue waited 86 cycles: 32 behind earlier requests of its bank, 22 behind fill writes and 26 behind later requests of other ports. The specification lets a request wait only behind earlier requests to its bank and fill writes, and the arbitration order within a cycle is free. The bench therefore holds a request to its earlier requests, its fills and three later requests per request of its own port only in the streaming section of test=hot, where the design stays within that bound. Elsewhere only the 2,000-cycle limit applies.
 
 Two matcher mutants survive: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:23, request[12] stuck at 1) and the diagonal never held (the blocked term stuck at 0). The second starves port 3 on bank 3 for about 580 cycles in the full-queue section of test=hot. The design itself waits up to 23 cycles beyond the bound in that section, and a looser limit would be a number taken from this run rather than from the specification, so none is applied there.
+
+Coverage leaves three branches unreached, and none is excluded:
+
+- The counter's saturation at 65535 (tpf_counter_pipe.sv, `else if (&old_count)`). One counter SRAM takes at most two QUEUE events in five cycles, so one entry needs about 164,000 cycles to saturate, far beyond the time the runs may take.
+- The hold register taking a new crossing in the cycle that it passes its own crossing to the pending request (tpf_counter_pipe.sv, the second `if (crossing)`). Three crossings would have to be in one pipeline at once, which the pacing (a pipeline with two items takes no event) appears to rule out. No proof of this exists, so the branch is listed rather than excluded.
+- A burst that ends before its 32nd beat (tpf_residency.sv, the FREE arm after `beat_last`). The specification does not support other beat counts, so the L2 model never sends one.
+
+The reset check from an unknown state runs in Icarus. Icarus does not yet elaborate the RTL itself, so the check runs on the RTL after Yosys `proc`, where an unknown condition spreads through the multiplexer rather than taking the else branch. Concurrent assertions are not simulated there.
