@@ -39,7 +39,7 @@ proc return_cells {net} {
 # OCCUPIED SITES
 # Rows of the strip, as lists of occupied x spans, from the cells placed so far.
 for {set row 0} {$row < $strip_rows} {incr row} {
-  set taken($row) {}
+  set ::return_taken($row) {}
 }
 foreach row_object [$block getRows] {
   set row [expr {[lindex [$row_object getOrigin] 1] / $row_height}]
@@ -50,13 +50,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $row_height}]
   if {$row < $strip_rows} {
-    lappend taken($row) [list [$box xMin] [$box xMax]]
+    lappend ::return_taken($row) [list [$box xMin] [$box xMax]]
   }
 }
 
 proc free_at {row x width} {
-  upvar #0 taken taken
-  foreach span $taken($row) {
+  foreach span $::return_taken($row) {
     if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
       return 0
     }
@@ -96,7 +95,7 @@ foreach bterm [$block getBTerms] {
     $inst setOrient $row_orient($row)
     $inst setLocation $x [expr {$row * $row_height}]
     $inst setPlacementStatus FIRM
-    lappend taken($row) [list $x [expr {$x + $width}]]
+    lappend ::return_taken($row) [list $x [expr {$x + $width}]]
     incr fixed
   }
 }
