@@ -4,6 +4,7 @@
 # them before the final ones exist.
 SCAN_TOP_NETLIST ?= $(BUILD)/tpf/final.v
 SCAN_BANK_NETLIST ?= $(BUILD)/tpf_bank/final.v
+SCAN_THREADS ?= 4
 scan_netlists = $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
 
 # The flow writes final.v together with final.odb.
@@ -22,7 +23,7 @@ scan-map-fault: $(scan_netlists)
 # Shift simulation of both levels
 scan-sim: $(scan_netlists)
 	mkdir -p $(BUILD)/scan
-	scripts/scan_sim.py --top tpf --work $(BUILD)/scan/sim --threads $(THREADS) $(scan_netlists) | tee $(BUILD)/scan/sim.log
+	scripts/scan_sim.py --top tpf --work $(BUILD)/scan/sim --threads $(SCAN_THREADS) $(scan_netlists) | tee $(BUILD)/scan/sim.log
 
 # One link cut inside the bank, which breaks chain 2 of every bank, and two
 # flops of chain 20 with their scan inputs exchanged. Exactly those five
@@ -30,7 +31,7 @@ scan-sim: $(scan_netlists)
 scan_fault_chains := 2 6 10 14 20
 scan-sim-fault: $(scan_netlists)
 	mkdir -p $(BUILD)/scan
-	if scripts/scan_sim.py --top tpf --work $(BUILD)/scan/sim_fault --threads $(THREADS) \
+	if scripts/scan_sim.py --top tpf --work $(BUILD)/scan/sim_fault --threads $(SCAN_THREADS) \
 	    --fault cut:2:100 --fault swap:20:10 $(scan_netlists) > $(BUILD)/scan/sim_fault.log; then \
 	  cat $(BUILD)/scan/sim_fault.log; echo "scan_sim passed a broken netlist"; exit 1; fi
 	cat $(BUILD)/scan/sim_fault.log
