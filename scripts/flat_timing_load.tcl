@@ -16,23 +16,26 @@ set flat_corner [setting FLAT_CORNER]
 set flat_top [setting FLAT_TOP]
 set flat_bank [setting FLAT_BANK]
 set flat_banks [setting FLAT_BANKS]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set bank_netlist [setting FLAT_BANK_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set bank_spef [setting FLAT_BANK_SPEF]
+set sdc [setting FLAT_SDC]
+foreach input [concat [setting FLAT_LIBS] $top_netlist $bank_netlist $top_spef $bank_spef $sdc] {
+  need_file $input
+}
 puts "FLAT session $flat_mode $flat_corner"
 
 # LIBERTY
 # The kit's libraries are in ps and fF, the SRAMs' in ns. The first library
 # read sets the command units, so they are fixed here to the kit's.
 foreach library [setting FLAT_LIBS] {
-  need_file $library
   read_liberty $library
 }
 set_cmd_units -time ps -capacitance fF
 
 # NETLISTS
 # The bank's module comes first so that the top links its instances to it.
-set top_netlist [setting FLAT_TOP_NETLIST]
-set bank_netlist [setting FLAT_BANK_NETLIST]
-need_file $top_netlist
-need_file $bank_netlist
 read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design $flat_top
@@ -52,10 +55,6 @@ foreach instance $flat_banks {
 puts "FLAT linked [llength [get_cells -hierarchical *]] leaf cells, $bank_cells in each bank"
 
 # PARASITICS
-set top_spef [setting FLAT_TOP_SPEF]
-set bank_spef [setting FLAT_BANK_SPEF]
-need_file $top_spef
-need_file $bank_spef
 read_spef $top_spef
 foreach instance $flat_banks {
   read_spef -path $instance $bank_spef
@@ -99,8 +98,6 @@ puts "FLAT parasitics on every loaded driver, $unannotated that drive nothing le
 # exception silently, so any such warning stops the run.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $flat_mode
-set sdc [setting FLAT_SDC]
-need_file $sdc
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
 set sdc_log [sta::redirect_string_end]

@@ -1,5 +1,3 @@
-# Swaps every logic cell that has an SLVT twin to it, which puts the SLVT
-# share far over the cap. The design checks must reject the copy.
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
 set database [ord::get_db]
