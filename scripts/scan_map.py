@@ -381,9 +381,9 @@ def chain_map(design, top, longest=LONGEST, sync_first=SYNC_FIRST):
     return rows, faults
 
 
-def write_map(rows, faults, top, path):
+def write_map(rows, faults, top, path, netlists):
     header = ["chain", "scan_in", "scan_out", "clock", "flops", "polarity", "first", "last"]
-    lines = [f"# {top} scan chains, traced from the netlist", "\t".join(header)]
+    lines = [f"# {top} scan chains, traced from {' and '.join(netlists)}", "\t".join(header)]
     for row in rows:
         if row["broken"]:
             lines.append("\t".join([str(row["chain"]), row["scan_in"], row["scan_out"], "-", "-", "broken", "-", "-"]))
@@ -417,9 +417,9 @@ def main():
     if faults:
         if os.path.exists(options.out):
             os.remove(options.out)
-        write_map(rows, faults, options.top, options.out + ".failed")
+        write_map(rows, faults, options.top, options.out + ".failed", options.netlists)
     else:
-        write_map(rows, faults, options.top, options.out)
+        write_map(rows, faults, options.top, options.out, options.netlists)
     for row in rows:
         if row["broken"]:
             print(f"scan_map: chain {row['chain']:2} broken")

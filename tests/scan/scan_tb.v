@@ -1,4 +1,4 @@
-// Shift testbench: one scan_in word a cycle from PATTERN, scan_out before each rising edge to RESPONSE.
+// Shift testbench that reads one scan_in word a cycle and writes scan_out before each rising edge.
 module scan_tb;
   parameter CYCLES = 1;
   parameter CHAINS = 25;
