@@ -138,11 +138,13 @@ ci-tpf_bank: check-floorplan-tpf_bank check-floorplan-fault-tpf_bank
 .PHONY: ci-tpf_bank
 
 # FUNCTION
-# The bench with mutants at the top, where the banks are tested where they
-# stand, and the bench alone at the bank level.
+# The bench with mutants and coverage at the top, where the banks are tested
+# where they stand, the bench alone at the bank level, and the reset from an
+# unknown state with its failing case.
 ci-function:
-	signoff run signoff/tpf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tpf.ci
+	signoff run signoff/tpf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/tpf.ci
 	signoff run signoff/tpf_bank.toml --only lock,design,bench --out $(BUILD)/signoff/tpf_bank.ci
+	$(MAKE) reset-xsim reset-xsim-fault
 .PHONY: ci-function
 
 # The top's constraints on its synthesised netlist, with the bank's views.
