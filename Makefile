@@ -125,10 +125,19 @@ REPORT_STAGE ?= place
 timing-%: $(BUILD)/%/$(REPORT_STAGE).odb
 	for mode in func mbist; do \
 	  SIGNOFF_MODE=$$mode REPORT_ODB=$(CURDIR)/$< REPORT_TREE=$(if $(filter place floorplan,$(REPORT_STAGE)),0,1) \
-	  REPORT_CONGESTION=$$([[ $$mode == func ]] && echo 1 || echo 0) \
 	  $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$mode > /dev/null; \
 	  grep '^REPORT' $(BUILD)/$*/logs/asap7/$*/base/timing_$(REPORT_STAGE)_$$mode.log; \
 	done
+
+# TOP CONGESTION
+# A global route of the placed top by CUGR, which routes over the banks on M7,
+# with its overflow, the nets across the centre line and a heat map picture.
+congestion-tpf: $(BUILD)/tpf/place.odb
+	mkdir -p $(BUILD)/tpf/congestion
+	TPF_ODB=$(CURDIR)/$< TPF_OUT=$(CURDIR)/$(BUILD)/tpf/congestion QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/tpf/congestion.tcl > $(BUILD)/tpf/congestion/congestion.log 2>&1
+	grep -E 'congestion:|Total|^M[0-9]' $(BUILD)/tpf/congestion/congestion.log | tail -12
+.PHONY: congestion-tpf
 
 # CI
 # Placement of the bank, the floorplan check and its failing case, and the

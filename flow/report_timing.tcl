@@ -65,7 +65,3 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-if {$::env(REPORT_CONGESTION)} {
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_iterations 30 -verbose
-}
