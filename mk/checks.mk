@@ -78,7 +78,9 @@ clock-tree: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	$(MAKE) --no-print-directory -k -j$(CHECK_THREADS) $(clock_reports) || true
 	{ for corner in $(FLAT_CORNERS); do \
 	    report=$(CLOCK_DIR)/$$corner.txt; \
-	    if [[ -s $$report ]]; then cat $$report; else echo "FAIL $$corner: no clock tree report"; fi; \
+	    echo "Corner $$corner"; \
+	    if [[ -s $$report ]]; then cat $$report; \
+	    else echo "FAIL $$(sed -n 's/^FAIL clock tree: //p' $(CLOCK_DIR)/$$corner.log 2>/dev/null | head -n 1)"; fi; \
 	  done; \
 	  echo "Late arrivals in ps from the clk and reg_clk ports, with $(flat_parasitics)."; } > $(CLOCK_TABLE)
 	cat $(CLOCK_TABLE)
