@@ -25,26 +25,30 @@ module tpf_evt_in
   localparam logic [1:0] KIND_QUEUE = 2'd0;
   localparam logic [1:0] KIND_RELEASE = 2'd1;
 
-  logic [PORTS-1:0]     ready;
-  logic [PORTS-1:0]     fire;
-  logic [PORTS-1:0]     candidate;
-  logic [PORTS-1:0]     choice;
-  logic [1:0]           last_port;
-  logic [3:0]           fire_pipe;
-  logic [3:0]           pipe_open;
-  logic [1:0]           fire_kind;
-  logic [TREELET_W-1:0] fire_treelet;
+  logic [PORTS-1:0]      ready;
+  logic [PORTS-1:0]      fire;
+  logic [PORTS-1:0]      candidate;
+  logic [PORTS-1:0]      choice;
+  logic [1:0]            last_port;
+  logic [3:0]            fire_pipe;
+  logic [3:0]            pipe_open;
+  logic [1:0]            fire_kind;
+  logic [TREELET_W-1:0]  fire_treelet;
+  logic [PORTS-1:0][1:0] port_kind;
+  logic [PORTS-1:0][1:0] port_pipe;
 
   assign fire = tp_evt_valid & tp_evt_ready;
 
   // ACCEPTED EVENT
   always_comb begin
+    logic [23:0] data;
     fire_kind    = '0;
     fire_treelet = '0;
     for (int p = 0; p < PORTS; p++) begin
+      data = tp_evt_data[p];
       if (tp_evt_ready[p]) begin
-        fire_kind    = tp_evt_data[p][23:22];
-        fire_treelet = tp_evt_data[p][21:0];
+        fire_kind    = data[23:22];
+        fire_treelet = data[21:0];
       end
     end
   end
@@ -64,10 +68,15 @@ module tpf_evt_in
 
   // Ready goes only to a port whose event was seen waiting in this cycle,
   // because its SRAM must be known when the ready is registered.
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    assign port_kind[p] = tp_evt_data[p][23:22];
+    assign port_pipe[p] = tp_evt_data[p][1:0];
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       candidate[p] = tp_evt_valid[p] && !fire[p]
-                     && (tp_evt_data[p][23:22] != KIND_QUEUE || pipe_open[tp_evt_data[p][1:0]]);
+                     && (port_kind[p] != KIND_QUEUE || pipe_open[port_pipe[p]]);
     end
   end
 

@@ -26,10 +26,11 @@ module tpf_fill
   output logic                              stat_fill_error
 );
 
-  logic              beat_filling;
-  logic              fill_write;
-  logic [LINE_W-1:0] line;
-  logic              data_clk;
+  logic                  beat_filling;
+  logic                  fill_write;
+  logic [LINE_W-1:0]     line;
+  logic [SLOTS-1:0][1:0] slot_bank;
+  logic                  data_clk;
 
   assign beat_filling = beat_valid && (beat_onehot & slot_filling) != '0;
   assign fill_write   = beat_filling && !beat_error;
@@ -37,11 +38,15 @@ module tpf_fill
 
   // The matcher waits on these, so the slot's bank is taken from the decoded
   // beat ID rather than through the fill count multiplexer.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    assign slot_bank[s] = slot_fill_count[s][1:0];
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       fill_next[b] = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        fill_next[b] = fill_next[b] | (beat_onehot[s] && slot_filling[s] && slot_fill_count[s][1:0] == 2'(b));
+        fill_next[b] = fill_next[b] | (beat_onehot[s] && slot_filling[s] && slot_bank[s] == 2'(b));
       end
       fill_next[b] = fill_next[b] && beat_valid && !beat_error;
     end

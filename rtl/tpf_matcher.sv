@@ -17,10 +17,12 @@ module tpf_matcher
   logic             blocked;
 
   always_comb begin
+    logic [BANKS-1:0] port_request;
     blocked = 1'b0;
     for (int d = 0; d < BANKS; d++) begin
       for (int p = 0; p < PORTS; p++) begin
-        blocked |= first[d] && request[p][(p + d) % BANKS] && fill_next[(p + d) % BANKS];
+        port_request = request[p];
+        blocked |= first[d] && port_request[(p + d) % BANKS] && fill_next[(p + d) % BANKS];
       end
     end
   end
@@ -42,26 +44,37 @@ module tpf_matcher
     assign eligible[p] = request[p] & ~fill_next;
   end
 
+  // Rows are copied out and written back whole, since Icarus cannot select
+  // inside an element of a packed array picked by a loop variable.
   always_comb begin
-    logic [PORTS-1:0] row_free;
-    logic [BANKS-1:0] column_free;
+    logic [PORTS-1:0]            row_free;
+    logic [BANKS-1:0]            column_free;
+    logic [PORTS-1:0][BANKS-1:0] plane;
+    logic [BANKS-1:0]            port_eligible;
+    logic [BANKS-1:0]            port_wave;
     wave = '0;
     for (int start = 0; start < BANKS; start++) begin
+      plane = '0;
       row_free = '1;
       column_free = '1;
       for (int step = 0; step < BANKS; step++) begin
         for (int p = 0; p < PORTS; p++) begin
-          wave[start][p][(p + start + step) % BANKS] = eligible[p][(p + start + step) % BANKS]
-                                                     && row_free[p]
-                                                     && column_free[(p + start + step) % BANKS];
+          port_eligible = eligible[p];
+          port_wave = plane[p];
+          port_wave[(p + start + step) % BANKS] = port_eligible[(p + start + step) % BANKS]
+                                                  && row_free[p]
+                                                  && column_free[(p + start + step) % BANKS];
+          plane[p] = port_wave;
         end
         for (int p = 0; p < PORTS; p++) begin
-          if (wave[start][p][(p + start + step) % BANKS]) begin
+          port_wave = plane[p];
+          if (port_wave[(p + start + step) % BANKS]) begin
             row_free[p] = 1'b0;
             column_free[(p + start + step) % BANKS] = 1'b0;
           end
         end
       end
+      wave[start] = plane;
     end
   end
 

@@ -53,7 +53,7 @@ module tpf_mode
         SWEEP: begin
           sweep_row <= sweep_row + 8'd1;
           if (sweep_row == 8'hff)
-            mode <= mbist_sync ? DRAIN : RUN;
+            mode <= mode_t'(mbist_sync ? DRAIN : RUN);
         end
         RUN: begin
           if (mbist_sync)

@@ -51,6 +51,7 @@ module tpf_reqpath
   logic [PORTS-1:0]                       request_valid;
   logic [PORTS-1:0][TAG_W-1:0]            request_tag;
   logic [PORTS-1:0][LINE_W-1:0]           request_line;
+  logic [PORTS-1:0][ROW_LINE_W-1:0]       request_row_line;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [BANKS-1:0][OCC_W-1:0] port_occupancy;
@@ -73,6 +74,8 @@ module tpf_reqpath
       .request_treelet (lk_treelet[p]),
       .request_line    (request_line[p])
     );
+
+    assign request_row_line[p] = request_line[p][LINE_W-1:2];
   end
 
   assign lk_valid = request_valid;
@@ -82,6 +85,7 @@ module tpf_reqpath
   logic [PORTS-1:0][BANKS-1:0] dispatch;
   logic [PORTS-1:0][BANKS-1:0] queued;
   logic [PORTS-1:0][BANKS-1:0] match;
+  logic [BANKS-1:0][PORTS-1:0] bank_dispatch;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_dispatch
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -89,6 +93,7 @@ module tpf_reqpath
       logic             next_queued;
 
       assign dispatch[p][b] = request_valid[p] && request_line[p][1:0] == 2'(b);
+      assign bank_dispatch[b][p] = dispatch[p][b];
       assign next_occupancy = occupancy[b][p] + OCC_W'(dispatch[p][b]) - OCC_W'(match[p][b]);
 
       // decoded beside the adder to keep the matcher's grant two gates from the flag
@@ -129,10 +134,8 @@ module tpf_reqpath
       bank_req_valid <= '0;
       grant_valid <= '0;
     end else begin
+      bank_req_valid <= bank_dispatch;
       for (int b = 0; b < BANKS; b++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          bank_req_valid[b][p] <= dispatch[p][b];
-        end
         grant_valid[b] <= match[0][b] || match[1][b] || match[2][b] || match[3][b];
       end
     end
@@ -148,7 +151,7 @@ module tpf_reqpath
     for (int p = 0; p < PORTS; p++) begin
       disp_miss[p] <= !lk_hit[p];
       disp_slot[p] <= lk_slot[p];
-      disp_line[p] <= request_line[p][4:2];
+      disp_line[p] <= request_row_line[p];
       disp_tag[p] <= request_tag[p];
     end
   end

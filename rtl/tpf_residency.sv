@@ -68,7 +68,6 @@ module tpf_residency
   logic [PORTS-1:0]                         victim_hit;
   logic [PORTS-1:0][SLOTS-1:0]              match;
   logic [SLOTS-1:0][3:0]                    slot_room;
-  logic [PORTS-1:0][3:0]                    room;
   logic [PORTS-1:0][1:0]                    ahead;
   logic [PORTS-1:0]                         acquire_ok;
   logic [SLOTS-1:0]                         evt_match;
@@ -108,15 +107,18 @@ module tpf_residency
   // judged before this cycle's updates, so a slot whose last read returns or
   // whose last reference is released becomes a candidate one cycle later.
   always_comb begin
+    logic [SLOTS-1:0] port_match;
     for (int s = 0; s < SLOTS; s++) begin
       looked_up[s] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        looked_up[s] = looked_up[s] | (lk_valid[p] && match[p][s]);
+        port_match   = match[p];
+        looked_up[s] = looked_up[s] | (lk_valid[p] && port_match[s]);
       end
     end
   end
 
   always_comb begin
+    logic [SLOTS-1:0] older;
     for (int s = 0; s < SLOTS; s++) begin
       free_next[s] = state_after[s] == FREE && !id_open_next[s];
       evictable[s] = state_after[s] == RESIDENT && idle[s] && !took_any[s] && !looked_up[s];
@@ -131,7 +133,8 @@ module tpf_residency
     for (int i = 0; i < SLOTS; i++) begin
       oldest[i] = evictable[i];
       for (int j = 0; j < SLOTS; j++) begin
-        if (j != i && evictable[j] && older_next[j][i])
+        older = older_next[j];
+        if (j != i && evictable[j] && older[i])
           oldest[i] = 1'b0;
       end
     end
@@ -167,10 +170,12 @@ module tpf_residency
 
   // REQUEST LOOKUPS
   always_comb begin
+    logic [SLOTS-1:0] port_match;
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        match[p][s] = treelet[s] == lk_treelet[p] && state[s] == RESIDENT;
+        port_match[s] = treelet[s] == lk_treelet[p] && state[s] == RESIDENT;
       end
+      match[p] = port_match;
     end
   end
 
@@ -178,33 +183,38 @@ module tpf_residency
   // treelet, judged on the count with last cycle's updates applied. Below
   // REF_MAX - 15 there is always room, so only the low bits are added.
   always_comb begin
+    logic [3:0] room_ahead;
     for (int s = 0; s < SLOTS; s++) begin
       for (int a = 0; a < 4; a++) begin
-        slot_room[s][a] = !refs_high[s] || refs_live_low[s] < 5'd16 - 5'(a);
+        room_ahead[a] = !refs_high[s] || refs_live_low[s] < 5'd16 - 5'(a);
       end
+      slot_room[s] = room_ahead;
     end
   end
 
   // A slot granted as victim in this cycle answers as a miss. The grant
   // arrives late, so it only masks the finished hit.
   always_comb begin
+    logic [SLOTS-1:0] port_match;
+    logic [3:0]       port_room;
     for (int p = 0; p < PORTS; p++) begin
-      room[p]       = '0;
+      port_match    = match[p];
+      port_room     = '0;
       victim_hit[p] = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        room[p]       = room[p] | (match[p][s] ? slot_room[s] : 4'b0000);
-        victim_hit[p] = victim_hit[p] | (match[p][s] && victim_onehot[s]);
+        port_room     = port_room | (port_match[s] ? slot_room[s] : 4'b0000);
+        victim_hit[p] = victim_hit[p] | (port_match[s] && victim_onehot[s]);
       end
       ahead[p] = '0;
       for (int q = 0; q < p; q++) begin
         if (lk_valid[q] && lk_acquire[q] && lk_treelet[q] == lk_treelet[p])
           ahead[p] = ahead[p] + 2'd1;
       end
-      acquire_ok[p] = room[p][ahead[p]];
-      lk_hit[p]     = (|match[p]) && (!lk_acquire[p] || acquire_ok[p]) && !(alloc_valid && victim_hit[p]);
+      acquire_ok[p] = port_room[ahead[p]];
+      lk_hit[p]     = (|port_match) && (!lk_acquire[p] || acquire_ok[p]) && !(alloc_valid && victim_hit[p]);
       lk_slot[p]    = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (match[p][s])
+        if (port_match[s])
           lk_slot[p] = lk_slot[p] | SLOT_W'(s);
       end
     end
@@ -294,14 +304,14 @@ module tpf_residency
     assign idle[s]             = refs[s] == '0 && inflight[s] == '0;
 
     always_comb begin
-      state_next = state[s];
+      state_next = slot_state_t'(state[s]);
       if (alloc_slot[s]) begin
         state_next = FILLING;
       end else if (beat_here[s]) begin
         if (state[s] == FILLING && beat_error)
-          state_next = beat_last ? FREE : FAILED;
+          state_next = slot_state_t'(beat_last ? FREE : FAILED);
         else if (state[s] == FILLING && beat_last)
-          state_next = (fill_count[s] == '1) ? RESIDENT : FREE;
+          state_next = slot_state_t'((fill_count[s] == '1) ? RESIDENT : FREE);
         else if (state[s] == FAILED && beat_last)
           state_next = FREE;
       end

@@ -35,6 +35,13 @@ module tpf_xbar
   logic [PORTS-1:0][BANKS-1:0] select_address;
   logic [PORTS-1:0][BANKS-1:0] select_access;
   logic [PORTS-1:0][BANKS-1:0] select_return;
+  logic [PORTS-1:0][BANKS-1:0] granted;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_granted
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign granted[p][b] = grant_valid[b] && grant_port[b] == 2'(p);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,11 +49,7 @@ module tpf_xbar
       select_access <= '0;
       select_return <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          select_address[p][b] <= grant_valid[b] && grant_port[b] == 2'(p);
-        end
-      end
+      select_address <= granted;
       select_access <= select_address;
       select_return <= select_access;
     end
@@ -58,14 +61,16 @@ module tpf_xbar
   logic [PORTS-1:0][LINE_BITS-1:0] return_data;
 
   always_comb begin
+    logic [BANKS-1:0] select;
     return_hit = '0;
     return_tag = '0;
     return_data = '0;
     for (int p = 0; p < PORTS; p++) begin
+      select = select_return[p];
       for (int b = 0; b < BANKS; b++) begin
-        return_hit[p] |= select_return[p][b] && bret_hit[b];
-        return_tag[p] |= {TAG_W{select_return[p][b]}} & bret_tag[b];
-        return_data[p] |= {LINE_BITS{select_return[p][b]}} & bret_data[b];
+        return_hit[p] |= select[b] && bret_hit[b];
+        return_tag[p] |= {TAG_W{select[b]}} & bret_tag[b];
+        return_data[p] |= {LINE_BITS{select[b]}} & bret_data[b];
       end
     end
   end
