@@ -1,7 +1,10 @@
 # MODE
 # Without SIGNOFF_MODE this gives the implementation mode: func clocks with
-# test_mode, scan_en and mbist_mode left free, so that the flow also repairs
-# hold on the shift paths and the MBIST paths.
+# scan_en and mbist_mode left free, so that the flow also repairs hold on the
+# shift paths and the MBIST paths. test_mode is held low there, since at the
+# functional clock the reset synchronisers' test bypass made the reset pins a
+# path into every register (515 ps over in the first placement of run 005),
+# which shift, at ten times the period, never sees.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
@@ -36,6 +39,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # TEST CONTROLS
 # Outside scan the integrator holds test_mode and scan_en low.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {$mode in {func mbist}} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -168,3 +174,10 @@ set acknowledge_launch [get_pins {u_regport/u_file/core_ack*/CLK u_regport/u_fil
 set acknowledge_capture [get_pins {u_regport/u_reg/u_ack_sync/meta*/D u_regport/u_reg/reg_rdata*/D}]
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge_launch -to $acknowledge_capture
 set_false_path -hold -from $acknowledge_launch -to $acknowledge_capture
+
+# clk to reg_clk: the flag that the core has left reset enters a two-flop
+# synchroniser of its own and is read by nothing else on reg_clk.
+set intact_launch [get_pins u_regport/u_file/core_intact*/CLK]
+set intact_capture [get_pins u_regport/u_reg/u_intact_sync/meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from $intact_launch -to $intact_capture
+set_false_path -hold -from $intact_launch -to $intact_capture

@@ -3,7 +3,7 @@
 # and the constraints are read again once the scan flops are in.
 source $::env(TPF_SDC)
 foreach {from to} [list $request_launch $request_capture $acknowledge_launch $acknowledge_capture \
-    $reset_pins $reset_first_stages] {
+    $intact_launch $intact_capture $reset_pins $reset_first_stages] {
   unset_path_exceptions -from $from -to $to
   unset_path_exceptions -hold -from $from -to $to
 }
