@@ -114,12 +114,18 @@ def build(simulator, top, sources, models, work, chains, cycles, threads):
     return ["vvp", "-n", image], seconds
 
 
-def read_response(path, cycles):
+def read_response(path, cycles, chains):
+    """Bits of scan_out a cycle, None where the simulator shows X or Z."""
     words = []
     with open(path) as handle:
         for line in handle:
             line = line.strip().lower()
-            words.append(int(line, 16) if re.fullmatch(r"[0-9a-f]+", line) else None)
+            if re.fullmatch(r"[01xz]{%d}" % chains, line):
+                words.append([{"0": 0, "1": 1}.get(line[-1 - chain]) for chain in range(chains)])
+            elif re.fullmatch(r"[0-9a-f]+", line):
+                words.append([int(line, 16) >> chain & 1 for chain in range(chains)])
+            else:
+                raise ScanError(f"{path}: unparsed line {line[:40]}")
     if len(words) != cycles:
         raise ScanError(f"{path} holds {len(words)} of {cycles} cycles")
     return words
@@ -129,8 +135,7 @@ def read_response(path, cycles):
 
 def shifts(pattern, response, chain, length, inverted):
     for cycle in range(length, len(pattern)):
-        seen = response[cycle]
-        if seen is None or (seen >> chain & 1) != (pattern[cycle - length] >> chain & 1) ^ inverted:
+        if response[cycle][chain] != (pattern[cycle - length] >> chain & 1) ^ inverted:
             return False
     return True
 
@@ -213,7 +218,7 @@ def main():
         else:
             simulation += [f"+pattern={pattern_path}", f"+response={response_path}"]
         run_seconds = run(simulation, os.path.join(options.work, "run.log"), RUN_TIMEOUT)
-        response = read_response(response_path, cycles)
+        response = read_response(response_path, cycles, chains)
     except ScanError as error:
         print(f"scan_sim: FAIL {error}")
         return 1

@@ -6,7 +6,7 @@
 #include "Vscan.h"
 #include "verilated.h"
 
-// Reads one scan_in word a line (hex), and writes the scan_out word seen
+// Reads one scan_in word a line (hex), and writes the scan_out word (hex) seen
 // before each rising edge, so a chain of L flops shows its input L lines later.
 int main(int argc, char** argv) {
   if (argc < 3) {

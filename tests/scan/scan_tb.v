@@ -37,7 +37,7 @@ module scan_tb;
       clk = 0;
       reg_clk = 0;
       #5;
-      $fwrite(response, "%h\n", scan_out);
+      $fwrite(response, "%b\n", scan_out);
       clk = 1;
       reg_clk = 1;
       #5;
