@@ -21,9 +21,25 @@ module tpf_reset_tb;
   end
 
   // PINS
-  logic         rst_n = 1;
-  logic         l2_rst_n = 1;
-  logic         reg_rst_n = 1;
+  // The resets are asserted from time zero, and every other input stays unknown
+  // until its domain has left the power-up reset.
+  logic         rst_n = 0;
+  logic         l2_rst_n = 0;
+  logic         reg_rst_n = 0;
+  logic [3:0]   req_valid = 'x;
+  logic [47:0]  req_data = 'x;
+  logic [3:0]   evt_valid = 'x;
+  logic [23:0]  evt_data = 'x;
+  logic         l2_arready = 'x;
+  logic         l2_rvalid = 'x;
+  logic [4:0]   l2_rid = 'x;
+  logic [511:0] l2_rdata = 'x;
+  logic [1:0]   l2_rresp = 'x;
+  logic         l2_rlast = 'x;
+  logic         reg_req = 'x;
+  logic         reg_we = 'x;
+  logic [7:0]   reg_addr = 'x;
+  logic [31:0]  reg_wdata = 'x;
   logic [3:0]   req_ready;
   logic [3:0]   ret_valid;
   logic [3:0]   ret_hit;
@@ -49,64 +65,64 @@ module tpf_reset_tb;
     .l2_rst_n       (l2_rst_n),
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
-    .tp0_req_valid  (1'b0),
+    .tp0_req_valid  (req_valid[0]),
     .tp0_req_ready  (req_ready[0]),
-    .tp0_req_data   (48'd0),
+    .tp0_req_data   (req_data),
     .tp0_ret_valid  (ret_valid[0]),
     .tp0_ret_hit    (ret_hit[0]),
     .tp0_ret_tag    (ret_tag[0]),
     .tp0_ret_data   (ret_data[0]),
-    .tp0_evt_valid  (1'b0),
+    .tp0_evt_valid  (evt_valid[0]),
     .tp0_evt_ready  (evt_ready[0]),
-    .tp0_evt_data   (24'd0),
-    .tp1_req_valid  (1'b0),
+    .tp0_evt_data   (evt_data),
+    .tp1_req_valid  (req_valid[1]),
     .tp1_req_ready  (req_ready[1]),
-    .tp1_req_data   (48'd0),
+    .tp1_req_data   (req_data),
     .tp1_ret_valid  (ret_valid[1]),
     .tp1_ret_hit    (ret_hit[1]),
     .tp1_ret_tag    (ret_tag[1]),
     .tp1_ret_data   (ret_data[1]),
-    .tp1_evt_valid  (1'b0),
+    .tp1_evt_valid  (evt_valid[1]),
     .tp1_evt_ready  (evt_ready[1]),
-    .tp1_evt_data   (24'd0),
-    .tp2_req_valid  (1'b0),
+    .tp1_evt_data   (evt_data),
+    .tp2_req_valid  (req_valid[2]),
     .tp2_req_ready  (req_ready[2]),
-    .tp2_req_data   (48'd0),
+    .tp2_req_data   (req_data),
     .tp2_ret_valid  (ret_valid[2]),
     .tp2_ret_hit    (ret_hit[2]),
     .tp2_ret_tag    (ret_tag[2]),
     .tp2_ret_data   (ret_data[2]),
-    .tp2_evt_valid  (1'b0),
+    .tp2_evt_valid  (evt_valid[2]),
     .tp2_evt_ready  (evt_ready[2]),
-    .tp2_evt_data   (24'd0),
-    .tp3_req_valid  (1'b0),
+    .tp2_evt_data   (evt_data),
+    .tp3_req_valid  (req_valid[3]),
     .tp3_req_ready  (req_ready[3]),
-    .tp3_req_data   (48'd0),
+    .tp3_req_data   (req_data),
     .tp3_ret_valid  (ret_valid[3]),
     .tp3_ret_hit    (ret_hit[3]),
     .tp3_ret_tag    (ret_tag[3]),
     .tp3_ret_data   (ret_data[3]),
-    .tp3_evt_valid  (1'b0),
+    .tp3_evt_valid  (evt_valid[3]),
     .tp3_evt_ready  (evt_ready[3]),
-    .tp3_evt_data   (24'd0),
+    .tp3_evt_data   (evt_data),
     .l2_arvalid     (l2_arvalid),
-    .l2_arready     (1'b1),
+    .l2_arready     (l2_arready),
     .l2_arid        (l2_arid),
     .l2_araddr      (l2_araddr),
     .l2_arlen       (l2_arlen),
     .l2_arsize      (l2_arsize),
     .l2_arburst     (l2_arburst),
-    .l2_rvalid      (1'b0),
+    .l2_rvalid      (l2_rvalid),
     .l2_rready      (l2_rready),
-    .l2_rid         (5'd0),
-    .l2_rdata       (512'd0),
-    .l2_rresp       (2'd0),
-    .l2_rlast       (1'b0),
-    .reg_req        (1'b0),
+    .l2_rid         (l2_rid),
+    .l2_rdata       (l2_rdata),
+    .l2_rresp       (l2_rresp),
+    .l2_rlast       (l2_rlast),
+    .reg_req        (reg_req),
     .reg_ack        (reg_ack),
-    .reg_we         (1'b0),
-    .reg_addr       (8'd0),
-    .reg_wdata      (32'd0),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
     .reg_rdata      (reg_rdata),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
@@ -141,9 +157,12 @@ module tpf_reset_tb;
   end
 
   // CHECKER
-  // Armed once the resets have acted, it reports every change to an unknown
-  // value, and the data that a high valid qualifies.
-  bit armed = 0;
+  // Each domain's outputs are watched from the first cycle after its power-up
+  // reset. Every change to an unknown value is reported, and so is the data
+  // that a high valid qualifies.
+  localparam logic [CONTROLS-1:0] REGISTER_SIDE = CONTROLS'(4'b1001);
+  bit core_armed = 0;
+  bit register_armed = 0;
   string phase = "power-up";
   int failures = 0;
 
@@ -155,16 +174,15 @@ module tpf_reset_tb;
 
   task automatic check_controls();
     for (int i = 0; i < CONTROLS; i++)
-      if (control[i] !== 1'b0 && control[i] !== 1'b1)
+      if ((REGISTER_SIDE[i] ? register_armed : core_armed) && control[i] !== 1'b0 && control[i] !== 1'b1)
         report($sformatf("%s is %b", control_name[i], control[i]));
   endtask
 
   always @(control)
-    if (armed)
-      check_controls();
+    check_controls();
 
   always @(posedge clk)
-    if (armed) begin
+    if (core_armed) begin
       for (int p = 0; p < 4; p++)
         if (ret_valid[p] === 1'b1 && (^ret_hit[p] === 1'bx || ^ret_tag[p] === 1'bx))
           report($sformatf("tp%0d return with an unknown hit or tag", p));
@@ -174,9 +192,57 @@ module tpf_reset_tb;
         report("unknown constant output");
     end
 
-  // RESET PULSES
+  // POWER-UP
   realtime core_released;
 
+  // Each pin rises after exactly the minimum number of edges. The inputs turn
+  // idle two edges later, just before the first edge out of reset, so that a
+  // register without a reset has seen nothing but unknown inputs when the
+  // check is armed.
+  task automatic power_up();
+    fork
+      begin
+        repeat (RESET_CYCLES)
+          @(posedge clk);
+        #(0.3 * PERIOD);
+        rst_n = 1;
+        l2_rst_n = 1;
+        core_released = $realtime;
+        repeat (2)
+          @(posedge clk);
+        #(0.3 * PERIOD);
+        req_valid = '0;
+        req_data = '0;
+        evt_valid = '0;
+        evt_data = '0;
+        l2_arready = 1;
+        l2_rvalid = 0;
+        l2_rid = '0;
+        l2_rdata = '0;
+        l2_rresp = '0;
+        l2_rlast = 0;
+        core_armed = 1;
+        check_controls();
+      end
+      begin
+        repeat (RESET_CYCLES)
+          @(posedge reg_clk);
+        #(0.3 * REG_PERIOD);
+        reg_rst_n = 1;
+        repeat (2)
+          @(posedge reg_clk);
+        #(0.3 * REG_PERIOD);
+        reg_req = 0;
+        reg_we = 0;
+        reg_addr = '0;
+        reg_wdata = '0;
+        register_armed = 1;
+        check_controls();
+      end
+    join
+  endtask
+
+  // RESET PULSES
   // Each pin falls away from its clock's edges and rises exactly the minimum
   // number of periods later.
   task automatic pulse(bit core, bit link, bit register);
@@ -227,15 +293,16 @@ module tpf_reset_tb;
     $timeformat(-9, 1, " ns", 0);
     $display("reset from X: clk %0.1f ns, reg_clk %0.1f ns, each reset %0d periods", PERIOD, REG_PERIOD, RESET_CYCLES);
 
-    // clocks run on an unknown state with every reset pin high
-    idle(20);
-
-    phase = "all three resets from X";
-    pulse(1, 1, 1);
-    armed = 1;
-    check_controls();
+    phase = "power-up with all three resets";
+    power_up();
+    $display("ARMED %t", $realtime);
     expect_open();
     idle(IDLE_CYCLES);
+
+    phase = "all three resets";
+    pulse(1, 1, 1);
+    expect_open();
+    idle(IDLE_CYCLES / 2);
 
     phase = "rst_n alone";
     pulse(1, 0, 0);
