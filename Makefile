@@ -134,7 +134,7 @@ timing-%: $(BUILD)/%/$(REPORT_STAGE).odb
 # with its overflow, the nets across the centre line and a heat map picture.
 congestion-tpf: $(BUILD)/tpf/place.odb
 	mkdir -p $(BUILD)/tpf/congestion
-	TPF_ODB=$(CURDIR)/$< TPF_OUT=$(CURDIR)/$(BUILD)/tpf/congestion QT_QPA_PLATFORM=offscreen \
+	PROJECT_DIR=$(CURDIR) TPF_ODB=$(CURDIR)/$< TPF_OUT=$(CURDIR)/$(BUILD)/tpf/congestion QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/tpf/congestion.tcl > $(BUILD)/tpf/congestion/congestion.log 2>&1
 	grep -E 'congestion:|Total|^M[0-9]' $(BUILD)/tpf/congestion/congestion.log | tail -12
 .PHONY: congestion-tpf
