@@ -72,7 +72,13 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 
 # ROUTING
+# FastRoute counts the layer above a block's highest obstruction as blocked,
+# so it would route nothing over the banks on M7, where the traversal ports'
+# wires must climb. CUGR routes over them, and the incremental repair that
+# only FastRoute supports is left out. Timing is repaired after the tree.
 export MIN_CLK_ROUTING_LAYER = M4
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The kit's SRAMs are abstracts with no layout. The bank's layout comes from
