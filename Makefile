@@ -139,6 +139,35 @@ congestion-tpf: $(BUILD)/tpf/place.odb
 	grep -E 'congestion:|Total|^M[0-9]' $(BUILD)/tpf/congestion/congestion.log | tail -12
 .PHONY: congestion-tpf
 
+# SIGN-OFF
+# Both levels to GDS, a full sign-off run of each, the bank first, then the
+# project's own checks on the routed design. Every step runs, and the target
+# fails at the end if any step did.
+signoff/tpf.sources.toml: $(BUILD)/tpf/floorplan.odb flow/tpf/bumps.tcl
+	TPF_ODB=$(CURDIR)/$< TPF_SOURCES=$(CURDIR)/$@ openroad -no_splash -exit flow/tpf/bumps.tcl
+
+signoff-tpf_bank: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf_bank/synth.v
+	signoff run signoff/tpf_bank.toml --out $(BUILD)/signoff/tpf_bank.full
+
+signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(bank_views)/tpf_bank.lef signoff/tpf.sources.toml
+	signoff run signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
+
+own_checks := flat-timing clock-tree scan-map scan-sim reset-xsim check-routed \
+  "design-checks BLOCK=tpf_bank" "design-checks BLOCK=tpf"
+
+# The floorplan and scan rules of CI, held on the routed databases.
+check-routed: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf/final.odb
+	scripts/check_floorplan tpf_bank $(BUILD)/tpf_bank/final.odb
+	scripts/check_floorplan_top $(BUILD)/tpf/final.odb
+
+signoff:
+	failed=""; \
+	for step in signoff-tpf_bank tpf_bank-views signoff-tpf $(own_checks); do \
+	  $(MAKE) $$step || failed="$$failed [$$step]"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+.PHONY: signoff signoff-tpf_bank signoff-tpf check-routed
+
 # CI
 # Placement of the bank, the floorplan check and its failing case, and the
 # early sign-off of the bank's constraints and taps on the placed database.

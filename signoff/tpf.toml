@@ -1,4 +1,4 @@
-include = "signoff/tpf.limits.toml"
+include = ["signoff/tpf.limits.toml", "signoff/tpf.sources.toml"]
 design = "designs/tpf.json"
 
 [files]
@@ -57,3 +57,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# POWER
+# The bank's power comes from its own run. The counter SRAMs take the
+# specification's estimate of 1 mW each at full activity, above the kit's view.
+# Supply enters at the points under the assumed bump pads (signoff/tpf.sources.toml).
+[power]
+mode = "func"
+macro_mw.fakeram7_256x32 = 1.0

@@ -45,3 +45,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# POWER
+# Each line SRAM takes the specification's estimate of 3 mW at full activity,
+# above the kit's view. Supply enters at the M6 block pins.
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 3.0

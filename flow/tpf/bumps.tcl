@@ -14,6 +14,7 @@ set grid 50.0
 set step 2.0
 
 set out [open $::env(TPF_SOURCES) w]
+puts $out "# Written by flow/tpf/bumps.tcl from the top's power grid: do not edit."
 puts $out "\[power\]"
 foreach net_name {VDD VSS} row_offset {25.0 50.0} {
   set straps {}
