@@ -100,25 +100,3 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "returns: $fixed return cells fixed in the strip's $strip_rows rows"
-
-# CROSSBAR IN THE BAND
-# The crossbar's gates followed the fixed return registers into the strip,
-# where each bank's return bus then ran along the strip to all four ports
-# (run 005). A region keeps them in the band next to the banks' return pins,
-# so that only one wire per port bit comes down over the south banks.
-set bank_height [expr {[[[ord::get_db] findMaster tpf_bank] getHeight]}]
-set band_y0 [expr {round($::env(TPF_STRIP) * $dbu) + $bank_height}]
-set band_y1 [expr {$band_y0 + round($::env(TPF_BAND) * $dbu)}]
-set die [$block getDieArea]
-set region [odb::dbRegion_create $block crossbar_band]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$die xMin] $band_y0 [$die xMax] $band_y1
-set group [odb::dbGroup_create $region crossbar_band]
-set members 0
-foreach inst [$block getInsts] {
-  if {![string match u_reqpath/u_xbar/* [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "FIRM"} continue
-  $group addInst $inst
-  incr members
-}
-puts "returns: $members crossbar cells kept in the band"

@@ -1,6 +1,27 @@
+# CROSSBAR IN THE BAND
+# Global placement pulls the crossbar's gates after the return registers into
+# the strip, where each bank's return bus then runs along the strip to all four
+# ports (run 005). They are lifted into the band at the same x, so that only
+# one wire per port bit comes down over the south banks. An inclusive region
+# would do the same, but global placement treats every region as a fence.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round($::env(TPF_STRIP) * $dbu)}]
+set band_y0 [expr {$strip + [[[ord::get_db] findMaster tpf_bank] getHeight]}]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match u_reqpath/u_xbar/* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $band_y0} continue
+  $inst setLocation $x [expr {$band_y0 + 2 * ($y % $strip)}]
+  incr lifted
+}
+puts "scan: $lifted crossbar cells lifted into the band"
+
 # The return registers were held in the strip through global placement. They
 # are released so that legalisation can settle them once they are resized.
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
