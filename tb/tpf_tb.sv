@@ -1332,21 +1332,23 @@ module tpf_tb;
     wait_events();
     drain();
 
-    // two, then four ports streaming into one bank, the last time beside back-to-back fills
+    // two, then four ports streaming into one bank, then into each bank beside
+    // back-to-back fills
     begin
       int target;
+      int stream_bank [6] = '{0, 0, 0, 2, 1, 3};
       target = fresh_treelet();
       post(0, QUEUE, target);
       wait_resident(target);
       drain();
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 6; round++) begin
         if (round >= 2)
           for (int i = 0; i < 6; i++)
             post(i % 4, QUEUE, fresh_treelet());
         u_ref.fair_window = 1;
         for (int i = 0; i < 48; i++)
           for (int p = 0; p < (round == 0 ? 2 : 4); p++)
-            send(p, target, 4 * (i % 8) + (round == 3 ? 2 : 0));
+            send(p, target, 4 * (i % 8) + stream_bank[round]);
         wait_events();
         u_ref.fair_window = 0;
         drain();
