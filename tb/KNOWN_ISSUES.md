@@ -13,7 +13,7 @@ Resolved: treelet 220c63 in slots 7 and 27 (test=resets seed=1, cycle 9066), no 
 
 Under back-to-back fills the matcher's priority diagonal holds, and later requests of other ports can go ahead of a waiting one many times. In test=hot a request at the head of its own queue waited 86 cycles: 32 behind earlier requests of its bank, 22 behind fill writes and 26 behind later requests of other ports. The specification lets a request wait only behind earlier requests to its bank and fill writes, and the arbitration order within a cycle is free. The bench therefore holds a request to its earlier requests, its fills and three later requests per request of its own port only in the streaming section of test=hot, where the design stays within that bound. Elsewhere only the 2,000-cycle limit applies.
 
-Two matcher mutants survive: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:23, request[12] stuck at 1) and the diagonal never held (the blocked term stuck at 0). The second starves port 3 on bank 3 for about 580 cycles in the full-queue section of test=hot. The design itself waits up to 23 cycles beyond the bound in that section, and a looser limit would be a number taken from this run rather than from the specification, so none is applied there.
+The streaming section of test=hot runs beside back-to-back fills into each of the four banks, so a diagonal that fails to hold for one port's requests to one bank lets that port starve there, and the bound above catches it. Mutant 108 (port 0 to bank 1 left out of the hold) keeps port 0 waiting 197 cycles for bank 1, and with the hold removed altogether port 0 waits 196 cycles for bank 0. The opposite fault survives every run: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:25, request[12] stuck at 1 in the blocked term). It only moves the priority by a cycle, which the specification leaves free, and the waits it causes stay within the bench's bound.
 
 Coverage leaves three branches unreached, and none is excluded:
 
