@@ -9,3 +9,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
   }
 }
+
+source $::env(PROJECT_DIR)/scripts/scan_port_buffers.tcl
