@@ -41,7 +41,7 @@ export DIE_AREA = 0 0 312.012 315.9
 export CORE_AREA = 0 0 312.012 315.9
 export TPF_CHANNEL = 11.988
 export TPF_STRIP = 11.88
-export TPF_BAND ?= 99.9
+export TPF_BAND ?= 129.6
 
 # Timing is repaired at placement, where wires are known.
 export REMOVE_ABC_BUFFERS = 1

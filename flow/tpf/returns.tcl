@@ -64,7 +64,21 @@ proc free_at {row x width} {
 }
 
 # PLACEMENT
-# From the pin's x outwards, the lowest free row of the strip.
+# Near the pin's x, in the strip's least crowded row there. Packed into the
+# lowest rows, the registers filled the bottom third of the strip, whose wiring
+# then overflowed (run 007).
+set ::return_bin_width [expr {round(3.0 * $dbu)}]
+proc row_load {row x} {
+  set bin [expr {$x / $::return_bin_width}]
+  set load 0
+  foreach near [list [expr {$bin - 1}] $bin [expr {$bin + 1}]] {
+    if {[info exists ::return_load($row,$near)]} {
+      incr load $::return_load($row,$near)
+    }
+  }
+  return $load
+}
+
 set fixed 0
 foreach bterm [$block getBTerms] {
   if {![string match tp*_ret_* [$bterm getName]]} continue
@@ -73,19 +87,29 @@ foreach bterm [$block getBTerms] {
     error "no register drives [$bterm getName]"
   }
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set row ""
   foreach inst $cells {
     set width [[$inst getMaster] getWidth]
     set wanted [expr {(($pin_x - $width / 2) / $site_width) * $site_width}]
     set spot ""
     for {set offset 0} {$offset < 400 && $spot eq ""} {incr offset} {
       foreach x [list [expr {$wanted + $offset * $site_width}] [expr {$wanted - $offset * $site_width}]] {
-        for {set row 1} {$row < $strip_rows} {incr row} {
-          if {[free_at $row $x $width]} {
-            set spot [list $x $row]
-            break
+        set best ""
+        for {set candidate 1} {$candidate < $strip_rows} {incr candidate} {
+          if {![free_at $candidate $x $width]} continue
+          set load [row_load $candidate $x]
+          if {$candidate eq $row} {
+            set load -1
+          }
+          if {$best eq "" || $load < $best_load} {
+            set best $candidate
+            set best_load $load
           }
         }
-        if {$spot ne ""} break
+        if {$best ne ""} {
+          set spot [list $x $best]
+          break
+        }
       }
     }
     if {$spot eq ""} {
@@ -96,6 +120,7 @@ foreach bterm [$block getBTerms] {
     $inst setLocation $x [expr {$row * $row_height}]
     $inst setPlacementStatus FIRM
     lappend ::return_taken($row) [list $x [expr {$x + $width}]]
+    incr ::return_load($row,[expr {$x / $::return_bin_width}])
     incr fixed
   }
 }
