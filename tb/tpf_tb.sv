@@ -419,11 +419,15 @@ module tpf_tb;
     join
   endtask
 
+  // The RTL's checks are disabled by the synchronised resets, whose flops start
+  // at any value, so every check is off until the synchronisers have flushed.
   task automatic power_on();
+    $assertoff;
     rst_n = 0;
     l2_rst_n = 0;
     reg_rst_n = 0;
     #(10 * reg_period_ns);
+    $asserton;
     rst_n = 1;
     l2_rst_n = 1;
     reg_rst_n = 1;
