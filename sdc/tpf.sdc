@@ -138,6 +138,13 @@ if {$mode eq "flow"} {
   set_input_delay {*}$register -max 0 [get_ports scan_en] -add_delay
 }
 
+# Setup from scan_en is a shift-mode path at 10 ns. Timed at 1 ns it made the
+# repair after the tree buffer scan_en's 20,000 loads for a cycle that shift
+# never has (run 007), so the implementation mode keeps only its hold.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # The core and register resets get the test pins' budget. In func and mbist
 # it only starts the bound below, and in the flow and in shift it also times
 # the test bypass into every register.
@@ -149,13 +156,15 @@ if {$mode ne "shift"} {
 # RESETS
 # rst_n, l2_rst_n and reg_rst_n are asserted asynchronously and each enters a
 # two-flop synchroniser in its own domain. The bound keeps the pin-to-first-stage
-# wire short, and hold means nothing for an asynchronous edge. In shift the
+# wire short, and hold means nothing for an asynchronous edge. It counts from
+# the pin's budget on the mean clock arrival to the first stage's own clock, so
+# it keeps the clock latency on both sides. In shift the
 # tester drives the resets on its clock through the bypass, so they stay
 # ordinary inputs there.
 if {$mode ne "shift"} {
   set reset_pins [get_ports {rst_n l2_rst_n reg_rst_n}]
   set reset_first_stages [get_pins {u_core_reset_sync/u_sync/meta*/D u_l2_reset_sync/u_sync/meta*/D u_reg_reset_sync/u_sync/meta*/D}]
-  set_max_delay 1000 -ignore_clock_latency -from $reset_pins -to $reset_first_stages
+  set_max_delay 1000 -from $reset_pins -to $reset_first_stages
   set_false_path -hold -from $reset_pins -to $reset_first_stages
 }
 
