@@ -4,8 +4,8 @@ Runs
 One row per flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV, 10% on the SRAMs' typical views and 30 ps setup uncertainty, from placement
 parasitics unless the stage says otherwise, so every figure here is an estimate. Hold is at the
-fast corner. Overflow is the global router's total. Nothing has been routed in detail yet, so no
-run has a DRC count.
+fast corner. Overflow is the global router's total. DRC is the detailed router's count and, for a
+full sign-off, the result of its drc check.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,25 @@ run has a DRC count.
      - 242,921
      - not routed
      - 312.0 x 315.9 um die, 71%
+   * - 005
+     - tpf
+     - placement, global route (CUGR)
+     - -51.1 ps
+     - -781 ps
+     - -2.0 ps (ideal clock)
+     - 366,267
+     - not routed
+     - 302.8 x 310.9 um die, 71%
+   * - 006
+     - tpf_bank
+     - GDS, full sign-off
+     - +2.5 ps
+     - 0
+     - -2.9 ps (FF, one endpoint)
+     - 0
+     - 0 router violations, drc passed
+     - 14,474 um2 die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
-``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``.
+``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
+``006-bank-first-route.rst``.
