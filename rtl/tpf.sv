@@ -354,7 +354,6 @@ module tpf
     .clk          (clk),
     .l2_rst       (l2_rst),
     .core_rst     (rst),
-    .test_mode    (test_mode),
     .alloc_valid  (alloc_valid),
     .alloc_slot   (victim_slot),
     .alloc_addr   (alloc_addr),

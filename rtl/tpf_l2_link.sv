@@ -5,7 +5,6 @@ module tpf_l2_link
   input  logic                      clk,
   input  logic                      l2_rst,         // the link's own reset
   input  logic                      core_rst,
-  input  logic                      test_mode,
 
   // ALLOCATION
   input  logic                      alloc_valid,
@@ -51,7 +50,6 @@ module tpf_l2_link
   logic [SLOTS-1:0]        open_next;
   logic                    r_valid;
   logic                    r_accept;
-  logic                    r_clk;
 
   // AR STAGE
   // Two entries, so that a grant never waits on ARREADY in its own cycle.
@@ -112,14 +110,10 @@ module tpf_l2_link
     end
   end
 
-  tpf_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (r_accept),
-    .test_enable (test_mode),
-    .gclk        (r_clk)
-  );
-
-  always_ff @(posedge r_clk) begin
+  // The beat data loads every cycle and is read only behind r_valid. A clock
+  // gate here took its enable from l2_rvalid within the cycle, ahead of the
+  // gate's early clock, which the tree left 71 ps short.
+  always_ff @(posedge clk) begin
     beat_data <= l2_rdata;
   end
 

@@ -40,7 +40,7 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 export DIE_AREA = 0 0 312.012 315.9
 export CORE_AREA = 0 0 312.012 315.9
 export TPF_CHANNEL = 11.988
-export TPF_STRIP = 11.88
+export TPF_STRIP = 16.2
 export TPF_BAND ?= 129.6
 
 # Timing is repaired at placement, where wires are known.
