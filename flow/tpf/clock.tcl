@@ -5,8 +5,9 @@ estimate_parasitics -placement
 
 # COUNTER SRAM CLOCKS
 # The counter SRAMs need 50 ps of hold on every input, so they are clocked
-# 30 to 50 ps ahead of their registers, within the skew cap.
-sram_clock_attach $::sram_clock_pins clk 50 80
+# 30 to 50 ps ahead of their registers, within the skew cap. Their own buffer
+# and wire take about 50 ps, so the driver leads by 80 to 110 ps.
+sram_clock_attach $::sram_clock_pins clk 80 110
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -67,6 +67,10 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The stock buffer choice gave 540 ps of mean insertion and 102 ps of skew at
+# SS on the trial tree of run 007. One strong buffer with the M5 wire model
+# gives shorter, more even stages.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
