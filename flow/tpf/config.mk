@@ -81,7 +81,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # wires must climb. CUGR routes over them, and the incremental repair that
 # only FastRoute supports is left out. Timing is repaired after the tree.
 export MIN_CLK_ROUTING_LAYER = M4
-export GLOBAL_ROUTE_ARGS = -use_cugr -verbose
+# The first full pass is routed with the global route's overflow allowed, so
+# that every later problem is known, and the detailed router is stopped
+# after a few passes.
+export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
