@@ -100,6 +100,7 @@ cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
 finish_inputs_tpf := flow/tpf/final_report.tcl $(BUILD)/tpf_bank/final.gds
 $(eval $(call stages,tpf))
 $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
+$(BUILD)/tpf/synth.v: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/hash/finish: | $(BUILD)/tpf_bank/final.odb
 
 .PHONY: FORCE
