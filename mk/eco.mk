@@ -1,9 +1,10 @@
 # ECO
 # The ECO stage runs on a copy of a routed block in a folder of its own, with
-# four threads. The top reads the bank views named by ECO_BANK_VIEWS, which
+# ECO_THREADS threads. The top reads the bank views named by ECO_BANK_VIEWS, which
 # must be the views its route was built with.
 ECO_SOURCE ?= $(BUILD)/$(BLOCK)/route.odb
 ECO_BANK_VIEWS ?= $(CURDIR)/$(BUILD)/tpf_bank/views
+ECO_THREADS ?= 4
 eco_dir = $(BUILD)/eco/$(BLOCK)
 eco_log = $(eco_dir)/logs/asap7/$(BLOCK)/base/eco.log
 
@@ -21,7 +22,7 @@ eco-test:
 	@test -n "$(BLOCK)" || { echo "eco-test: name a BLOCK"; exit 1; }
 	mkdir -p $(eco_dir)
 	cp $(ECO_SOURCE) $(eco_dir)/route.odb
-	$(call orfs,$(BLOCK)) WORK_HOME=$(CURDIR)/$(eco_dir) NUM_CORES=4 TPF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
+	$(call orfs,$(BLOCK)) WORK_HOME=$(CURDIR)/$(eco_dir) NUM_CORES=$(ECO_THREADS) TPF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_IN=$(CURDIR)/$(eco_dir)/route.odb ECO_OUT=$(CURDIR)/$(eco_dir)/eco.odb > /dev/null
 	grep '^ECO' $(eco_log)

@@ -217,20 +217,52 @@ foreach net $touched {
 puts "ECO nets rerouted [llength $touched]"
 
 # ROUTING
-global_route -end_incremental -verbose
+global_route -end_incremental
+
+# The detailed router routes every net that has guides, over the wires it
+# already has, which shorted the old wires by the hundred thousand. Only the
+# touched nets keep their guides while it runs. The others are taken off and
+# put back after it, for the global router of a later round.
+set touched_names [dict create]
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set held_guides {}
+foreach net [$block getNets] {
+  if {[dict exists $touched_names [$net getName]]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $guides]} {
+    lappend held_guides $net $guides
+    $net clearGuides
+  }
+}
 
 set violations 0
 if {[llength $touched]} {
   set drc_report $spef_stem.drc.rpt
-  set route_args [list -output_drc $drc_report \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
+  set route_args [list -output_drc $drc_report -verbose 1]
+  foreach {name flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
+    if {[env_var_exists_and_non_empty $name]} {
+      lappend route_args $flag $::env($name)
+    }
   }
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
 }
 puts "ECO router violations $violations"
+
+foreach {net guides} $held_guides {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper on_term
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $on_term
+  }
+}
 
 if {$changed} {
   filler_placement $::env(FILL_CELLS)
