@@ -14,7 +14,7 @@ define eco_check
 awk -v corners="$(words $(ECO_CORNERS))" ' \
   /^ECO after / { seen++; if ($$(NF - 1) + 0 < 0) { print "eco: hold missed after the ECO: " $$0; bad = 1 } } \
   /^ECO router violations / { routed = 1; if ($$4 != 0) { print "eco: " $$0; bad = 1 } } \
-  END { if (seen != corners || !routed) { print "eco: figures missing in $(1)"; bad = 1 } exit bad }' $(1)
+  END { if (seen != corners || !routed) { print "eco: figures missing in " FILENAME; bad = 1 } exit bad }' $(1)
 endef
 ECO_CORNERS := slow fast
 

@@ -105,7 +105,15 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-global_route -start_incremental
+# CUGR, which the top needs to route over the banks on M7, reroutes
+# incrementally only after a full route in the same session. From a read
+# database its -end_incremental crashes (SIGSEGV in updateDbCongestion).
+set incremental {}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-use_cugr" in $::env(GLOBAL_ROUTE_ARGS)} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set incremental -use_cugr
+}
+global_route {*}$incremental -start_incremental
 
 source $::env(PROJECT_DIR)/scripts/scan_port_buffers.tcl
 
@@ -217,7 +225,7 @@ foreach net $touched {
 puts "ECO nets rerouted [llength $touched]"
 
 # ROUTING
-global_route -end_incremental
+global_route {*}$incremental -end_incremental
 
 # The detailed router routes every net that has guides, over the wires it
 # already has, which shorted the old wires by the hundred thousand. Only the
