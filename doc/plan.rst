@@ -363,8 +363,8 @@ Top die:
 * Width: two banks and a plain vertical channel of 12 um between the banks of each row, planned
   as 2 x 150 + 12 = 312 um.
 * Height: two banks, the band and the south strip of 12 um, planned as 2 x 102 + 100 + 12 = 316 um.
-* The die closes on the banks as placed. Its size and the band height from the first global route
-  are pending from the top-level flow.
+* The die closes on the banks as placed: 302.8 um wide. With the band of 129.6 um and the strip of
+  16.2 um that the global routes of runs 005 to 010 led to, it is 302.8 x 344.9 um.
 * ``u_bank0`` is south-west (R0), ``u_bank1`` south-east (MY), ``u_bank2`` north-west (MX) and
   ``u_bank3`` north-east (R180). Every bank's pins face the central band, the four SRAM rows lie
   along the north and south edges away from each other and from the crossbar, and the banks' logic
@@ -381,8 +381,12 @@ run east-west across the band, and M2 serves the band's own cells.
 
 * M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 tracks per um of height.
 * At 70% of them: 2,136 wires need 84 um and 2,648 wires need 104 um.
-* We draw 100 um (3,650 tracks). The crossbar uses 59% and the worst case with the fill bus 73%. The
-  first global route of the top checks it, and the band grows before the banks shrink.
+* We drew 100 um (3,650 tracks). The crossbar uses 59% and the worst case with the fill bus 73%. The
+  global routes showed more: about 3,900 nets cross the centre line at a 99.9 um band (run 007),
+  since the lookups, the fill bus and the request buses cross too, and the band's middle
+  overflowed. The band is now 129.6 um (4,730 tracks of M4 and M6), which cut the overflow by a
+  fifth (run 009). The band is not yet settled: the global route still overflows (runs 009 and
+  010), and the record of each run gives where.
 * Cells do not set the band: 47,842 top cells (about 7,000 um2 after placement) and the four
   counter SRAMs (1,404 um2) fill about a quarter of its planned 31,200 um2.
 * The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar,
@@ -391,8 +395,10 @@ run east-west across the band, and M2 serves the band's own cells.
   pipelines 2 and 3 east of it.
 
 South strip. It holds the four ports' return registers (2,136 flops, about 780 um2) and the pin
-buffers in 312 x 12 um (3,744 um2, 21% before buffering), so each return leaves from a register next
-to its pin. About 2,440 wires cross the south bank row between the band and the strip (2,136
+buffers, so each return leaves from a register next to its pin. Each register and the inverter that
+drives its pin are fixed above the pin, in the least crowded row there, through global placement.
+The strip is 16.2 um (run 010) rather than 12 um, since at 12 um its middle overflowed even with the
+registers spread. About 2,440 wires cross the south bank row between the band and the strip (2,136
 returns, 196 request, 100 event and 8 ready). They run on M7 over the banks, which gives 4,875
 tracks over 312 um, so they take half of M7 and leave the rest for its power straps. The channel
 between the south banks widens only if port logic moves into it.
