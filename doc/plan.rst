@@ -432,8 +432,8 @@ Routing: banks M1 to M6, top M1 to M7. M8 and M9 carry power only.
 Power grid and IR drop
 ----------------------
 
-* Bank grid: M1 and M2 rails, M5 and M6 straps, with M5 crossing the SRAMs' M4 rails. Supply pins on
-  M6.
+* Bank grid: M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um, with M5 crossing
+  the SRAMs' M4 rails. Supply pins on M6. At 5.4 um the M5 straps left 0.68% of drop (run 006).
 * Top grid: rails and M5/M6 straps in the band, strip and channels, M7 straps over everything to
   reach the banks' M6 pins, and an M8/M9 mesh.
 * Bumps. Supply enters through bumps with 16 um pads, VDD and VSS each on a 50 um grid, offset from
