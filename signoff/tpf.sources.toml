@@ -288,7 +288,55 @@ sources.VDD = [
   ["M9", 267.500, 276.000],
   ["M9", 267.500, 278.000],
   ["M9", 267.500, 280.000],
-  ["M9", 267.500, 282.000]
+  ["M9", 267.500, 282.000],
+  ["M9", 17.500, 318.000],
+  ["M9", 17.500, 320.000],
+  ["M9", 17.500, 322.000],
+  ["M9", 17.500, 324.000],
+  ["M9", 17.500, 326.000],
+  ["M9", 17.500, 328.000],
+  ["M9", 17.500, 330.000],
+  ["M9", 17.500, 332.000],
+  ["M9", 67.500, 318.000],
+  ["M9", 67.500, 320.000],
+  ["M9", 67.500, 322.000],
+  ["M9", 67.500, 324.000],
+  ["M9", 67.500, 326.000],
+  ["M9", 67.500, 328.000],
+  ["M9", 67.500, 330.000],
+  ["M9", 67.500, 332.000],
+  ["M9", 117.500, 318.000],
+  ["M9", 117.500, 320.000],
+  ["M9", 117.500, 322.000],
+  ["M9", 117.500, 324.000],
+  ["M9", 117.500, 326.000],
+  ["M9", 117.500, 328.000],
+  ["M9", 117.500, 330.000],
+  ["M9", 117.500, 332.000],
+  ["M9", 167.500, 318.000],
+  ["M9", 167.500, 320.000],
+  ["M9", 167.500, 322.000],
+  ["M9", 167.500, 324.000],
+  ["M9", 167.500, 326.000],
+  ["M9", 167.500, 328.000],
+  ["M9", 167.500, 330.000],
+  ["M9", 167.500, 332.000],
+  ["M9", 217.500, 318.000],
+  ["M9", 217.500, 320.000],
+  ["M9", 217.500, 322.000],
+  ["M9", 217.500, 324.000],
+  ["M9", 217.500, 326.000],
+  ["M9", 217.500, 328.000],
+  ["M9", 217.500, 330.000],
+  ["M9", 217.500, 332.000],
+  ["M9", 267.500, 318.000],
+  ["M9", 267.500, 320.000],
+  ["M9", 267.500, 322.000],
+  ["M9", 267.500, 324.000],
+  ["M9", 267.500, 326.000],
+  ["M9", 267.500, 328.000],
+  ["M9", 267.500, 330.000],
+  ["M9", 267.500, 332.000]
 ]
 sources.VSS = [
   ["M9", 55.000, 43.000],
