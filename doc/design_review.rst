@@ -94,8 +94,11 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - serious
      - 2,136 to 2,648 wires cross the band's centre line on M2, M4 and M6 only, 117% of the 2,187
        M4/M6 tracks of a 60 um band.
-     - The band is drawn at 100 um, the banks at 150 x 102 um and the die at about 312 x 316 um.
-     - first global route of the top (congestion map), not yet run
+     - The band was drawn at 100 um and is now 129.6 um, with a strip of 16.2 um and a die of
+       302.8 x 344.9 um. About 3,900 to 5,000 nets cross the centre line, more than the crossbar
+       alone. Still open: the global route overflows at every band tried.
+     - CUGR global routes of runs 005, 007, 009 and 010 (overflow 366,267, 342,338, 277,778 and
+       527,018); open
    * - R3-2
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID
