@@ -17,18 +17,28 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # PARASITICS
+# Extraction rewrites the routed wires in the database (the bank's 775,745
+# wire entries became 145,357), and the detailed router then reported 200,000
+# violations. The SPEF before the repair is therefore extracted by a second
+# session of this script, and the one after only once ECO_OUT is written.
+set spef_stem [file rootname $::env(ECO_OUT)]
+if {[info exists ::env(ECO_SPEF)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+set ::env(ECO_SPEF) $spef_stem.before.spef
+exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_SPEF)
+
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # It is read for each corner by name, since a single read_spef leaves the
 # fast corner's hold a few ps off. Placement estimates lie beneath it, so
 # that nets which the repair creates are timed with a wire rather than with
 # none (EST-0027).
-set spef_stem [file rootname $::env(ECO_OUT)]
-define_process_corner -ext_model_index 0 X
-
-proc extract {spef} {
+proc read_parasitics {spef} {
   estimate_parasitics -placement
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -48,13 +58,11 @@ proc report_slack {stage} {
 # The port budgets pick their reference register from the clock arrivals, so
 # the SDC is read on extracted wires, and the SPEF once more after it because
 # a load set after the SPEF is timed wrongly until the SPEF is read again.
-extract $spef_stem.before.spef
+read_parasitics $spef_stem.before.spef
 set ::clock_tree_built 1
 source $::env(TPF_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef_stem.before.spef
-}
+read_parasitics $spef_stem.before.spef
 report_slack before
 
 # SNAPSHOT
@@ -279,11 +287,14 @@ if {$changed} {
 global_connect
 
 # RESULT
+write_db $::env(ECO_OUT)
 if {[llength $touched]} {
-  extract $spef_stem.after.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_stem.after.spef
+  read_parasitics $spef_stem.after.spef
 }
 report_slack after
-write_db $::env(ECO_OUT)
 
 if {$violations > 0} {
   error "eco: detailed_route left $violations violations, see $drc_report"
