@@ -73,7 +73,44 @@ full sign-off, the result of its drc check.
      - 0
      - 0 router violations, drc passed
      - 14,474 um2 die
+   * - 007
+     - tpf
+     - placement, global route (CUGR), trial tree
+     - -5.5 ps (tree: -71.4 ps)
+     - -11.9 ps
+     - -5.4 ps (tree: -72.8 ps)
+     - 342,338
+     - not routed
+     - 302.8 x 310.9 um die
+   * - 008
+     - tpf_bank
+     - GDS, full sign-off
+     - +7.0 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0 router violations, drc passed
+     - 14,474 um2 die
+   * - 009
+     - tpf
+     - placement, global route (CUGR)
+     - -2.2 ps
+     - -2.2 ps
+     - not taken
+     - 277,778
+     - not routed
+     - 302.8 x 340.6 um die
+   * - 010
+     - tpf
+     - placement, global route (CUGR)
+     - -3.0 ps
+     - -21.2 ps
+     - -3.3 ps (ideal clock)
+     - 527,018
+     - not routed
+     - 302.8 x 344.9 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
-``006-bank-first-route.rst``.
+``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
+``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``.
