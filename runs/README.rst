@@ -114,3 +114,6 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``.
+
+``signoff.csv`` holds the figures of the last full sign-off of each level, written by
+``signoff run CONFIG --record`` (the bank's from run 008).
