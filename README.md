@@ -88,6 +88,9 @@ Open:
 - The configuration registers load through enable muxes rather than clock gates.
 - The slot protocol models leave out the counter pipeline's hold register, the second AR entry,
   the update stage one cycle after the lookup and the victim chosen a cycle ahead.
+- The ECO stage (`scripts/eco.tcl`, `make eco-test`) repairs and legalises on a routed bank, but
+  its detailed route stopped at 76 violations and then ran out of memory, so it is not yet a stage
+  of the flow. The bank of run 008 needs no ECO.
 - RTL freeze is not declared.
 
 ## Using it
