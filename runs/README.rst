@@ -102,12 +102,12 @@ full sign-off, the result of its drc check.
      - 302.8 x 340.6 um die
    * - 010
      - tpf
-     - placement, global route (CUGR)
-     - -3.0 ps
-     - -21.2 ps
-     - -3.3 ps (ideal clock)
-     - 527,018
-     - not routed
+     - tree, global route (CUGR), detailed route stopped
+     - -3.0 ps (tree: -18.6 ps)
+     - -21.2 ps (tree: -96.1 ps)
+     - -3.3 ps (tree: +14.0 ps)
+     - 527,018 (with the tree: 547,167)
+     - 156,556 at 30% of the first pass
      - 302.8 x 344.9 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,

@@ -18,7 +18,8 @@ middle and the strip still overflow.*
 
 The trial netlist is complete and the first full pass is under way. The bank is routed, streamed
 to GDS and through a full `signoff run` with two misses. The top is placed within the timing
-target, its clock tree is built, and its routing and sign-off are not done. Nothing is signed off.
+target and its clock tree is built; its routing stopped in the first pass, and its sign-off is
+not done. Nothing is signed off.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
 clone of commit 4f5ce01 in 30 minutes with other runs on the machine, and later commits touch only
 records, documents, images, the ECO script and the supply points.
@@ -39,7 +40,8 @@ records, documents, images, the ECO script and the supply points.
 | bank static IR drop | 0.5% | passes | run 008, `signoff run` |
 | bank router violations, drc, lvs | 0 | 0, pass, pass | run 008 |
 | top global route overflow (CUGR), band 129.6 um | 0 | 277,778 (run 009), 527,018 (run 010) | `make congestion-tpf` |
-| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 500 to 602 / 102 ps (trial tree) | run 007 |
+| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 452 to 614 / 162 ps | run 010 |
+| top setup / hold after the tree, placement wires | 0 | -18.6 ps SS / +14.0 ps FF | run 010 |
 | SLVT share of cells | at most 35% | 21.4% top, placed | run 010 |
 | top static IR drop | 2.5% | not run | - |
 
@@ -70,11 +72,12 @@ Open:
   129.6 um: 277,778, run 009). The band height (review finding R3-1) is set at 129.6 um and the
   strip at 16.2 um, but the overflow in the band's middle and in the strip is not solved. Moving
   each crossbar multiplexer above its register made it worse (527,018, run 010).
-- The top's clock tree misses the plan: 500 to 602 ps of insertion and 102 ps of skew at SS on the
-  trial tree (run 007), and the leaves that serve the strip reach it over the banks. The tree of
-  run 010 uses BUFx12 buffers; its figures are in its record once taken.
-- Top routing, GDS, full `signoff run`, flat timing, IR drop and power are not run yet, so the die
-  outline is not yet a goal. The first pass of run 010 routes with the overflow allowed.
+- The top's clock tree misses the plan: 452 to 614 ps of insertion and 162 ps of skew at SS (run
+  010), against 450 ps planned, the 590 ps cap and the 100 ps cap. The leaves that serve the strip
+  reach it over the banks; the plan's trunk with its own branches into the strip is not built.
+- Top routing: the detailed router was stopped in its first pass with 156,556 violations (run
+  010). Top GDS, full `signoff run`, flat timing, IR drop and power are not run yet, so the die
+  outline is not yet a goal.
 - The cell count of the top (44,742) is over the specification's ceiling of 36,000 (`size`), with
   the function as specified: the residency table (20,572 cells) and the crossbar (9,688) dominate.
 - gatesim at the bank level fails one run of 24 from a random start (run 008); its cause is being
