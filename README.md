@@ -21,8 +21,8 @@ to GDS and through a full `signoff run` with two misses. The top is placed withi
 target and its clock tree is built; its routing stopped in the first pass, and its sign-off is
 not done. Nothing is signed off.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
-clone of commit 4f5ce01 in 30 minutes with other runs on the machine, and later commits touch only
-records, documents, images, the ECO script and the supply points.
+clone of commit 568a804 in 21 minutes with other runs on the machine, and later commits touch only
+records and the README.
 
 | target | specification | measured | run |
 |---|---|---|---|
