@@ -295,7 +295,9 @@ module tpf_ref
 
   // DEFERRED TIMELINE
   // Events, grants and table clears are judged DEFER cycles late, once every
-  // AR that they could cause has been seen.
+  // AR that they could cause has been seen. Nothing is judged while an AR waits
+  // for ARREADY, because a grant held behind it (an eviction too) surfaces only
+  // after its handshake, however long ARREADY stays low.
   typedef enum {ITEM_EVENT, ITEM_GRANT, ITEM_CLEAR} item_kind_t;
   typedef struct {
     int         key;
@@ -771,7 +773,7 @@ module tpf_ref
   endfunction
 
   function automatic void run_timeline(int now);
-    while (timeline.size() > 0 && timeline[0].cycle + DEFER <= now) begin
+    while (timeline.size() > 0 && timeline[0].cycle + DEFER <= now && last_stall < now - 2) begin
       item_t item;
       item = timeline.pop_front();
       case (item.kind)
@@ -842,13 +844,22 @@ module tpf_ref
     return taken - released;
   endfunction
 
+  function automatic bit timeline_reaches(int at);
+    foreach (timeline[i])
+      if (timeline[i].cycle <= at)
+        return 1;
+    return 0;
+  endfunction
+
+  // A RELEASE before the grant may still wait in the timeline behind a stalled
+  // AR, so an eviction is judged only once the timeline has passed its grant.
   function automatic void judge_evictions(int now);
     for (int i = evictions.size() - 1; i >= 0; i--) begin
       eviction_t eviction;
       int id;
       eviction = evictions[i];
       id = eviction.record;
-      if (now < eviction.grant + DEFER + 2)
+      if (now < eviction.grant + DEFER + 2 || timeline_reaches(eviction.grant))
         continue;
       if (reads_before_pending(records[id].treelet, eviction.grant) && now < eviction.grant + 3000)
         continue;

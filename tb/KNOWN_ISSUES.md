@@ -9,6 +9,8 @@ Resolved: the eviction at cycle 7376 of test=resets seed=4 was a bench error. Th
 
 Resolved: treelet 220c63 in slots 7 and 27 (test=resets seed=1, cycle 9066), no longer seen after the residency update.
 
+Resolved: the fetch of treelet 33631e granted at cycle 4473 (test=random seed=1, bank gate simulation from random start 2) was a bench error. A grant at cycle 4425 evicted the treelet and then waited in the AR stage's second entry for 45 cycles while ARREADY was held low, and the QUEUE event at 4441 crossed the threshold as it should. The reference model judged that event 24 cycles late, before the hidden grant had surfaced, and still took the treelet as resident. The reference model now judges nothing while an AR waits for ARREADY.
+
 ## Weaknesses not checked
 
 Under back-to-back fills the matcher's priority diagonal holds, and later requests of other ports can go ahead of a waiting one many times. In test=hot a request at the head of its own queue waited 86 cycles: 32 behind earlier requests of its bank, 22 behind fill writes and 26 behind later requests of other ports. The specification lets a request wait only behind earlier requests to its bank and fill writes, and the arbitration order within a cycle is free. The bench therefore holds a request to its earlier requests, its fills and three later requests per request of its own port only in the streaming section of test=hot, where the design stays within that bound. Elsewhere only the 2,000-cycle limit applies.
@@ -20,5 +22,7 @@ Coverage leaves three branches unreached, and none is excluded:
 - The counter's saturation at 65535 (tpf_counter_pipe.sv, `else if (&old_count)`). One counter SRAM takes at most two QUEUE events in five cycles, so one entry needs about 164,000 cycles to saturate, far beyond the time the runs may take.
 - The hold register taking a new crossing in the cycle that it passes its own crossing to the pending request (tpf_counter_pipe.sv, the second `if (crossing)`). Three crossings would have to be in one pipeline at once, which the pacing (a pipeline with two items takes no event) appears to rule out. No proof of this exists, so the branch is listed rather than excluded.
 - A burst that ends before its 32nd beat (tpf_residency.sv, the FREE arm after `beat_last`). The specification does not support other beat counts, so the L2 model never sends one.
+
+The SRAM models draw the data of an unread output from the same random stream as the stimulus. From a random start a bank macro can be read in the first few cycles, before the bank reset arrives from the top's reset register, so each start of gate simulation runs different traffic in test=random, and a failure from one start cannot be repeated from zeros with the same traffic.
 
 The reset check from an unknown state runs in Icarus on the RTL itself. Icarus takes the else branch of an `if` whose condition is unknown, so idle inputs can define a register that has lost its reset. The bench therefore asserts all three resets from time zero, keeps every other input unknown until two edges after each reset pin rises, and judges the outputs from the first cycle after the reset. A register without reset that the idle inputs define in that first cycle, and that reaches an output only later, is still missed. Concurrent assertions are not simulated, and the Yosys `proc` front (RESET_XSIM_FRONT=yosys) leaves out the immediate checks of the RTL as well.
