@@ -25,9 +25,13 @@ ended with none. Sign-off passed every check but two:
 - gatesim, 23 of 24: the final netlist's ``test=random seed=1`` from the
   random start ``seed2`` failed at cycle 4497 ("fetch of treelet 33631e
   granted at cycle 4473 without a live crossing"). The same run passes from
-  zeros, from the other starts and on the synthesised netlist. The cause is
-  being traced; until then it is an open miss.
-- record: no row in ``runs/signoff.csv`` yet.
+  zeros, from the other starts and on the synthesised netlist. The design was
+  right: the reference model judged a QUEUE event before it had seen an
+  eviction still held in the AR stage's second entry while ARREADY was low.
+  The model was fixed (``56849e5``), and the bank's gate simulation then
+  passed 24 of 24.
+- record: no row in ``runs/signoff.csv`` yet (written by a second run with
+  ``--record``).
 
 Electrical, slack, ir, drc, lvs, routing, power, crossings, equivalence and
 the bench at the bank's level pass.
