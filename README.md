@@ -21,8 +21,9 @@ to GDS and through a full `signoff run` with one miss, since found to be a bench
 target and its clock tree is built; its routing stopped in the first pass, and its sign-off is
 not done. Nothing is signed off.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
-clone of commit 568a804 in 21 minutes with other runs on the machine, and later commits touch only
-records and the README.
+clone of commit 568a804 in 21 minutes with other runs on the machine, and its function part
+(bench, mutants, coverage, reset simulation) again at 56849e5 after a reference model fix. Later
+commits touch only records, the README and the pending list.
 
 | target | specification | measured | run |
 |---|---|---|---|
