@@ -46,7 +46,7 @@ $(BUILD)/$(1)/hash/place: FORCE
 $(BUILD)/$(1)/hash/cts: FORCE
 	@$$(call hash,$(1),HEAD CORNERS CLOCK_TREE,$$(common_$(1)) $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/clock.tcl) $$(cts_inputs_$(1)))
 $(BUILD)/$(1)/hash/route: FORCE
-	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl))
+	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl) $$(route_inputs_$(1)))
 $(BUILD)/$(1)/hash/finish: FORCE
 	@$$(call hash,$(1),HEAD CORNERS FINISH,$$(common_$(1)) $$(finish_inputs_$(1)))
 
@@ -96,6 +96,7 @@ tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.s
 floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
 place_inputs_tpf := flow/tpf/scan.tcl
 cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl
+route_inputs_tpf := flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
 finish_inputs_tpf := flow/tpf/final_report.tcl $(BUILD)/tpf_bank/final.gds
 $(eval $(call stages,tpf))
@@ -148,11 +149,12 @@ congestion-tpf: $(BUILD)/tpf/place.odb
 signoff/tpf.sources.toml: $(BUILD)/tpf/floorplan.odb flow/tpf/bumps.tcl
 	TPF_ODB=$(CURDIR)/$< TPF_SOURCES=$(CURDIR)/$@ openroad -no_splash -exit flow/tpf/bumps.tcl
 
+SIGNOFF_ARGS ?= -j 4 --record
 signoff-tpf_bank: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf_bank/synth.v
-	signoff run signoff/tpf_bank.toml --out $(BUILD)/signoff/tpf_bank.full
+	signoff run $(SIGNOFF_ARGS) signoff/tpf_bank.toml --out $(BUILD)/signoff/tpf_bank.full
 
 signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(bank_views)/tpf_bank.lef signoff/tpf.sources.toml
-	signoff run signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
+	signoff run $(SIGNOFF_ARGS) signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
 
 own_checks := flat-timing clock-tree scan-map scan-sim reset-xsim check-routed \
   "design-checks BLOCK=tpf_bank" "design-checks BLOCK=tpf"

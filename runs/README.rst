@@ -109,11 +109,20 @@ full sign-off, the result of its drc check.
      - 527,018 (with the tree: 547,167)
      - 156,556 at 30% of the first pass
      - 302.8 x 344.9 um die
+   * - 011
+     - tpf_bank
+     - full sign-off of run 008's database: SIGNOFF PASS
+     - +7.0 ps
+     - 0
+     - +3.6 ps
+     - 0
+     - 0 router violations, drc passed
+     - 14,474 um2 die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
-``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``.
+``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
-``signoff run CONFIG --record`` (the bank's from run 008).
+``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011).

@@ -85,6 +85,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # that every later problem is known, and the detailed router is stopped
 # after a few passes.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers_restore.tcl
 export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_INCREMENTAL_REPAIR = 1
 

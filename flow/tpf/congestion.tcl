@@ -4,7 +4,10 @@
 read_db $::env(TPF_ODB)
 
 set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+# CUGR leaves the lowest layer of the range unused: M1 nearly closed in the
+# range puts M2 to work, as in the flow (grt_layers.tcl).
+set_routing_layers -signal M1-M7 -clock M4-M7
+set_global_routing_layer_adjustment M1 0.99
 set_thread_count 4
 
 # FastRoute takes the layer above a macro's highest obstruction as blocked

@@ -1,51 +1,26 @@
-# CROSSBAR ABOVE ITS PORTS
-# Each return register's multiplexer is moved to the bottom of the band
-# straight above the register, so that its output climbs over the south bank
-# on M7 at the register's own x and only the banks' buses run along the band.
-# Left where global placement put them, the multiplexers gathered at the
-# channel and in the strip, and their outputs ran along the 12 um strip
-# (runs 005 to 009). An inclusive region cannot do this, since global
-# placement treats every region as a fence (GPL-0301).
+# CROSSBAR IN THE BAND
+# Global placement pulls some of the crossbar's gates after the return
+# registers into the strip, where each bank's return bus then runs along the
+# strip to all four ports (run 005). They are lifted into the band at the same
+# x, so that only one wire per port bit comes down over the south banks. An
+# inclusive region would do the same, but global placement treats every
+# region as a fence (GPL-0301). Moving each register's whole multiplexer cone
+# to the bottom of the band above it (run 010) packed those rows and doubled
+# the global route's overflow, so only the gates in the strip move.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($::env(TPF_STRIP) * $dbu)}]
 set band_y0 [expr {$strip + [[[ord::get_db] findMaster tpf_bank] getHeight]}]
-set row_height [expr {round(0.27 * $dbu)}]
-
-proc crossbar_cone {net depth} {
-  set cells {}
-  if {$depth == 0} {
-    return $cells
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match u_reqpath/u_xbar/* [$inst getName]]} continue
-    if {[[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lappend cells $inst
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      lappend cells {*}[crossbar_cone [$input getNet] [expr {$depth - 1}]]
-    }
-  }
-  return $cells
-}
-
-set moved 0
-set index 0
+set lifted 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIRM" || ![[$inst getMaster] isSequential]} continue
-  set data [$inst findITerm D]
-  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-  set x [lindex [$inst getLocation] 0]
-  set y [expr {$band_y0 + (2 + $index % 24) * $row_height}]
-  foreach cell [lsort -unique [crossbar_cone [$data getNet] 3]] {
-    $cell setLocation $x $y
-    incr moved
-  }
-  incr index
+  if {![string match u_reqpath/u_xbar/* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $band_y0} continue
+  $inst setLocation $x [expr {$band_y0 + 2 * ($y % $strip)}]
+  incr lifted
 }
-puts "scan: $moved crossbar cells moved above $index return registers"
+puts "scan: $lifted crossbar cells lifted into the band"
 
 # The return registers were held in the strip through global placement. They
 # are released so that legalisation can settle them once they are resized.
