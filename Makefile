@@ -135,11 +135,15 @@ timing-%: $(BUILD)/%/$(REPORT_STAGE).odb
 # TOP CONGESTION
 # A global route of the placed top by CUGR, which routes over the banks on M7,
 # with its overflow, the nets across the centre line and a heat map picture.
-congestion-tpf: $(BUILD)/tpf/place.odb
-	mkdir -p $(BUILD)/tpf/congestion
+# CONGESTION_STAGE names the database (place or cts); the per-layer table and
+# picture come from scripts/congestion_layers.py.
+CONGESTION_STAGE ?= place
+congestion-tpf: $(BUILD)/tpf/$(CONGESTION_STAGE).odb
+	rm -rf $(BUILD)/tpf/congestion && mkdir -p $(BUILD)/tpf/congestion
 	PROJECT_DIR=$(CURDIR) TPF_ODB=$(CURDIR)/$< TPF_OUT=$(CURDIR)/$(BUILD)/tpf/congestion QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/tpf/congestion.tcl > $(BUILD)/tpf/congestion/congestion.log 2>&1
-	grep -E 'congestion:|Total|^M[0-9]' $(BUILD)/tpf/congestion/congestion.log | tail -12
+	  openroad -no_splash -threads 4 -exit flow/tpf/congestion.tcl > $(BUILD)/tpf/congestion/congestion.log 2>&1
+	grep -E 'congestion:|Total wire overflow' $(BUILD)/tpf/congestion/congestion.log
+	scripts/congestion_layers.py $(BUILD)/tpf/congestion
 .PHONY: congestion-tpf
 
 # SIGN-OFF
