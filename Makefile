@@ -8,6 +8,9 @@ BUILD := build
 # fixed count.
 THREADS_tpf_bank := 4
 THREADS_tpf := 8
+# Routing alone may take more: the top's detailed route is most of its run.
+THREADS_ROUTE_tpf_bank := 4
+THREADS_ROUTE_tpf := 12
 
 # Yosys maps every plain flop to DFFHQx4, which has no scan twin. The platform
 # sets DONT_USE_CELLS itself, so the list goes on make's command line.
@@ -27,12 +30,12 @@ model:
 # hash file that is rewritten only when the hash differs.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  PROJECT_DIR=$(CURDIR) TPF_BANK_VIEWS=$(CURDIR)/$(BUILD)/tpf_bank/views NUM_CORES=$(THREADS_$(1)) DONT_USE_CELLS='$(DONT_USE)' \
+  PROJECT_DIR=$(CURDIR) TPF_BANK_VIEWS=$(CURDIR)/$(BUILD)/tpf_bank/views NUM_CORES=$(or $(2),$(THREADS_$(1))) DONT_USE_CELLS='$(DONT_USE)' \
   VERILOG_FILES='$(addprefix $(CURDIR)/,$($(1)_rtl))'
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-hash = scripts/stage_hash $@ flow/$(1)/config.mk '$(2)' '$(DONT_USE) $(THREADS_$(1)) $($(1)_rtl)' $(3)
+hash = scripts/stage_hash $@ flow/$(1)/config.mk '$(2)' '$(DONT_USE) $(or $(4),$(THREADS_$(1))) $($(1)_rtl)' $(3)
 
 define stages
 common_$(1) := flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
@@ -46,7 +49,7 @@ $(BUILD)/$(1)/hash/place: FORCE
 $(BUILD)/$(1)/hash/cts: FORCE
 	@$$(call hash,$(1),HEAD CORNERS CLOCK_TREE,$$(common_$(1)) $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/clock.tcl) $$(cts_inputs_$(1)))
 $(BUILD)/$(1)/hash/route: FORCE
-	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl) $$(route_inputs_$(1)))
+	@$$(call hash,$(1),HEAD CORNERS ROUTING,$$(common_$(1)) $$(wildcard flow/$(1)/eco.tcl) $$(route_inputs_$(1)),$(THREADS_ROUTE_$(1)))
 $(BUILD)/$(1)/hash/finish: FORCE
 	@$$(call hash,$(1),HEAD CORNERS FINISH,$$(common_$(1)) $$(finish_inputs_$(1)))
 
@@ -69,7 +72,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/hash/cts
 	cp $$(call results,$(1))/4_cts.odb $$@
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(BUILD)/$(1)/hash/route
-	$$(call orfs,$(1)) do-route
+	$$(call orfs,$(1),$(THREADS_ROUTE_$(1))) do-route
 	cp $$(call results,$(1))/5_route.odb $$@
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/finish

@@ -83,11 +83,12 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 # The first full pass is routed with the global route's overflow allowed, so
 # that every later problem is known, and the detailed router is stopped
-# after a few passes.
+# after three passes: on the bank the first two passes each took as long as
+# the rest together, and took the violations from 5,514 to 377 (run 008).
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers_restore.tcl
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
