@@ -161,6 +161,12 @@ module tpf_reset_tb;
   // reset. Every change to an unknown value is reported, and so is the data
   // that a high valid qualifies.
   localparam logic [CONTROLS-1:0] REGISTER_SIDE = CONTROLS'(4'b1001);
+
+  // The RTL ties scan_out low, but in a netlist each chain ends on a functional
+  // flop that needs no reset, so scan_out is left out of the netlist's check.
+  parameter bit NETLIST = 0;
+  wire [SCAN_CHAINS-1:0] scan_judged = NETLIST ? {SCAN_CHAINS{1'b0}} : scan_out;
+
   bit core_armed = 0;
   bit register_armed = 0;
   string phase = "power-up";
@@ -188,7 +194,7 @@ module tpf_reset_tb;
           report($sformatf("tp%0d return with an unknown hit or tag", p));
       if (l2_arvalid === 1'b1 && (^l2_arid === 1'bx || ^l2_araddr === 1'bx))
         report("AR with an unknown ID or address");
-      if (^{l2_arlen, l2_arsize, l2_arburst, scan_out} === 1'bx)
+      if (^{l2_arlen, l2_arsize, l2_arburst, scan_judged} === 1'bx)
         report("unknown constant output");
     end
 

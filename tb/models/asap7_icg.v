@@ -1,0 +1,46 @@
+// CLOCK GATES
+// The Liberty gives the kit's clock gates as state tables, which Yosys does not
+// turn into models, so each size gets the same latch-based gate here.
+// ICGx1_ASAP7_75t_R is left out because the RTL's cell models already hold it.
+`define ASAP7_ICG(name) \
+module name (GCLK, ENA, SE, CLK); \
+  output GCLK; \
+  input  ENA, SE, CLK; \
+  reg open; \
+  always @(CLK or ENA or SE) \
+    if (!CLK) \
+      open = ENA | SE; \
+  assign GCLK = CLK & open; \
+endmodule
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_L)
+`ASAP7_ICG(ICGx1_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx3_ASAP7_75t_R)
+`ASAP7_ICG(ICGx3_ASAP7_75t_L)
+`ASAP7_ICG(ICGx3_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_SL)
+
+`undef ASAP7_ICG
