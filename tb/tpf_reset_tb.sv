@@ -178,13 +178,30 @@ module tpf_reset_tb;
       $display("FAIL %t, %s: %s", $realtime, phase, what);
   endtask
 
+  // The top masks a bank's ret_valid while it idles, so the ret_valid of each
+  // hardened bank is judged as well. Yosys flattens the RTL into names with
+  // dots, while Icarus and the netlist keep the bank instances.
+  parameter bit FLAT = 0;
+  wire [3:0] bank_ret_valid;
+
+  if (FLAT) begin : g_flat
+    assign bank_ret_valid = {dut.\u_bank3.ret_valid , dut.\u_bank2.ret_valid , dut.\u_bank1.ret_valid ,
+                             dut.\u_bank0.ret_valid };
+  end else begin : g_banks
+    assign bank_ret_valid = {dut.u_bank3.ret_valid, dut.u_bank2.ret_valid, dut.u_bank1.ret_valid,
+                             dut.u_bank0.ret_valid};
+  end
+
   task automatic check_controls();
     for (int i = 0; i < CONTROLS; i++)
       if ((REGISTER_SIDE[i] ? register_armed : core_armed) && control[i] !== 1'b0 && control[i] !== 1'b1)
         report($sformatf("%s is %b", control_name[i], control[i]));
+    for (int b = 0; b < 4; b++)
+      if (core_armed && bank_ret_valid[b] !== 1'b0 && bank_ret_valid[b] !== 1'b1)
+        report($sformatf("u_bank%0d ret_valid is %b", b, bank_ret_valid[b]));
   endtask
 
-  always @(control)
+  always @(control or bank_ret_valid)
     check_controls();
 
   always @(posedge clk)
