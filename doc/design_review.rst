@@ -96,9 +96,10 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        M4/M6 tracks of a 60 um band.
      - The band was drawn at 100 um and is now 129.6 um, with a strip of 16.2 um and a die of
        302.8 x 344.9 um. About 3,900 to 5,000 nets cross the centre line, more than the crossbar
-       alone. Still open: the global route overflows at every band tried.
-     - CUGR global routes of runs 005, 007, 009 and 010 (overflow 366,267, 342,338, 277,778 and
-       527,018); open
+       alone. The band's middle is now within capacity once the global router uses M2; the
+       overflow left is at the south channel's mouth and in the strip.
+     - CUGR global routes of runs 005 to 010 (overflow 366,267 to 547,167 without M2) and run 012
+       (24,649 with the tree); the detailed route of run 012 did not converge, so open
    * - R3-2
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID

@@ -118,11 +118,21 @@ full sign-off, the result of its drc check.
      - 0
      - 0 router violations, drc passed
      - 14,474 um2 die
+   * - 012
+     - tpf
+     - tree, global route (CUGR, M2 in use), detailed route stopped in its fourth pass
+     - -3.8 ps (tree: -51.6 ps)
+     - -3.8 ps (tree: -3,774 ps)
+     - -3.5 ps (tree: -0.9 ps)
+     - 21,779 (with the tree: 24,649)
+     - 95,807 after three passes, not converging
+     - 302.8 x 344.9 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
-``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``.
+``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
+``012-top-first-route.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011).

@@ -10,20 +10,20 @@ crossbar, fetch, MBIST and register port) and the hardened bank `tpf_bank` (per-
 ![Routed bank](doc/images/tpf_bank_routed.png)
 
 *The routed bank (run 008): the SRAM row in mirrored pairs along the south edge, pins on the north
-edge. The top's global route congestion is in `doc/images/tpf_congestion_run009.png` (band
-129.6 um) and `doc/images/tpf_congestion_run010.png` (multiplexers above the ports): the band's
-middle and the strip still overflow.*
+edge. The top's global route use by layer (M2, M3, M4 above M5, M6, M7; magenta over capacity) is
+in `doc/images/tpf_congestion_layers_run012.png`: what overflows is left at the mouth of the south
+channel and in the strip's middle.*
 
 ## Status
 
 The trial netlist is complete and the first full pass is under way. The bank is routed, streamed
-to GDS and through a full `signoff run` with one miss, since found to be a bench error. The top is placed within the timing
-target and its clock tree is built; its routing stopped in the first pass, and its sign-off is
-not done. Nothing is signed off.
+to GDS and signed off: its full `signoff run` says SIGNOFF PASS (run 011). The top is placed
+within the timing target and its clock tree is built; its global route now overflows by 24,649
+instead of 547,167, but its detailed route did not converge (about 95,000 violations after three
+passes, run 012), so the top has no routed database, GDS or sign-off yet.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
-clone of commit 568a804 in 21 minutes with other runs on the machine, and its function part
-(bench, mutants, coverage, reset simulation) again at 56849e5 after a reference model fix. Later
-commits touch only records, the README and the pending list.
+clone of commit 38d9ec9 in 18 minutes with other runs on the machine, and again at 0b0e571. Later
+commits touch only records, the README and pictures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,13 +37,16 @@ commits touch only records, the README and the pending list.
 | top cells, own logic (banks as black boxes) | 18,000 estimated, 30,000 to 40,000 planned | 44,742, planned size corrected | `make tpf-synth` at 8bc84a8 (run 010) |
 | bank placed setup WNS, SS, func and mbist | within 5% of 1 ns | +11.1 ps | run 003 |
 | top placed setup WNS, SS, func and mbist | within 5% of 1 ns | -3.0 ps (TNS -21.2 ps) | run 010 |
-| bank routed setup / hold slack, all modes and corners | 0 | +7.0 ps / +3.6 ps | run 008, `signoff run` |
-| bank static IR drop | 0.5% | passes | run 008, `signoff run` |
-| bank router violations, drc, lvs | 0 | 0, pass, pass | run 008 |
-| top global route overflow (CUGR), band 129.6 um | 0 | 277,778 (run 009), 527,018 (run 010) | `make congestion-tpf` |
-| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 452 to 614 / 162 ps | run 010 |
-| top setup / hold after the tree, placement wires | 0 | -18.6 ps SS / +14.0 ps FF | run 010 |
-| SLVT share of cells | at most 35% | 21.4% top, placed | run 010 |
+| bank full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 011, `make signoff-tpf_bank` |
+| bank routed setup / hold slack, all modes and corners | 0 | +7.0 ps / +3.6 ps | run 011, `signoff run` |
+| bank static IR drop | 0.5% | 0.30% | run 011, `signoff run` |
+| bank router violations, drc, lvs | 0 | 0, pass, pass | run 011 |
+| top placed setup WNS, SS, run 012 | within 5% of 1 ns | -3.8 ps | run 012, `make timing-tpf` |
+| top global route overflow (CUGR), band 129.6 um | 0 | 21,779 placed, 24,649 with the tree | run 012, `make congestion-tpf` |
+| top detailed route violations | 0 | 95,807 after three passes, not converging | run 012 |
+| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 518 to 607 / 89 ps | run 012, `make timing-tpf REPORT_STAGE=cts` |
+| top setup / hold after the tree, placement wires | 0 | -51.6 ps SS / -0.9 ps FF | run 012 |
+| SLVT share of cells | at most 35% | 19.1% top, after the tree | run 012 |
 | top static IR drop | 2.5% | not run | - |
 
 ## Closed and open
@@ -61,29 +64,30 @@ Closed at this commit:
   its two failing cases.
 - Both levels placed on their designed floorplans with scan chains and clock gates, placed timing
   within the target at both levels (bank run 003, top run 010).
-- The bank: routed, GDS, full `signoff run` with every check passing but gatesim, one run of 24
-  (run 008). That miss was a reference model error (an eviction still held in the AR stage), fixed
-  at 56849e5; the gate simulation of the bank then passed 24 of 24.
+- The bank: routed, GDS, and a full `signoff run` that says SIGNOFF PASS (run 011, 27 checks,
+  setup +7.0 ps and hold +3.6 ps over all modes and corners, IR drop 0.30%, 32.0 mW).
+- The top's global route: CUGR left M2 unused until M1 joined its layer range nearly closed
+  (`flow/tpf/grt_layers.tcl`); with that and smaller reserves on M5 to M7 the overflow fell from
+  547,167 to 24,649 (runs 010, 012). `make congestion-tpf` gives a table and a picture by layer.
+- The four-state reset simulation also runs on the gate-level netlists of both levels
+  (`make reset-xsim-netlist`, with two failing cases in `make reset-xsim-netlist-fault`). It
+  passed on the top after its clock tree with the routed bank; the routed top is still to come.
 - Own checks written, each with a failing case: scan chain map and shift simulation
   (`make scan-map scan-sim`, all 25 chains shift on the placed netlists), flat timing and clock
   tree across the levels (`make flat-timing clock-tree`), SLVT share, utilisation and BIST
   signals (`make design-checks`). They run on the routed top once it exists.
 
 Open:
-- Top routing: the global route overflows at every band tried (band 99.9 um: 342,338, run 007;
-  129.6 um: 277,778, run 009). The band height (review finding R3-1) is set at 129.6 um and the
-  strip at 16.2 um, but the overflow in the band's middle and in the strip is not solved. Moving
-  each crossbar multiplexer above its register made it worse (527,018, run 010).
-- The top's clock tree misses the plan: 452 to 614 ps of insertion and 162 ps of skew at SS (run
-  010), against 450 ps planned, the 590 ps cap and the 100 ps cap. The leaves that serve the strip
-  reach it over the banks; the plan's trunk with its own branches into the strip is not built.
-- Top routing: the detailed router was stopped in its first pass with 156,556 violations (run
-  010). Top GDS, full `signoff run`, flat timing, IR drop and power are not run yet, so the die
-  outline is not yet a goal.
+- Top routing: the detailed router does not converge (125,950, 93,766 and 95,807 violations after
+  its first three passes, run 012), so the top has no routed database, GDS, full `signoff run`,
+  flat timing, IR drop or power yet, and the die outline is not yet a goal. What overflows in the
+  global route sits at the mouth of the south channel and on M2 and M4 in the strip's middle.
+- The top's clock tree misses the plan: 518 to 607 ps of insertion at SS, 17 ps over the 590 ps
+  cap, with 89 ps of skew (run 012), against 450 ps and 60 ps planned. The plan's trunk up the
+  channel is not built, and the tree's hold repair adds 8,360 buffers, most of them on scan paths.
+- Setup after the tree is -51.6 ps at SS on placement wires (run 012), outside the target.
 - The cell count of the top (44,742) is over the specification's ceiling of 36,000 (`size`), with
   the function as specified: the residency table (20,572 cells) and the crossbar (9,688) dominate.
-- The bank's full `signoff run` has not been repeated since the reference model fix; its
-  `runs/signoff.csv` row is from run 008.
 - Under back-to-back fills the matcher lets a queued request wait longer than the
   specification's bound; one matcher mutant outside the current draw (the hold one cycle longer on
   a fill) survives the bench (`tb/KNOWN_ISSUES.md`).
