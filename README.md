@@ -114,7 +114,8 @@ bank and the synthesised top.
 and the own checks (flat timing, clock tree, scan map and shift, reset simulation, floorplan and
 scan rules on the routed databases, SLVT share, utilisation and BIST signals). Other targets: `make
 tpf_bank-place` (and `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, the same for `tpf`),
-`make timing-tpf`, `make congestion-tpf`, `make model`. Each stage saves a database under `build/`
+`make timing-tpf`, `make congestion-tpf`, `make reset-xsim-netlist` (the reset simulation on the
+gate-level netlists), `make model`. Each stage saves a database under `build/`
 and is redone only when the content of its inputs changes.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
