@@ -22,7 +22,7 @@ within the timing target and its clock tree is built; its global route now overf
 instead of 547,167, but its detailed route did not converge (about 95,000 violations after three
 passes, run 012), so the top has no routed database, GDS or sign-off yet.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
-clone of commit 38d9ec9 in 18 minutes with other runs on the machine, and again at 0b0e571. Later
+clone of commit 38d9ec9 in 18 minutes with other runs on the machine, and again at 0b0e571 in 15 minutes. Later
 commits touch only records, the README and pictures.
 
 | target | specification | measured | run |
