@@ -1,0 +1,286 @@
+# CLOCK TRUNK
+# clk enters at the middle of the south edge. A chain of buffers carries it up
+# the channel between the south banks to the centre of the band. The strip's
+# registers hang on a branch from the trunk's foot, and the band's registers,
+# its clock gates and the four bank pins on branches from its head. The tree
+# builder then grows a tree below each branch root only, and the branches are
+# balanced on the built tree by clock_trunk_balance.
+
+proc clock_trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc clock_trunk_build {} {
+  set block [ord::get_db_block]
+  set south_west [[$block findInst u_bank0] getBBox]
+  set south_east [[$block findInst u_bank1] getBBox]
+  set north_west [[$block findInst u_bank2] getBBox]
+  set channel_x [expr {([$south_west xMax] + [$south_east xMin]) / 2.0}]
+  set strip_top [$south_west yMin]
+  set foot_y [expr {$strip_top / 2.0}]
+  set head_y [expr {([$south_west yMax] + [$north_west yMin]) / 2.0}]
+  set clock [$block findNet clk]
+
+  # SINKS BY BRANCH
+  set branches {strip {} band {} gates {} banks {}}
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict lappend branches banks $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+      dict lappend branches gates $iterm
+    } else {
+      lassign [$inst getLocation] x y
+      dict lappend branches [expr {$y < $strip_top ? "strip" : "band"}] $iterm
+    }
+  }
+  dict for {branch iterms} $branches {
+    if {![llength $iterms]} {
+      error "clock trunk: no sink on the $branch branch"
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+  }
+
+  # TRUNK
+  # Four spans of about 43 um on the tree's M5 model keep each stage's slew
+  # well inside the clock limit.
+  set spans 4
+  set trunk [list [clock_trunk_buffer clock_trunk_0 $channel_x $foot_y $clock]]
+  for {set stage 1} {$stage <= $spans} {incr stage} {
+    set y [expr {$foot_y + ($head_y - $foot_y) * $stage / $spans}]
+    lappend trunk [clock_trunk_buffer clock_trunk_$stage $channel_x $y [lindex $trunk end]]
+  }
+
+  # BRANCH ROOTS
+  set roots {}
+  dict for {branch iterms} $branches {
+    if {$branch eq "banks"} continue
+    set tap [expr {$branch eq "strip" ? 0 : $spans}]
+    set y [expr {$branch eq "strip" ? $foot_y : $head_y}]
+    set root [clock_trunk_buffer clock_$branch $channel_x $y [lindex $trunk $tap]]
+    foreach iterm $iterms {
+      $iterm connect $root
+    }
+    lappend roots [$root getName]
+  }
+
+  # BANK PINS
+  # The tree builder gave the four bank pins an uneven tree (48 ps apart), so
+  # they get a drawn one: a buffer on each side of the channel at the band's
+  # centre line drives the pins above and below it. Its long spans take about
+  # 100 ps, and the pins must lead the registers by the bank's own insertion,
+  # so the branch leaves the trunk three stages below the head.
+  set banks [clock_trunk_buffer clock_banks $channel_x $head_y [lindex $trunk 1]]
+  set sides {}
+  foreach iterm [dict get $branches banks] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    dict lappend sides [expr {$x < $channel_x ? "west" : "east"}] [list $iterm $x]
+  }
+  dict for {side pins} $sides {
+    set x [expr {([lindex $pins 0 1] + [lindex $pins end 1]) / 2.0}]
+    set net [clock_trunk_buffer clock_banks_$side $x $head_y $banks]
+    foreach pin $pins {
+      [lindex $pin 0] connect $net
+    }
+  }
+
+  # Each gated net and every other clock is listed too, or the tree builder
+  # leaves it unbuffered.
+  foreach iterm [dict get $branches gates] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend roots [[$output getNet] getName]
+      }
+    }
+  }
+  foreach other [all_clocks] {
+    foreach source [get_property $other sources] {
+      set port [$block findBTerm [get_full_name $source]]
+      if {$port ne "NULL" && [$port getNet] ne $clock} {
+        lappend roots [[$port getNet] getName]
+      }
+    }
+  }
+  set sizes [lmap {branch iterms} $branches {format "%s %d" $branch [llength $iterms]}]
+  puts "clock trunk: [expr {$spans + 1}] trunk buffers, branch sinks [join $sizes {, }]"
+  return $roots
+}
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [clock_trunk_build]]]
+
+# BRANCH BALANCE
+# Run on the built tree, before the SRAM clocks are hung back. Every group of
+# registers behind one branch root or clock gate is delayed to the latest
+# group's mean arrival at the slow corner. The whole tree is then delayed at
+# its root to the agreed insertion, and each bank pin to lead the mean by the
+# bank's own insertion. Groups can only be delayed, so a group that arrives
+# late shows in the summary.
+
+proc clock_trunk_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      # A buffer or inverter without an output net is a dummy load.
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_trunk_sinks [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc clock_trunk_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+proc clock_trunk_mean {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [clock_trunk_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# Delays the input pins of one net by about delay ps with a chain of buffers
+# beside the first pin. The step of one buffer is measured on the first chain
+# only, since a full timing update for every chain takes minutes.
+proc clock_trunk_delay {iterms delay cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  set first [lindex $iterms 0]
+  set box [$first getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set chain 0
+  if {![info exists ::clock_trunk_step]} {
+    set before [clock_trunk_arrival $first]
+    insert_buffer -load_pins $names -buffer_cell $cell -location $location \
+      -buffer_name clock_delay -net_name clock_delay
+    [$first getNet] setSigType CLOCK
+    set ::clock_trunk_step [expr {[clock_trunk_arrival $first] - $before}]
+    if {$::clock_trunk_step <= 1} {
+      error "clock trunk: a buffer before [lindex $names 0] adds only $::clock_trunk_step ps"
+    }
+    puts [format "clock trunk: %s adds %.1f ps a stage" $cell $::clock_trunk_step]
+    set delay [expr {$delay - $::clock_trunk_step}]
+    set chain 1
+  }
+  set count [expr {max(0, int(round($delay / $::clock_trunk_step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins $names -buffer_cell $cell -location $location \
+      -buffer_name clock_delay -net_name clock_delay
+    [$first getNet] setSigType CLOCK
+  }
+  incr chain $count
+  incr ::clock_trunk_delays $chain
+  return [list $chain [expr {$chain * $::clock_trunk_step}]]
+}
+
+proc clock_trunk_balance {insertion bank_insertion {cell BUFx4_ASAP7_75t_L}} {
+  set block [ord::get_db_block]
+  set ::clock_trunk_delays 0
+  unset -nocomplain ::clock_trunk_step
+
+  # GROUPS
+  # The tree builder moves a branch root to its tree's centre and may clone
+  # it, so a branch is every root buffer that carries its name.
+  foreach branch {strip band gates banks} {
+    set inputs {}
+    set sinks {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^(clone_\\d+_)?clock_$branch\$" [$inst getName]]} {
+        lappend inputs [$inst findITerm A]
+        lappend sinks {*}[clock_trunk_sinks [[$inst findITerm Y] getNet]]
+      }
+    }
+    dict set branches $branch [list $inputs $sinks]
+  }
+  set gates {}
+  foreach iterm [lindex [dict get $branches gates] 1] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        dict set gates [[$iterm getInst] getName] [list [list $iterm] [clock_trunk_sinks [$output getNet]]]
+      }
+    }
+  }
+
+  # MEANS
+  sta::worst_slack_cmd max
+  set means {}
+  foreach {group entry} [concat [dict filter $branches key strip band] $gates] {
+    dict set means $group [clock_trunk_mean [lindex $entry 1]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+
+  # BRANCHES AND GATES
+  # The gates branch is first delayed as a whole by the least that any gate
+  # lacks, and each gate then by its own remainder.
+  set common [tcl::mathfunc::min {*}[lmap group [dict keys $gates] {expr {$latest - [dict get $means $group]}}]]
+  set plan [list gates [list [lindex [dict get $branches gates] 0] $common]]
+  foreach branch {strip band} {
+    lappend plan $branch [list [lindex [dict get $branches $branch] 0] [expr {$latest - [dict get $means $branch]}]]
+  }
+  dict for {group entry} $gates {
+    lappend plan $group [list [lindex $entry 0] [expr {$latest - [dict get $means $group] - $common}]]
+  }
+  foreach {group entry} $plan {
+    lassign $entry inputs short
+    if {$short < 5} continue
+    lassign [clock_trunk_delay $inputs $short $cell] count added
+    puts [format "clock trunk: %s delayed by %.1f ps with %d buffers (%.1f ps short)" $group $added $count $short]
+  }
+
+  # ROOT
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival clk slow]
+  if {$mean < $insertion - 5} {
+    lassign [clock_trunk_delay [list [[$block findInst clock_trunk_0] findITerm A]] [expr {$insertion - $mean}] $cell] count added
+    puts [format "clock trunk: root delayed by %.1f ps with %d buffers (mean %.1f, agreed %.1f)" $added $count $mean $insertion]
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+  }
+
+  # BANK PINS
+  set pins [lindex [dict get $branches banks] 1]
+  set shorts [lmap iterm $pins {expr {$mean - $bank_insertion - [clock_trunk_arrival $iterm]}}]
+  set common [tcl::mathfunc::min {*}$shorts]
+  if {$common > 5} {
+    lassign [clock_trunk_delay [lindex [dict get $branches banks] 0] $common $cell] count added
+    puts [format "clock trunk: bank pins delayed by %.1f ps with %d buffers" $added $count]
+  }
+  foreach iterm $pins short $shorts {
+    set name [[$iterm getInst] getName]
+    set short [expr {$short - max($common, 0)}]
+    if {$short > 5} {
+      lassign [clock_trunk_delay [list $iterm] $short $cell] count added
+      puts [format "clock trunk: %s delayed by %.1f ps with %d buffers" $name $added $count]
+    } elseif {$short < -10} {
+      puts [format "clock trunk: %s arrives %.1f ps late for its lead of %.1f ps" $name [expr {-$short}] $bank_insertion]
+    }
+  }
+  sta::worst_slack_cmd max
+  puts [format "clock trunk: %d delay buffers, mean register arrival %.1f ps at the slow corner" $::clock_trunk_delays [mean_clock_arrival clk slow]]
+}
