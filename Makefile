@@ -98,7 +98,7 @@ $(eval $(call stages,tpf_bank))
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
 floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
 place_inputs_tpf := flow/tpf/scan.tcl
-cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl
+cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/clock_trunk.tcl
 route_inputs_tpf := flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
 finish_inputs_tpf := flow/tpf/final_report.tcl $(BUILD)/tpf_bank/final.gds

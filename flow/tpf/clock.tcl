@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# BRANCH BALANCE
+# The trunk's branches are evened out on the built tree and the whole tree
+# delayed to 540 ps of mean insertion at SS, 50 ps inside the cap, with the
+# bank pins leading by the bank's own insertion of 252 ps (run 011).
+clock_trunk_balance 540 252
+estimate_parasitics -placement
+
 # COUNTER SRAM CLOCKS
 # The counter SRAMs need 50 ps of hold on every input, so they are clocked
 # 30 to 50 ps ahead of their registers, within the skew cap. Their own buffer

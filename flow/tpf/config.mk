@@ -57,7 +57,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The top's standard cells fill about 7,700 um2 of some 44,800 um2 of band,
+# strip and channels (17%). At a target of 0.6 global placement packed them
+# into the band's west half and centre and left its east half nearly empty;
+# the crossbar's gates stood at 95 to 99% in the mouth of the south channel,
+# where the global route overflowed (run 012). At 0.3 they spread over about
+# 60% of the space.
+export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export TPF_SCAN_CHAINS = clk:16,17,18,19,20,21,22,23 reg_clk:24
@@ -81,14 +87,15 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # wires must climb. CUGR routes over them, and the incremental repair that
 # only FastRoute supports is left out. Timing is repaired after the tree.
 export MIN_CLK_ROUTING_LAYER = M4
-# The first full pass is routed with the global route's overflow allowed, so
-# that every later problem is known, and the detailed router is stopped
-# after three passes: on the bank the first two passes each took as long as
-# the rest together, and took the violations from 5,514 to 377 (run 008).
+# The global route's overflow is allowed, so that every later problem is
+# known. Run 012's detailed route stalled at about 95,000 violations on a
+# global route that overflowed 24,649; with the cells spread (run 013) the
+# router gets 20 passes, each reported in the log, with the violations
+# written to a report every fifth pass.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers_restore.tcl
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
