@@ -96,10 +96,12 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        M4/M6 tracks of a 60 um band.
      - The band was drawn at 100 um and is now 129.6 um, with a strip of 16.2 um and a die of
        302.8 x 344.9 um. About 3,900 to 5,000 nets cross the centre line, more than the crossbar
-       alone. The band's middle is now within capacity once the global router uses M2; the
-       overflow left is at the south channel's mouth and in the strip.
-     - CUGR global routes of runs 005 to 010 (overflow 366,267 to 547,167 without M2) and run 012
-       (24,649 with the tree); the detailed route of run 012 did not converge, so open
+       alone. The band's middle is now within capacity once the global router uses M2, and with
+       the cells spread over the band at a density of 0.3 the crossbar no longer packs the south
+       channel's mouth; the overflow left is on M3 and M5 in the channel.
+     - CUGR global routes of runs 005 to 010 (overflow 366,267 to 547,167 without M2), run 012
+       (24,649 with the tree) and run 013 (2,008 with the tree); the detailed route of run 013
+       converges (3,009 violations after four passes) but is not through, so open
    * - R3-2
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID

@@ -127,12 +127,21 @@ full sign-off, the result of its drc check.
      - 21,779 (with the tree: 24,649)
      - 95,807 after three passes, not converging
      - 302.8 x 344.9 um die
+   * - 013
+     - tpf
+     - tree, global route (CUGR), detailed route stopped in its eighth pass
+     - -46.1 ps (tree: -107.9 ps)
+     - -482 ps (tree: -1,776 ps)
+     - -6.3 ps (tree: +11.8 ps)
+     - 1,931 (with the tree: 2,008)
+     - 1,884 after seven passes, converging slowly
+     - 302.8 x 344.9 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
-``012-top-first-route.rst``.
+``012-top-first-route.rst``, ``013-top-spread.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011).

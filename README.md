@@ -11,19 +11,23 @@ crossbar, fetch, MBIST and register port) and the hardened bank `tpf_bank` (per-
 
 *The routed bank (run 008): the SRAM row in mirrored pairs along the south edge, pins on the north
 edge. The top's global route use by layer (M2, M3, M4 above M5, M6, M7; magenta over capacity) is
-in `doc/images/tpf_congestion_layers_run012.png`: what overflows is left at the mouth of the south
-channel and in the strip's middle.*
+in `doc/images/tpf_congestion_layers_run013.png`: with the cells spread over the band, what
+overflows is left on M3 and M5 in the channel between the south banks (run 012's, before the
+spread, is `doc/images/tpf_congestion_layers_run012.png`).*
 
 ## Status
 
 The trial netlist is complete and the first full pass is under way. The bank is routed, streamed
-to GDS and signed off: its full `signoff run` says SIGNOFF PASS (run 011). The top is placed
-within the timing target and its clock tree is built; its global route now overflows by 24,649
-instead of 547,167, but its detailed route did not converge (about 95,000 violations after three
-passes, run 012), so the top has no routed database, GDS or sign-off yet.
+to GDS and signed off: its full `signoff run` says SIGNOFF PASS (run 011). The top's cells are
+now spread over the band at half the former density and its clock trunk is built (run 013, at
+commit f1cfb28): the global route overflows by 2,008 instead of 24,649, and the detailed route
+converges (35,444, 10,278, 8,522 and 3,009 violations after its first four passes, in place of
+run 012's 125,950, 93,766 and 95,807) but slowly after that (1,884 after seven), and we stopped
+it, so the top has no routed database, GDS or sign-off yet. Most of what is left sits where the
+channel between the south banks meets the band.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
-clone of commit 38d9ec9 in 18 minutes with other runs on the machine, and again at 0b0e571 in 15 minutes. Later
-commits touch only records, the README and pictures.
+clone of commit b790a55 in 29 minutes, held to three cores beside the top's router. Later commits touch
+only records, the README and pictures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,12 +45,14 @@ commits touch only records, the README and pictures.
 | bank routed setup / hold slack, all modes and corners | 0 | +7.0 ps / +3.6 ps | run 011, `signoff run` |
 | bank static IR drop | 0.5% | 0.30% | run 011, `signoff run` |
 | bank router violations, drc, lvs | 0 | 0, pass, pass | run 011 |
-| top placed setup WNS, SS, run 012 | within 5% of 1 ns | -3.8 ps | run 012, `make timing-tpf` |
-| top global route overflow (CUGR), band 129.6 um | 0 | 21,779 placed, 24,649 with the tree | run 012, `make congestion-tpf` |
-| top detailed route violations | 0 | 95,807 after three passes, not converging | run 012 |
-| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 518 to 607 / 89 ps | run 012, `make timing-tpf REPORT_STAGE=cts` |
-| top setup / hold after the tree, placement wires | 0 | -51.6 ps SS / -0.9 ps FF | run 012 |
-| SLVT share of cells | at most 35% | 19.1% top, after the tree | run 012 |
+| top placed setup WNS, SS | within 5% of 1 ns | -46.1 ps (TNS -482 ps); -12.0 ps with the input buffers at their pins (trial) | run 013, `flow/report_timing.tcl` |
+| top global route overflow (CUGR), band 129.6 um | 0 | 1,931 placed, 2,008 with the tree | run 013 |
+| top detailed route violations | 0 | 1,884 after seven passes, stopped (run 012: 95,807 after three) | run 013 |
+| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 508 to 575 / 67 ps | run 013, `flow/report_timing.tcl` on the tree |
+| top clock insertion / skew, FF | cap 100 ps skew | 296 to 356 / 60 ps | run 013 |
+| top setup / hold after the tree, placement wires | 0 | -107.9 ps SS (TNS -1,776 ps) / +11.8 ps FF | run 013 |
+| SLVT share of cells | at most 35% | 19.5% top, after the tree | run 013 |
+| die area (goal `die_area_um2`) | 110,384 um2 from the plan's 54% bank utilisation | 302.8 x 344.9 um, 104,430 um2 | floorplan of runs 010 to 013 |
 | top static IR drop | 2.5% | not run | - |
 
 ## Closed and open
@@ -69,6 +75,13 @@ Closed at this commit:
 - The top's global route: CUGR left M2 unused until M1 joined its layer range nearly closed
   (`flow/tpf/grt_layers.tcl`); with that and smaller reserves on M5 to M7 the overflow fell from
   547,167 to 24,649 (runs 010, 012). `make congestion-tpf` gives a table and a picture by layer.
+- The top's cells spread over the band at a placement density of 0.3 (run 013): the crossbar's
+  gates no longer pack the mouth of the south channel at 95 to 99%, and the global route's
+  overflow falls to 2,008 with the tree. The detailed route now converges (see Open).
+- The top's clock trunk of the plan, up the channel to the band's centre with its branches
+  balanced on the built tree (`flow/tpf/clock_trunk.tcl`, run 013): 508 to 575 ps of insertion
+  at SS (mean 528, skew 67 ps) and 296 to 356 ps at FF (skew 60 ps), within both caps, with the
+  bank pins 266 ps ahead of the mean at SS against the bank's own 252 ps.
 - The four-state reset simulation also runs on the gate-level netlists of both levels
   (`make reset-xsim-netlist`, with two failing cases in `make reset-xsim-netlist-fault`). It
   passed on the top after its clock tree with the routed bank; the routed top is still to come.
@@ -78,14 +91,22 @@ Closed at this commit:
   signals (`make design-checks`). They run on the routed top once it exists.
 
 Open:
-- Top routing: the detailed router does not converge (125,950, 93,766 and 95,807 violations after
-  its first three passes, run 012), so the top has no routed database, GDS, full `signoff run`,
-  flat timing, IR drop or power yet, and the die outline is not yet a goal. What overflows in the
-  global route sits at the mouth of the south channel and on M2 and M4 in the strip's middle.
-- The top's clock tree misses the plan: 518 to 607 ps of insertion at SS, 17 ps over the 590 ps
-  cap, with 89 ps of skew (run 012), against 450 ps and 60 ps planned. The plan's trunk up the
-  channel is not built, and the tree's hold repair adds 8,360 buffers, most of them on scan paths.
-- Setup after the tree is -51.6 ps at SS on placement wires (run 012), outside the target.
+- Top routing: the detailed route of run 013 converges (35,444, 10,278, 8,522 and 3,009
+  violations after its first four passes) but slowly after that (2,316, 2,022, 1,884), and we
+  stopped it in its eighth pass, so the top has no routed database, GDS, full `signoff run`, flat
+  timing, IR drop or power yet. 1,557 of pass 5's 2,022 violations sit where the channel between
+  the south banks meets the band, and 255 are M6 shorts in the channel, which the plan draws
+  plain but placement filled with cells; the next run keeps the channels free of cells. The die outline goal (110,384 um2, `signoff/tpf.toml`) is set; the die measures
+  104,430 um2.
+- The top's clock tree misses the plan's targets, though not the caps: 528 ps of mean insertion
+  and 67 ps of skew at SS (run 013) against 450 ps and 60 ps planned. The strip's branch leaves
+  the trunk at its foot and is delayed by 273 ps of buffers to meet the others, and the tree's
+  hold repair adds 8,393 buffers, most of them on scan paths.
+- Setup after the tree is -107.9 ps at SS on placement wires (run 013, TNS -1,776 ps), outside
+  the target: the four event ports' ready registers (-92 to -108 ps), whose input buffers sat up
+  to about 120 um from their pins, and the L2 link's registers (-22 to -50 ps). Putting the input
+  buffers back beside their pins (commit edfbf38, taken out again until run 013's route is
+  through) brings the placed setup from -46.1 to -12.0 ps on a trial placement.
 - The cell count of the top (44,742) is over the specification's ceiling of 36,000 (`size`), with
   the function as specified: the residency table (20,572 cells) and the crossbar (9,688) dominate.
 - Under back-to-back fills the matcher lets a queued request wait longer than the
