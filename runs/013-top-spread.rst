@@ -137,3 +137,12 @@ them, except the clock trunk's buffers, and keep the band's cells back from
 the channel's mouth, so that the wires turning out of the channel have room;
 put the input buffers back beside their pins (``edfbf38``); judge both at the
 global route, then route again with the 20 passes.
+
+A trial placement at the end of the session (outside the project's build)
+put a placement blockage over both channels before global placement, with
+the input buffers beside their pins. Detailed placement then failed
+(DPL-0036): 227 cells, input buffers and L2 link gates among them, found no
+legal site within the legaliser's reach. Global placement had left them in
+or beside the blocked channels, so the blockage has to be seen by global
+placement as well (a fence, or cells moved out before legalisation); not yet
+tried.
