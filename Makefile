@@ -10,7 +10,7 @@ THREADS_tpf_bank := 4
 THREADS_tpf := 8
 # Routing alone may take more: the top's detailed route is most of its run.
 THREADS_ROUTE_tpf_bank := 4
-THREADS_ROUTE_tpf := 12
+THREADS_ROUTE_tpf := 14
 
 # Yosys maps every plain flop to DFFHQx4, which has no scan twin. The platform
 # sets DONT_USE_CELLS itself, so the list goes on make's command line.
@@ -96,9 +96,9 @@ $(eval $(call stages,tpf_bank))
 # follow the content of the bank's abstract, not the timing views, so that
 # views rewritten from a later bank stage leave the top's stages standing.
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
-floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
-place_inputs_tpf := flow/tpf/scan.tcl
-cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/clock_trunk.tcl
+floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl flow/tpf/channels.tcl flow/tpf/channels_cut.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
+place_inputs_tpf := flow/tpf/scan.tcl flow/tpf/channels.tcl flow/tpf/channels_evict.tcl
+cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/clock_trunk.tcl flow/tpf/channels.tcl
 route_inputs_tpf := flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
 finish_inputs_tpf := flow/tpf/final_report.tcl $(BUILD)/tpf_bank/final.gds

@@ -1,10 +1,11 @@
 # CLOCK TRUNK
-# clk enters at the middle of the south edge. A chain of buffers carries it up
-# the channel between the south banks to the centre of the band. The strip's
-# registers hang on a branch from the trunk's foot, and the band's registers,
-# its clock gates and the four bank pins on branches from its head. The tree
-# builder then grows a tree below each branch root only, and the branches are
-# balanced on the built tree by clock_trunk_balance.
+# clk enters at the middle of the south edge. A wire carries it up the plain
+# channel between the south banks to a buffer in the band, and two more bring
+# it to the centre of the band. The strip's registers and the four bank pins
+# hang on branches from the trunk's foot, and the band's registers and its
+# clock gates on branches from its head. The tree builder then grows a tree
+# below each branch root only, and the branches are balanced on the built tree
+# by clock_trunk_balance. Needs channels.tcl.
 
 proc clock_trunk_buffer {name x y input} {
   set block [ord::get_db_block]
@@ -55,12 +56,17 @@ proc clock_trunk_build {} {
   }
 
   # TRUNK
-  # Four spans of about 43 um on the tree's M5 model keep each stage's slew
-  # well inside the clock limit.
-  set spans 4
+  # The channel is plain (channels.tcl), so the trunk's first span is one wire
+  # of about 115 um up it, from the foot in the strip to the band's first free
+  # row above the mouth keep-out. Two spans of about 30 um then reach the
+  # head. Run 013 had four even spans of 44 um, with two buffers in the
+  # channel.
+  set row [[lindex [$block getRows] 0] getBBox]
+  set band_y [expr {[lindex [dict get [tpf_keepouts] mouth] 3] + [$row dy]}]
+  set spans 3
   set trunk [list [clock_trunk_buffer clock_trunk_0 $channel_x $foot_y $clock]]
   for {set stage 1} {$stage <= $spans} {incr stage} {
-    set y [expr {$foot_y + ($head_y - $foot_y) * $stage / $spans}]
+    set y [expr {$band_y + ($head_y - $band_y) * ($stage - 1) / ($spans - 1)}]
     lappend trunk [clock_trunk_buffer clock_trunk_$stage $channel_x $y [lindex $trunk end]]
   }
 
@@ -82,8 +88,9 @@ proc clock_trunk_build {} {
   # they get a drawn one: a buffer on each side of the channel at the band's
   # centre line drives the pins above and below it. Its long spans take about
   # 100 ps, and the pins must lead the registers by the bank's own insertion,
-  # so the branch leaves the trunk three stages below the head.
-  set banks [clock_trunk_buffer clock_banks $channel_x $head_y [lindex $trunk 1]]
+  # so the branch leaves the trunk at its foot, three stages below the head
+  # (in run 013, with one stage more in the trunk, it left at the second).
+  set banks [clock_trunk_buffer clock_banks $channel_x $head_y [lindex $trunk 0]]
   set sides {}
   foreach iterm [dict get $branches banks] {
     set box [$iterm getBBox]

@@ -48,6 +48,9 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPORT_METRICS = 1
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/swap.tcl
+# The channels between the banks are plain, as the plan draws them, and the
+# band keeps its cells back from the south channel's mouth (channels.tcl).
+export PRE_TAPCELL_TCL = $(BLOCK_DIR)/channels_cut.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -65,6 +68,7 @@ export MAX_ROUTING_LAYER = M7
 # 60% of the space.
 export PLACE_DENSITY = 0.30
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan.tcl
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/channels_evict.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export TPF_SCAN_CHAINS = clk:16,17,18,19,20,21,22,23 reg_clk:24
 export TPF_SYNC_FIRST = */meta*
@@ -91,11 +95,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 # known. Run 012's detailed route stalled at about 95,000 violations on a
 # global route that overflowed 24,649; with the cells spread (run 013) the
 # router gets 20 passes, each reported in the log, with the violations
-# written to a report every fifth pass.
+# written to a report every fifth pass. Run 013's count fell by only 7 to 12%
+# a pass after its fourth (9 to 12 minutes each), so the router stops after
+# 12 passes, which leaves a database, however dirty, within about three
+# hours; what is left is listed and goes to the ECO stage. The router's own
+# antenna repair reruns it up to five times, so it is left out: the global
+# route's diodes stay, and the antenna check of sign-off shows the rest.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers_restore.tcl
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 12
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH

@@ -22,6 +22,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $lifted crossbar cells lifted into the band"
 
+# PORT BUFFERS
+# The south I/O strip holds the port buffers. Global placement pulled the
+# input buffers of some south pins up to 160 um into the band, next to their
+# loads, so that the pin's own weak driver (BUFx2 in the specification) drove
+# the long wire: 107 ps on tp0_evt_data[23] alone on the worst path of run
+# 013's tree. Each input buffer of a south or west pin is put back beside its
+# pin, where it drives the long wire itself; legalisation settles it.
+set returned 0
+set die [$block getDieArea]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match input* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$inst getLocation] x0 y0
+  if {[$box yMin] == [$die yMin]} {
+    set target [list $x [expr {$strip / 2}]]
+  } elseif {[$box xMin] == [$die xMin]} {
+    set target [list [expr {$x + $dbu}] $y]
+  } else {
+    continue
+  }
+  if {abs([lindex $target 0] - $x0) + abs([lindex $target 1] - $y0) < 10 * $dbu} continue
+  $inst setLocation {*}$target
+  incr returned
+}
+puts "scan: $returned input buffers returned to their pins"
+
 # The return registers were held in the strip through global placement. They
 # are released so that legalisation can settle them once they are resized.
 foreach inst [$block getInsts] {
