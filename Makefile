@@ -56,7 +56,7 @@ $(BUILD)/$(1)/hash/finish: FORCE
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/hash/synth
 	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 	cp $$(call results,$(1))/1_2_yosys.v $$@
-	@sed -n '/=== design hierarchy ===/,$$$$p' $(BUILD)/$(1)/reports/asap7/$(1)/base/synth_stat.txt | grep -v 'tpf_clock_gate\$$$$' | head -40
+	@sed -n '/=== design hierarchy ===/,$$$$p' $(BUILD)/$(1)/reports/asap7/$(1)/base/synth_stat.txt | grep -v 'tpf_clock_gate\$$$$' | awk 'NR <= 40'
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/hash/floorplan
 	$$(call orfs,$(1)) do-floorplan
