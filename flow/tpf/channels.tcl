@@ -135,3 +135,25 @@ proc tpf_channels_evict {} {
   puts "channels: $moved cells moved out of the channels"
   return $moved
 }
+
+# EDGE ROWS
+# The die has no margin around its core, so the lowest row's VSS rail lies
+# on the die's south edge, half outside it. pdngen puts no via on that rail,
+# and in run 014 the final report's drop analysis found every cell of the row
+# without VSS (PSM-0069, 476 instances). Rows on the south or north edge go.
+proc tpf_edge_rows_cut {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+      odb::dbRow_destroy $row
+      incr cut
+    }
+  }
+  if {$cut == 0} {
+    error "channels: no row on the die's south or north edge"
+  }
+  puts "channels: $cut rows on the die's edge cut"
+}

@@ -6,38 +6,63 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set middle [expr {$die_width / 2.0}]
 
-# Horizontal tracks of a layer that no supply wire covers, in DBU.
-proc free_horizontal_tracks {layer_name} {
+# FREE TRACKS
+# Tracks of a layer that no supply wire comes too near, in DBU. A pin keeps
+# the spacing that the layer's table asks beside the supply wire's width for
+# a parallel run as long as the wire (72 nm beside the top's straps on M4 to
+# M7), not the spacing of two wires of minimum width (24 or 32 nm). With the
+# latter, 24 return pins on M5 stood 48 nm from a VSS strap, and the
+# detailed router could not clear them (run 014). This replaces the shared
+# free_vertical_tracks for the top, and serves the west edge as well.
+proc free_tracks {layer_name direction} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
-  set clearance [expr {[$layer getWidth] + [$layer getSpacing]}]
+  set half [expr {[$layer getWidth] / 2}]
 
   set covered {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $layer} continue
-        lappend covered [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {$direction eq "vertical"} {
+          set low [$box xMin]
+          set high [$box xMax]
+          set run [expr {[$box yMax] - [$box yMin]}]
+        } else {
+          set low [$box yMin]
+          set high [$box yMax]
+          set run [expr {[$box xMax] - [$box xMin]}]
+        }
+        set spacing [$layer getSpacing [expr {$high - $low}] $run]
+        lappend covered [list [expr {$low - $spacing - $half}] [expr {$high + $spacing + $half}]]
       }
     }
   }
 
   set free {}
-  foreach y [$grid getGridY] {
+  foreach track [expr {$direction eq "vertical" ? [$grid getGridX] : [$grid getGridY]}] {
     set blocked 0
     foreach span $covered {
-      if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
         set blocked 1
         break
       }
     }
     if {!$blocked} {
-      lappend free $y
+      lappend free $track
     }
   }
   return $free
+}
+
+proc free_vertical_tracks {layer_name} {
+  return [free_tracks $layer_name vertical]
+}
+
+proc free_horizontal_tracks {layer_name} {
+  return [free_tracks $layer_name horizontal]
 }
 
 # Spread pins evenly over [from, to] um of the south or west edge, in the order
