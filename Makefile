@@ -160,7 +160,7 @@ SIGNOFF_ARGS ?= -j 4 --record
 signoff-tpf_bank: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf_bank/synth.v
 	signoff run $(SIGNOFF_ARGS) signoff/tpf_bank.toml --out $(BUILD)/signoff/tpf_bank.full
 
-signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(bank_views)/tpf_bank.lef signoff/tpf.sources.toml
+signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(BUILD)/tpf_bank/views/tpf_bank.lef signoff/tpf.sources.toml
 	signoff run $(SIGNOFF_ARGS) signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
 
 own_checks := flat-timing clock-tree scan-map scan-sim reset-xsim check-routed \

@@ -98,10 +98,11 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        302.8 x 344.9 um. About 3,900 to 5,000 nets cross the centre line, more than the crossbar
        alone. The band's middle is now within capacity once the global router uses M2, and with
        the cells spread over the band at a density of 0.3 the crossbar no longer packs the south
-       channel's mouth; the overflow left is on M3 and M5 in the channel.
+       channel's mouth; the channels are kept free of cells (run 014).
      - CUGR global routes of runs 005 to 010 (overflow 366,267 to 547,167 without M2), run 012
-       (24,649 with the tree) and run 013 (2,008 with the tree); the detailed route of run 013
-       converges (3,009 violations after four passes) but is not through, so open
+       (24,649 with the tree), run 013 (2,008) and, with the channels plain, run 015 (172); the
+       detailed route of run 015 ends with 3 violations after 12 passes. Open: the wires from the
+       band down to the strip route far slower than estimated (setup -1.23 ns at sign-off)
    * - R3-2
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID

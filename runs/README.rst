@@ -136,12 +136,32 @@ full sign-off, the result of its drc check.
      - 1,931 (with the tree: 2,008)
      - 1,884 after seven passes, converging slowly
      - 302.8 x 344.9 um die
+   * - 014
+     - tpf
+     - detailed route (24 violations after 12 passes); final report stopped (PSM-0069, the lowest row without VSS)
+     - -26.8 ps (tree: -28.1 ps)
+     - -122 ps (tree: -1,849 ps)
+     - -3.8 ps (tree: +5.0 ps)
+     - 144 (with the tree: 178)
+     - 24 (M5 spacing, return pins beside a VSS strap)
+     - 302.8 x 344.9 um die
+   * - 015
+     - tpf
+     - GDS, full sign-off: SIGNOFF FAIL (slack, electrical, ir, routing; structure and crossings passed once listed)
+     - -14.0 ps (tree: -36.1 ps; routed, sign-off: -1,228.5 ps)
+     - -48 ps (tree: -1,454 ps; routed: -100.6 ns)
+     - -5.7 ps (tree: +16.2 ps; routed, sign-off: -33.9 ps)
+     - 172 with the tree
+     - 3 router violations, drc passed
+     - 302.8 x 344.9 um die, 104,430 um2
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
-``012-top-first-route.rst``, ``013-top-spread.rst``.
+``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
+``015-top-routed.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
-``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011).
+``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011 and on
+this machine; the top's from run 015).

@@ -1,4 +1,21 @@
 name,figure,value
+tpf,bench_bytes_per_cycle,256
+tpf,bench_cycles,3860
+tpf,bench_fetch_latency_cycles,5
+tpf,bench_node_latency_cycles,6
+tpf,cell_area_um2,8802.16
+tpf,core_area_um2,104395
+tpf,die_area_um2,104431
+tpf,excepted_endpoints,468
+tpf,exceptions,13
+tpf,hold_slack_ns,-0.033893
+tpf,max_delays_ns,1
+tpf,period_ns,1
+tpf,power_mw,179.046
+tpf,setup_slack_ns,-2.21662
+tpf,synth_cells,44734
+tpf,timed_endpoints,67157
+tpf,wire_length_um,1.70337e+06
 tpf_bank,bench_bytes_per_cycle,256
 tpf_bank,bench_cycles,3860
 tpf_bank,bench_fetch_latency_cycles,5

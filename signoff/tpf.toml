@@ -1,5 +1,8 @@
 include = ["signoff/tpf.limits.toml", "signoff/tpf.sources.toml"]
 design = "designs/tpf.json"
+# The top holds four routed banks and about 65,000 cells of its own: every
+# tool gets three times its stock time before a check fails on a time-out.
+patience = 3
 
 [files]
 synth = "build/tpf/synth.v"
@@ -51,6 +54,39 @@ scheme = "other"
 from = ["rst_n", "l2_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in test_mode the reset synchronisers pass the pin straight through, so scan controls the reset"
+
+# The register port's handshake between reg_clk and clk (tpf_regport_reg,
+# tpf_regfile): request and acknowledge each pass a two-flop synchroniser,
+# and the fields they qualify are held still while they are up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.u_file.core_ack", "u_regport.u_file.core_intact", "u_regport.u_reg.core_req"]
+reason = "four-phase handshake of the register port: core_req into u_req_sync, core_ack and core_intact into u_ack_sync and u_intact_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_file.held_rdata"]
+to = ["u_regport.u_reg.reg_rdata"]
+reason = "read data held in the core domain from before core_ack rises until the request falls; reg_rdata loads it only on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.u_reg.held_we", "u_regport.u_reg.held_addr", "u_regport.u_reg.held_wdata"]
+to = ["u_regport.u_file.we_q", "u_regport.u_file.addr_q", "u_regport.u_file.wdata_q"]
+reason = "request fields held in the register-clock domain while core_req is up; the core samples them only once the synchronised request is seen"
+
+# STRUCTURE
+# Every read is one burst of 32 beats of 64 B, as the interface specification
+# gives it (Top ports).
+[[allow]]
+what = "constant_output"
+names = ["l2_arlen", "l2_arsize", "l2_arburst"]
+reason = "fixed burst: ARLEN 31, ARSIZE 6 (64 B), ARBURST INCR"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rresp[0]"]
+reason = "RRESP[1] alone marks an error (SLVERR, DECERR), on which the slot fails; bit 0 only tells EXOKAY from OKAY and DECERR from SLVERR"
 
 [[inserted]]
 hold = { scan_en = 0 }

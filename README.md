@@ -10,24 +10,26 @@ crossbar, fetch, MBIST and register port) and the hardened bank `tpf_bank` (per-
 ![Routed bank](doc/images/tpf_bank_routed.png)
 
 *The routed bank (run 008): the SRAM row in mirrored pairs along the south edge, pins on the north
-edge. The top's global route use by layer (M2, M3, M4 above M5, M6, M7; magenta over capacity) is
-in `doc/images/tpf_congestion_layers_run013.png`: with the cells spread over the band, what
-overflows is left on M3 and M5 in the channel between the south banks (run 012's, before the
-spread, is `doc/images/tpf_congestion_layers_run012.png`).*
+edge. The routed top of run 015 is in `doc/images/tpf_routed_run015.png` (M2 blue, M3 red, M4
+green, M5 orange, M6 cyan, M7 magenta, from `scripts/gds_image.py`): the band in the middle, M7
+over the south banks carrying the band's wires down to the strip, and the plain channels between
+the banks.*
 
 ## Status
 
-The trial netlist is complete and the first full pass is under way. The bank is routed, streamed
-to GDS and signed off: its full `signoff run` says SIGNOFF PASS (run 011). The top's cells are
-now spread over the band at half the former density and its clock trunk is built (run 013, at
-commit f1cfb28): the global route overflows by 2,008 instead of 24,649, and the detailed route
-converges (35,444, 10,278, 8,522 and 3,009 violations after its first four passes, in place of
-run 012's 125,950, 93,766 and 95,807) but slowly after that (1,884 after seven), and we stopped
-it, so the top has no routed database, GDS or sign-off yet. Most of what is left sits where the
-channel between the south banks meets the band.
-Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a clean
-clone of commit b790a55 in 29 minutes, held to three cores beside the top's router. Later commits touch
-only records, the README and pictures.
+The first full pass has reached sign-off at both levels. The bank is routed, streamed to GDS and
+signed off: its full `signoff run` says SIGNOFF PASS (run 011, repeated unchanged on this
+machine). The top is routed and streamed to GDS for the first time (run 015, at commit b10b9a0,
+finish stage at the commit after it): with the channels between the banks kept plain, as the
+plan draws them, the global route overflows by 172 and the detailed route ends with 3
+violations after 12 passes (47 minutes). Its first full `signoff run` in all three modes fails
+on timing, slew and capacitance, IR drop and routing (23 checks pass, DRC and LVS among them),
+with every miss listed in `signoff/pending`: the return nets from the crossbar in the band to the return registers in the
+strip come out of the router far slower than placement estimated (setup -1.23 ns at SS), and the
+flow does not yet time or repair anything after routing.
+Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a
+clean clone of commit 1f0689e in 37 minutes, held to one core beside the top's router. Later
+commits touch the finish stage, the sign-off configuration, records, the README and pictures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,15 +47,22 @@ only records, the README and pictures.
 | bank routed setup / hold slack, all modes and corners | 0 | +7.0 ps / +3.6 ps | run 011, `signoff run` |
 | bank static IR drop | 0.5% | 0.30% | run 011, `signoff run` |
 | bank router violations, drc, lvs | 0 | 0, pass, pass | run 011 |
-| top placed setup WNS, SS | within 5% of 1 ns | -46.1 ps (TNS -482 ps); -12.0 ps with the input buffers at their pins (trial) | run 013, `flow/report_timing.tcl` |
-| top global route overflow (CUGR), band 129.6 um | 0 | 1,931 placed, 2,008 with the tree | run 013 |
-| top detailed route violations | 0 | 1,884 after seven passes, stopped (run 012: 95,807 after three) | run 013 |
-| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 508 to 575 / 67 ps | run 013, `flow/report_timing.tcl` on the tree |
-| top clock insertion / skew, FF | cap 100 ps skew | 296 to 356 / 60 ps | run 013 |
-| top setup / hold after the tree, placement wires | 0 | -107.9 ps SS (TNS -1,776 ps) / +11.8 ps FF | run 013 |
-| SLVT share of cells | at most 35% | 19.5% top, after the tree | run 013 |
-| die area (goal `die_area_um2`) | 110,384 um2 from the plan's 54% bank utilisation | 302.8 x 344.9 um, 104,430 um2 | floorplan of runs 010 to 013 |
-| top static IR drop | 2.5% | not run | - |
+| top placed setup WNS, SS | within 5% of 1 ns | -14.0 ps (TNS -48 ps) | run 015, `flow/report_timing.tcl` |
+| top global route overflow (CUGR), band 129.6 um | 0 | 172 with the tree | run 015 |
+| top detailed route violations | 0 | 3 after 12 passes (M6 against `u_bank0`'s edge in the channel) | run 015 |
+| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 511 to 569 / 58 ps | run 015, `flow/report_timing.tcl` on the tree |
+| top clock insertion / skew, FF | cap 100 ps skew | 298 to 349 / 51 ps | run 015 |
+| clock insertion / skew from `clk` over both levels, extracted, SS / FF | cap 590 / cap 100 ps | SS 490 to 627 / 136 ps (over both caps); FF 310 to 403 / 93 ps | run 015, `make clock-tree` |
+| top setup / hold after the tree, placement wires | 0 | -36.1 ps SS (TNS -1,454 ps) / +16.2 ps FF | run 015 |
+| top routed setup / hold, sign-off, func SS | 0 | -1,228.5 ps (952 endpoints) / -33.9 ps | run 015, `signoff run` |
+| top routed setup / hold, sign-off, func FF | 0 | -839.5 ps / -32.6 ps | run 015, `signoff run` |
+| flat timing of both levels, func SS / FF | 0 | setup -1,228.5 / -839.5 ps, hold -60.5 / -33.7 ps | run 015, `make flat-timing` |
+| top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; slack, electrical, ir and routing fail (structure and crossings passed once their entries were written) | run 015, `make signoff-tpf` |
+| top static IR drop | 2.5% | VSS 4.40%, VDD 3.17% | run 015, `signoff run` |
+| top power, func, workload at 1 GHz | - | 179.05 mW, four banks at 32.02 mW each included | run 015, `signoff run` |
+| top router violations, drc, lvs | 0 | 3, pass (217 of 1,085 windows), pass | run 015 |
+| SLVT share of cells | at most 35% | 19.3% top, 23.5% bank | run 015, `make design-checks` |
+| die area (goal `die_area_um2`) | 110,384 um2 from the plan's 54% bank utilisation | 302.8 x 344.9 um, 104,430 um2 | floorplan of runs 010 to 015 |
 
 ## Closed and open
 
@@ -75,40 +84,54 @@ Closed at this commit:
 - The top's global route: CUGR left M2 unused until M1 joined its layer range nearly closed
   (`flow/tpf/grt_layers.tcl`); with that and smaller reserves on M5 to M7 the overflow fell from
   547,167 to 24,649 (runs 010, 012). `make congestion-tpf` gives a table and a picture by layer.
-- The top's cells spread over the band at a placement density of 0.3 (run 013): the crossbar's
-  gates no longer pack the mouth of the south channel at 95 to 99%, and the global route's
-  overflow falls to 2,008 with the tree. The detailed route now converges (see Open).
-- The top's clock trunk of the plan, up the channel to the band's centre with its branches
-  balanced on the built tree (`flow/tpf/clock_trunk.tcl`, run 013): 508 to 575 ps of insertion
-  at SS (mean 528, skew 67 ps) and 296 to 356 ps at FF (skew 60 ps), within both caps, with the
-  bank pins 266 ps ahead of the mean at SS against the bank's own 252 ps.
-- The four-state reset simulation also runs on the gate-level netlists of both levels
-  (`make reset-xsim-netlist`, with two failing cases in `make reset-xsim-netlist-fault`). It
-  passed on the top after its clock tree with the routed bank; the routed top is still to come.
-- Own checks written, each with a failing case: scan chain map and shift simulation
-  (`make scan-map scan-sim`, all 25 chains shift on the placed netlists), flat timing and clock
-  tree across the levels (`make flat-timing clock-tree`), SLVT share, utilisation and BIST
-  signals (`make design-checks`). They run on the routed top once it exists.
+- The top's cells spread over the band at a placement density of 0.3 (run 013), and the channels
+  between the banks plain, as the plan draws them (run 014, `flow/tpf/channels.tcl`): rows cut
+  out of both channels and above the south channel's mouth, so that global placement leaves them
+  empty. The overflow falls from 24,649 (run 012) to 2,008 (run 013) and 172 (run 015), and the
+  detailed route from 95,807 violations after three passes (run 012) to 3 after twelve.
+- The input buffers of the south and west pins stand beside their pins (run 014).
+- The top's clock trunk of the plan, a wire up the plain channel to buffers in the band, with
+  its branches balanced on the built tree (`flow/tpf/clock_trunk.tcl`): 511 to 569 ps of
+  insertion at SS (mean 536, skew 58 ps) and 298 to 349 ps at FF (skew 51 ps) in run 015 on
+  placement wires, within both caps and the plan's 60 ps of skew (on the routed wires see Open), with the bank pins 245 ps ahead of the mean at SS
+  against the bank's own 252 ps.
+- The top routed, streamed to GDS with the bank's layout, and through its first full `signoff
+  run` in all three modes (run 015): lock, size, placement, design, equiv, rtl, bench, coverage,
+  mutants, gatesim, grid, macros, lvs, parasitics, corners, power, clocks, constrained,
+  exceptions and sdc pass; what fails is listed under Open and in `signoff/pending`.
+- The own checks on the routed design (run 015): scan map and shift simulation of all 25 chains
+  of both levels (`make scan-map scan-sim`, chains of 771 and 915 flops, 19,733 flops), the
+  four-state reset simulation on both final netlists (`make reset-xsim-netlist`), SLVT share,
+  utilisation and BIST signals (`make design-checks`), and flat timing of both levels in every
+  mode at SS and FF (`make flat-timing`, table in the record). Each has its failing case.
 
 Open:
-- Top routing: the detailed route of run 013 converges (35,444, 10,278, 8,522 and 3,009
-  violations after its first four passes) but slowly after that (2,316, 2,022, 1,884), and we
-  stopped it in its eighth pass, so the top has no routed database, GDS, full `signoff run`, flat
-  timing, IR drop or power yet. 1,557 of pass 5's 2,022 violations sit where the channel between
-  the south banks meets the band, and 255 are M6 shorts in the channel, which the plan draws
-  plain but placement filled with cells; the next run keeps the channels free of cells. The die outline goal (110,384 um2, `signoff/tpf.toml`) is set; the die measures
-  104,430 um2.
-- The top's clock tree misses the plan's targets, though not the caps: 528 ps of mean insertion
-  and 67 ps of skew at SS (run 013) against 450 ps and 60 ps planned. The strip's branch leaves
-  the trunk at its foot and is delayed by 273 ps of buffers to meet the others, and the tree's
-  hold repair adds 8,393 buffers, most of them on scan paths.
-- Setup after the tree is -107.9 ps at SS on placement wires (run 013, TNS -1,776 ps), outside
-  the target: the four event ports' ready registers (-92 to -108 ps), whose input buffers sat up
-  to about 120 um from their pins, and the L2 link's registers (-22 to -50 ps). Putting the input
-  buffers back beside their pins (commit edfbf38, taken out again until run 013's route is
-  through) brings the placed setup from -46.1 to -12.0 ps on a trial placement.
-- The cell count of the top (44,742) is over the specification's ceiling of 36,000 (`size`), with
-  the function as specified: the residency table (20,572 cells) and the crossbar (9,688) dominate.
+- Top timing after routing (run 015, sign-off, func SS): setup -1.23 ns with 952 of 17,669
+  endpoints missing. The crossbar's multiplexers in the band drive the return registers in the
+  strip over nets that came out of the router at up to 137 fF (the worst 173 um apart), and the
+  flow times nothing after routing: the incremental repair after the global route is off, since
+  CUGR does not support it, and the ECO stage is not yet part of the flow. Hold misses by 34 ps
+  on the L2 read data inputs (238 endpoints at FF), and `scan_out[23]` by 302 ps. Flat timing
+  gives the same setup and a hold of -60.5 ps at SS across the levels. Shift mode at SS misses
+  setup by 2.19 ns (flat).
+- Electrical: 1,671 pins over the 320 ps slew limit at SS. `test_mode`, held by case analysis in
+  every mode, is never buffered by repair (3.7 ns at the clock gates' SE pins); the rest are the
+  long return nets, 39 of which are also over the capacitance limit.
+- IR drop at the top: VSS 4.40% and VDD 3.17% against 2.5%, worst inside `u_bank0` and
+  `u_bank3`, which take their supply from the top's M7 straps.
+- Routing: 3 M6 spacing faults of two nets against `u_bank0`'s edge in the south channel.
+- The channels measure 12.004 um once the banks sit on the tracks, over the plan's 12 um, so the
+  floorplan check on the routed top (`make check-routed`) fails.
+- `l2_arready` misses setup by 36 ps after the tree: with the north channel plain, the L2
+  handshake pins' input buffers stand about 100 um away in the band.
+- The clock tree on the routed wires misses both caps at SS (`make clock-tree`, run 015): 490 to
+  627 ps from `clk` to every flop and SRAM pin of both levels, 136 ps of skew; the top's own flops
+  alone spread from 533 to 627 ps, against 511 to 569 ps estimated on the M5 wire model. At FF it
+  passes (310 to 403 ps, 93 ps). The tree's mean insertion on placement wires is 536 ps against
+  the plan's 450 ps: the strip's branch is delayed by 238 ps of buffers, and the whole tree by
+  60 ps so that the bank pins can lead.
+- The cell count of the top (44,742 at synthesis) is over the specification's planned 36,000;
+  sign-off's size check allows 1.5 times the plan and passes, so its pending row is gone.
 - Under back-to-back fills the matcher lets a queued request wait longer than the
   specification's bound; one matcher mutant outside the current draw (the hold one cycle longer on
   a fill) survives the bench (`tb/KNOWN_ISSUES.md`).
@@ -120,8 +143,9 @@ Open:
   the update stage one cycle after the lookup and the victim chosen a cycle ahead.
 - The ECO stage (`scripts/eco.tcl`, `make eco-test`) repairs and legalises on a routed bank, but
   its detailed route stopped at 76 violations and then ran out of memory, so it is not yet a stage
-  of the flow. The bank of run 008 needs no ECO.
-- RTL freeze is not declared.
+  of the flow.
+- RTL freeze is not declared: the routed top's timing may yet call for RTL changes (the L2
+  handshake, the return path to the strip).
 
 ## Using it
 
