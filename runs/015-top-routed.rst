@@ -106,9 +106,17 @@ band driving its return register in the strip::
     place29297/Y (BUFx3_ASAP7_75t_L)                   +1.4394 ns      2.6084
 
 The multiplexer stands at (97.0, 135.8) um and the buffer at (142.5, 7.6)
-um, 173 um apart, and the extracted net holds 137 fF in some 490 nodes: the
-return nets that run from the band down to the strip came out of the router
-several times longer or on slower layers than placement estimated, and the
+um, 173 um apart, and the extracted net holds 137 fF. In sign-off's DEF the
+net (``net14000``) is 731.6 um long: 204.5 um on M2, 44.8 on M3, 160.8 on
+M4, 66.1 on M5, 1.0 on M6 and 254.3 on M7, of which about 220 um run up the
+die's east edge at x = 302.4 um, from y = 228 um down to 7.8 um, and the M2
+part along the strip back west. The return nets that run from the band down
+to the strip came out of the router up to four times longer than placement
+estimated, around the south banks rather than over them. The detour is the
+global router's own: its guide for ``net14000`` (``route.guide``) climbs to
+the band's top, runs east on M2 to the die's edge and down it on M7, where
+the straight way down is M7 over ``u_bank0``, which every band-to-strip and
+port wire shares (the bank's abstract obstructs nothing above M6). And the
 flow times nothing after routing (the incremental repair after the global
 route is off, since only FastRoute supports it). The same nets give 39 of the
 ``electrical`` check's capacitance faults (up to 138.1 fF against 92.2 fF).

@@ -28,8 +28,8 @@ with every miss listed in `signoff/pending`: the return nets from the crossbar i
 strip come out of the router far slower than placement estimated (setup -1.23 ns at SS), and the
 flow does not yet time or repair anything after routing.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a
-clean clone of commit 1f0689e in 37 minutes, held to one core beside the top's router. Later
-commits touch the finish stage, the sign-off configuration, records, the README and pictures.
+clean clone of commit b7236c0 in 10 minutes on eight cores. Later commits touch only records and
+the README.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -108,8 +108,9 @@ Closed at this commit:
 Open:
 - Top timing after routing (run 015, sign-off, func SS): setup -1.23 ns with 952 of 17,669
   endpoints missing. The crossbar's multiplexers in the band drive the return registers in the
-  strip over nets that came out of the router at up to 137 fF (the worst 173 um apart), and the
-  flow times nothing after routing: the incremental repair after the global route is off, since
+  strip over nets that came out of the router at up to 137 fF: the worst, with its pins 173 um
+  apart, is routed 732 um long, out to the die's east edge and down it on M7. The flow times
+  nothing after routing: the incremental repair after the global route is off, since
   CUGR does not support it, and the ECO stage is not yet part of the flow. Hold misses by 34 ps
   on the L2 read data inputs (238 endpoints at FF), and `scan_out[23]` by 302 ps. Flat timing
   gives the same setup and a hold of -60.5 ps at SS across the levels. Shift mode at SS misses
