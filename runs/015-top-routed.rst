@@ -116,7 +116,16 @@ estimated, around the south banks rather than over them. The detour is the
 global router's own: its guide for ``net14000`` (``route.guide``) climbs to
 the band's top, runs east on M2 to the die's edge and down it on M7, where
 the straight way down is M7 over ``u_bank0``, which every band-to-strip and
-port wire shares (the bank's abstract obstructs nothing above M6). And the
+port wire shares (the bank's abstract obstructs nothing above M6). Yet M7
+over the south banks is not full by the router's own count: ``make
+congestion-tpf CONGESTION_STAGE=cts`` on the tree gives (mean use and share
+of gcells over capacity)::
+
+    region                            M2            M3            M4            M5            M6            M7
+    south channel               29%   0%      90%   1%      29%   0%      81%   0%      26%   0%      76%   0%
+    over the south banks        52%   0%      67%   2%      47%   0%      46%   0%      36%   0%      55%   0%
+
+so why the guide leaves the straight way is still to be found. And the
 flow times nothing after routing (the incremental repair after the global
 route is off, since only FastRoute supports it). The same nets give 39 of the
 ``electrical`` check's capacitance faults (up to 138.1 fF against 92.2 fF).
