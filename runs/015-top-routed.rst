@@ -179,6 +179,28 @@ design-checks`` (top: SLVT 19.3% of 65,595 logic cells, utilisation 65.4%,
 16 BIST signals into each bank; bank: SLVT 23.5%, utilisation 58.5%).
 Failing: ``make check-routed``, on the channels' 12.004 um.
 
+ECO trial
+---------
+
+``make eco-test BLOCK=tpf`` on a copy of ``route.odb`` (6 threads), after the
+sign-off run. Its own extraction gave setup -1,157.1 ps at SS and hold
+-34.6 ps; hold repair took hold to -8.0 ps in 140 rounds, and legalisation
+then failed (DPL-0036) on 46 filler cells, since the routed database
+carries its fill and the script took it out only after repair. The script
+now takes the fill out first and puts it back after the route
+(``scripts/eco.tcl``).
+
+A second trial with that change (12 threads) legalised the hold buffers
+without a failure, and then stopped inside the hold repair's incremental
+global route::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The ECO session's full global route overflowed by 117,796 against the
+flow's 172: it routes with the stock layer range and reserves, not with the
+flow's own (``flow/tpf/grt_layers.tcl``), and its incremental routes do not
+allow congestion. The ECO stage therefore still does not run on the top.
+
 Next
 ----
 

@@ -65,6 +65,12 @@ set_propagated_clock [all_clocks]
 read_parasitics $spef_stem.before.spef
 report_slack before
 
+# A routed database carries its fill. Repair legalises the cells it adds,
+# and with the fill still in place that failed on the top (DPL-0036, 46
+# filler cells out of reach, run 015's trial), so the fill goes first and is
+# put back after the route.
+remove_fillers
+
 # SNAPSHOT
 # A cell is changed when it is new or its master, place or orientation
 # differs. A swap between masters of identical outline and pins keeps its
@@ -166,7 +172,6 @@ puts "ECO cells added [llength $added] resized [llength $resized] (outline or pi
 # locked for the placer and released after it.
 set changed [expr {[llength $added] + [llength $reshaped] + $removed > 0}]
 if {$changed} {
-  remove_fillers
   set movable [dict create]
   foreach inst [concat $added $reshaped] {
     dict set movable [$inst getName] 1
@@ -280,10 +285,8 @@ foreach {net guides} $held_guides {
   }
 }
 
-if {$changed} {
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-}
+filler_placement $::env(FILL_CELLS)
+check_placement
 global_connect
 
 # RESULT

@@ -144,7 +144,9 @@ Open:
   the update stage one cycle after the lookup and the victim chosen a cycle ahead.
 - The ECO stage (`scripts/eco.tcl`, `make eco-test`) repairs and legalises on a routed bank, but
   its detailed route stopped at 76 violations and then ran out of memory, so it is not yet a stage
-  of the flow.
+  of the flow. On the routed top (run 015) it now repairs hold (-34.6 to -8.0 ps) and legalises,
+  and then stops in an incremental global route (GRT-0232): its global route does not use the
+  flow's layer settings and overflows by 117,796.
 - RTL freeze is not declared: the routed top's timing may yet call for RTL changes (the L2
   handshake, the return path to the strip).
 
