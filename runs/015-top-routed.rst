@@ -199,7 +199,19 @@ global route::
 The ECO session's full global route overflowed by 117,796 against the
 flow's 172: it routes with the stock layer range and reserves, not with the
 flow's own (``flow/tpf/grt_layers.tcl``), and its incremental routes do not
-allow congestion. The ECO stage therefore still does not run on the top.
+allow congestion.
+
+A third trial (7 threads) first sources the block's own global-route layer
+settings, allows the overflow that the flow allows, and gives the detailed
+router the stock layer range back after the incremental route
+(``scripts/eco.tcl``). Its global route overflowed by 172, as the flow's.
+Hold repair reached +20.0 ps (the 20 ps margin); setup repair took the
+violating endpoints from 758 to 54 and TNS from -80.2 to -10.4 ns, but not
+the worst path (-1,157.1 to -1,021.9 ps, on the extraction before the
+repair): sizing and buffers cannot shorten a 732 um detour. It added 1,087
+cells, resized 1,044 and removed 60, and sent 3,061 nets to the detailed
+router, which was halfway through its first pass (12,874 violations so far,
+29.5 GB) when we stopped it to land the session. So the ECO stage has still not run through on the top.
 
 Next
 ----

@@ -122,10 +122,21 @@ foreach net [$block getNets] {
 # CUGR, which the top needs to route over the banks on M7, reroutes
 # incrementally only after a full route in the same session. From a read
 # database its -end_incremental crashes (SIGSEGV in updateDbCongestion).
+# The block's own layer settings for the global router come first (the top's
+# M1 nearly closed and smaller reserves above M4): with the stock ones the
+# top's global route overflowed by 117,796, and the incremental route inside
+# repair stopped (GRT-0232). An overflow that the flow allowed is allowed
+# here as well.
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 set incremental {}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-use_cugr" in $::env(GLOBAL_ROUTE_ARGS)} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   set incremental -use_cugr
+}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  lappend incremental -allow_congestion
 }
 global_route {*}$incremental -start_incremental
 
@@ -239,6 +250,9 @@ puts "ECO nets rerouted [llength $touched]"
 
 # ROUTING
 global_route {*}$incremental -end_incremental
+if {[env_var_exists_and_non_empty POST_GLOBAL_ROUTE_TCL]} {
+  source $::env(POST_GLOBAL_ROUTE_TCL)
+}
 
 # The detailed router routes every net that has guides, over the wires it
 # already has, which shorted the old wires by the hundred thousand. Only the

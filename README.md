@@ -144,9 +144,9 @@ Open:
   the update stage one cycle after the lookup and the victim chosen a cycle ahead.
 - The ECO stage (`scripts/eco.tcl`, `make eco-test`) repairs and legalises on a routed bank, but
   its detailed route stopped at 76 violations and then ran out of memory, so it is not yet a stage
-  of the flow. On the routed top (run 015) it now repairs hold (-34.6 to -8.0 ps) and legalises,
-  and then stops in an incremental global route (GRT-0232): its global route does not use the
-  flow's layer settings and overflows by 117,796.
+  of the flow. On the routed top (run 015), with the flow's own global-route settings, it repairs
+  hold to +20 ps and setup from 758 to 54 failing endpoints, but not the worst path (-1,022 ps,
+  a 732 um detour), and its detailed route of 3,061 nets was stopped unfinished.
 - RTL freeze is not declared: the routed top's timing may yet call for RTL changes (the L2
   handshake, the return path to the strip).
 
@@ -163,7 +163,8 @@ and the own checks (flat timing, clock tree, scan map and shift, reset simulatio
 scan rules on the routed databases, SLVT share, utilisation and BIST signals). Other targets: `make
 tpf_bank-place` (and `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, the same for `tpf`),
 `make timing-tpf`, `make congestion-tpf`, `make reset-xsim-netlist` (the reset simulation on the
-gate-level netlists), `make model`. Each stage saves a database under `build/`
+gate-level netlists), `make model`, and `scripts/gds_image.py GDS PNG` (a picture of a routed
+GDS, M1 to M7, with a Python that has the `klayout` module). Each stage saves a database under `build/`
 and is redone only when the content of its inputs changes.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
