@@ -28,8 +28,7 @@ with every miss listed in `signoff/pending`: the return nets from the crossbar i
 strip come out of the router far slower than placement estimated (setup -1.23 ns at SS), and the
 flow does not yet time or repair anything after routing.
 Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a
-clean clone of commit b7236c0 in 10 minutes on eight cores. Later commits touch only records and
-the README.
+clean clone of commit b4cbe8c in 9 minutes on fourteen cores. Later commits touch only the README.
 
 | target | specification | measured | run |
 |---|---|---|---|
