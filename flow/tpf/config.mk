@@ -39,7 +39,10 @@ export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 # first initialisation.
 export DIE_AREA = 0 0 312.012 315.9
 export CORE_AREA = 0 0 312.012 315.9
-export TPF_CHANNEL = 11.988
+# Placement moves the east banks 16 nm east to put their pins on the M3
+# tracks, so the channel is drawn one M3 pitch under the plan's 12 um (it
+# measured 12.004 um at 11.988 in run 015).
+export TPF_CHANNEL = 11.952
 export TPF_STRIP = 16.2
 export TPF_BAND ?= 129.6
 
@@ -103,7 +106,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # route's diodes stay, and the antenna check of sign-off shows the rest.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers_restore.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/strip_guides.tcl
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -7,16 +7,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5/M6 straps serve the top's own cells in the band, the channel
 # and the strip, and stop at the banks. M7 straps run over everything and pick
-# up each bank's M6 supply pins. M8 and M9 form the mesh under the bumps, 25 um
-# per net, so that every bump pad lies over a strap of its own net.
+# up each bank's M6 supply pins. M8 and M9 form the mesh under the bumps, so
+# that every bump pad lies over a strap of its own net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+# M8 and M9 carry no signals, so they are filled to the deck's largest
+# width, 2 um, at 1.125 um spacing. On run 015's routed top the drop was
+# 4.39% (VSS) with 1.6 um straps every 25 um; widening those to the metal of
+# this mesh and the M7 straps to 1.2 um gave 2.40% (a trial on the same
+# layout). M7 loses a quarter of its tracks to the straps, and it was half
+# used over the south banks.
+add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 0.32 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
