@@ -53,6 +53,7 @@ foreach net [$block getNets] {
 
 set work $::env(RESULTS_DIR)/strip_guides
 file mkdir $work
+write_guides $work/flow.guide
 set file [open $work/nets.txt w]
 puts $file [join $strip_nets \n]
 close $file
@@ -64,7 +65,7 @@ exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/fl
   > $::env(LOG_DIR)/5_1_strip_route.log 2>@1
 
 # MERGE
-# The flow's guide file is copied net by net, with each strip net's guide
+# The global router's guides are copied net by net, with each strip net's guide
 # from the separate route, and read back as the database's guides.
 proc strip_guides_read {path} {
   set guides [dict create]
@@ -87,7 +88,7 @@ proc strip_guides_read {path} {
   close $file
   return $guides
 }
-set flow_guides [strip_guides_read $::env(RESULTS_DIR)/route.guide]
+set flow_guides [strip_guides_read $work/flow.guide]
 set alone_guides [strip_guides_read $::env(STRIP_GUIDE)]
 set missing [llength [lmap name $strip_nets {if {[dict exists $alone_guides $name]} continue; set name}]]
 if {$missing} {
