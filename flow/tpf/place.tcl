@@ -1,10 +1,8 @@
 # Port buffers and repair cells join the supplies only by a new global connect.
 global_connect
 
-# Balanced trees for scan_en and test_mode, then the slew of their long
-# upper wires.
-source $::env(PROJECT_DIR)/flow/tpf/test_controls.tcl
-estimate_parasitics -placement
+# The slew of the long upper wires of the test control trees
+# (test_controls.tcl, before detailed placement).
 repair_design
 
 # PLACED TIMING
