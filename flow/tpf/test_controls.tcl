@@ -11,8 +11,8 @@
 
 # Leaf buffers drive nearby pins. The levels above drive long wires between
 # the leaf groups, so they take fewer loads on a stronger cell.
-set test_tree_leaf {24 BUFx4_ASAP7_75t_R}
-set test_tree_upper {6 BUFx16f_ASAP7_75t_R}
+set ::test_tree_leaf {24 BUFx4_ASAP7_75t_R}
+set ::test_tree_upper {6 BUFx16f_ASAP7_75t_R}
 
 # The net that the port's input buffer drives, or the port's own net.
 proc test_tree_root {port} {
