@@ -1,5 +1,7 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The tree is routed on M4 to M7, so its wires are estimated as M5 rather than
-# by the platform's mean clock resistance, which is nearly three times higher.
-set_wire_rc -clock -layer M5
+# Clock wires keep the platform's mean resistance (51 ohm/um). Run 015's tree
+# was estimated as M5 (19 ohm/um), and its extracted nets, vias included, came
+# to 60 to 65 ohm and 0.2 fF per um of pin span: the band's deeper branch then
+# reached its leaves 80 ps after the strip's, and the tree spread over 136 ps
+# at SS against the 58 ps estimated.
