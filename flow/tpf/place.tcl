@@ -2,7 +2,9 @@
 global_connect
 
 # The slew of the long upper wires of the test control trees
-# (test_controls.tcl, before detailed placement).
+# (test_controls.tcl, before detailed placement). The global connect leaves
+# the parasitics stale (EST-0104), so they are estimated again first.
+estimate_parasitics -placement
 repair_design
 
 # PLACED TIMING
