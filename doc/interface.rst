@@ -186,9 +186,12 @@ row ``{slot, line[4:2]}``. Every accepted request returns exactly once, on its o
 * Order. Returns of one port from one bank come back in request order, hits and misses alike.
   Returns of one port from different banks may come back in any order.
 * Latency. Without contention the return is at the pin in cycle 6 (node latency 6, limit 8). A
-  request waits longer only behind earlier requests of any port to the same bank, behind a fill
-  write to that bank, or behind an earlier request of the same port to another bank, because a port
-  takes only one return a cycle.
+  request waits behind the same port's earlier requests to that bank. At the head of its queue it
+  is read within four cycles plus one for each cycle with a fill write to any bank, because the
+  matcher is round-robin and holds its priority while a fill blocks it. A request handshaken in
+  cycle 0 therefore returns by cycle 9 + 4n + f. Here n counts the port's earlier requests to that
+  bank that return in cycle 6 or later, and f counts the R beats taken from cycle 0 until seven
+  cycles before the return.
 * Throughput. Each bank reads one line a cycle. With every port requesting every cycle, the four
   ports naming four different banks and no fill, every port is ready every cycle and the block
   returns 256 B a cycle.

@@ -12,7 +12,7 @@ module tpf_matcher
   // PRIORITY DIAGONAL
   // Cell (p, b) lies on diagonal (b - p) mod 4, and the cells of the first diagonal always win.
   // The diagonal holds while one of its requests is blocked by a fill, so a waiting head is served
-  // within four rotations plus the fill cycles of its bank.
+  // within four cycles plus one for each cycle with a fill write to any bank.
   logic [BANKS-1:0] first;                           // one-hot first diagonal
   logic             blocked;
 

@@ -134,9 +134,7 @@ module tpf_ref
     bit    acquire;
     int    handshake;
     int    epoch;
-    int    ahead;                        // requests of any port to the bank handshaken no later
-    int    own_ahead;                    // the same port's earlier requests to the bank
-    bit    fair;                         // handshaken while the wait bound is checked
+    int    own_waiting;                  // the same port's earlier requests to the bank granted after this handshake
   } request_t;
 
   typedef struct {
@@ -257,8 +255,8 @@ module tpf_ref
   int hits_total = 0;
   int uncontended_total = 0;
   int outstanding_peak = 0;
-  int wait_excess_max = -INF;
-  bit fair_window = 0;
+  int wait_judged = 0;
+  int wait_slack_min = INF;
 
   initial begin
     for (int s = 0; s < 32; s++) begin
@@ -480,6 +478,13 @@ module tpf_ref
         break;
       end
     outstanding[port].delete(tag);
+
+    // Later requests of the port to the bank handshaken at least NODE_LATENCY cycles ago were
+    // already with the matcher when this one was granted.
+    foreach (order[port][bank][i])
+      if (outstanding[port][order[port][bank][i]].handshake + NODE_LATENCY <= now)
+        outstanding[port][order[port][bank][i]].own_waiting++;
+
     finished.push_back('{port: port, bank: bank, handshake: request.handshake, finish: now});
     while (finished.size() > 0 && finished[0].finish < now - 200)
       void'(finished.pop_front());
@@ -501,25 +506,24 @@ module tpf_ref
     if (now - request.handshake > 2000)
       fail($sformatf("port %0d tag %0h took %0d cycles", port, tag, now - request.handshake));
 
-    // A request waits behind earlier requests to its bank and the bank's fill writes.
-    // The arbitration order is free, so up to three later requests of other ports
-    // may also go ahead for each of its own port's requests to the bank.
+    // The matcher's first diagonal moves on in every cycle without a fill write and holds on a
+    // waiting head, so a head is granted within four cycles plus one for each fill cycle. The
+    // matcher sees the request in cycle 1 and a fill one cycle after its R beat, and a grant
+    // returns five cycles later.
     if (request.epoch == core_epoch && !core_disturbed(request.handshake - 16, now)) begin
       int fills;
-      int excess;
+      int bound;
       fills = 0;
-      for (int c = request.handshake - 4; c <= now; c++)
-        if (c >= 0 && history_fill[c][bank])
+      for (int c = request.handshake; c < now - NODE_LATENCY; c++)
+        if (history_fill[c] != 0)
           fills++;
-      excess = now - request.handshake - NODE_LATENCY - request.ahead - fills - 3 * (request.own_ahead + 1);
-      if (excess > wait_excess_max)
-        wait_excess_max = excess;
-      if (debug && excess > 0)
-        $display("port %0d tag %0h waited %0d cycles: %0d ahead, %0d of its own, %0d fills", port, tag,
-                 now - request.handshake, request.ahead, request.own_ahead, fills);
-      if (request.fair && excess > 0)
-        fail($sformatf("port %0d tag %0h waited %0d cycles for bank %0d behind %0d earlier requests and %0d fills",
-                       port, tag, now - request.handshake, bank, request.ahead, fills));
+      bound = NODE_LATENCY + 4 * request.own_waiting + 3 + fills;
+      wait_judged++;
+      if (bound - (now - request.handshake) < wait_slack_min)
+        wait_slack_min = bound - (now - request.handshake);
+      if (now - request.handshake > bound)
+        fail($sformatf("port %0d tag %0h waited %0d cycles for bank %0d, over %0d + 4 x %0d of its own + 3 + %0d fill cycles",
+                       port, tag, now - request.handshake, bank, NODE_LATENCY, request.own_waiting, fills));
     end
 
     // which allocation could serve it
@@ -1197,16 +1201,7 @@ module tpf_ref
         request.line = int'(req_data[p][4:0]);
         request.handshake = now;
         request.epoch = core_epoch;
-        request.ahead = 0;
-        request.own_ahead = order[p][request.line % 4].size();
-        request.fair = fair_window;
-        for (int q = 0; q < 4; q++) begin
-          foreach (outstanding[q][tag])
-            if (outstanding[q][tag].line % 4 == request.line % 4 && outstanding[q][tag].handshake < now)
-              request.ahead++;
-          if (q != p && req_valid[q] && req_ready[q] && req_data[q][1:0] == req_data[p][1:0])
-            request.ahead++;
-        end
+        request.own_waiting = 0;
         if (debug)
           $display("request port %0d tag %0h treelet %0h line %0d at %0d", p, request.tag, request.treelet, request.line, now);
         if (outstanding[p].exists(request.tag))

@@ -1349,12 +1349,10 @@ module tpf_tb;
         if (round >= 2)
           for (int i = 0; i < 6; i++)
             post(i % 4, QUEUE, fresh_treelet());
-        u_ref.fair_window = 1;
         for (int i = 0; i < 48; i++)
           for (int p = 0; p < (round == 0 ? 2 : 4); p++)
             send(p, target, 4 * (i % 8) + stream_bank[round]);
         wait_events();
-        u_ref.fair_window = 0;
         drain();
       end
     end
@@ -1412,6 +1410,37 @@ module tpf_tb;
     post(1, RELEASE, treelets[5]);
     wait_events();
     check_stats();
+
+    // Two ports ask now and then, each beside a stream of the next port into the same bank, so
+    // each is read only when its own diagonal comes first. Beats arrive in three cycles of ten,
+    // which leaves most waits with few fill cycles, so a cell whose diagonal fails to hold on a
+    // fill shows in the wait bound. The eight rounds put every cell in the asking place once.
+    begin
+      int beside;
+      beside = fresh_treelet();
+      post(0, QUEUE, beside);
+      wait_resident(beside);
+      u_l2.beat_percent = 30;
+      for (int round = 0; round < 8; round++) begin
+        int asking;
+        int bank;
+        asking = round / 4;
+        bank = round % 4;
+        for (int i = 0; i < 16; i++)
+          post(i % 4, QUEUE, fresh_treelet());
+        for (int i = 0; i < 1500; i++) begin
+          send(asking + 1, beside, 4 * (i % 8) + bank);
+          send((asking + 3) % 4, beside, 4 * (i % 8) + (bank + 2) % 4);
+        end
+        for (int i = 0; i < 350; i++) begin
+          send(asking, beside, 4 * (i % 8) + bank);
+          send(asking + 2, beside, 4 * (i % 8) + (bank + 2) % 4);
+          step(4 + $urandom_range(2));
+        end
+        drain();
+      end
+      u_l2.beat_percent = 100;
+    end
   endtask
 
   // mbist_mode high for the minimum four cycles while a lone request is taken:
@@ -1815,6 +1844,8 @@ module tpf_tb;
     end
     else
       $display("node latency %0d, fetch latency %0d, cycles %0d", u_ref.node_latency_max, u_ref.fetch_latency_max, u_ref.cycle);
+    if (u_ref.wait_judged > 0)
+      $display("wait bound judged on %0d returns, least slack %0d", u_ref.wait_judged, u_ref.wait_slack_min);
     if (errors + u_ref.errors == 0)
       $display("BENCH PASS");
     else begin

@@ -13,9 +13,9 @@ Resolved: the fetch of treelet 33631e granted at cycle 4473 (test=random seed=1,
 
 ## Weaknesses not checked
 
-Under back-to-back fills the matcher's priority diagonal holds, and later requests of other ports can go ahead of a waiting one many times. In test=hot a request at the head of its own queue waited 86 cycles: 32 behind earlier requests of its bank, 22 behind fill writes and 26 behind later requests of other ports. The specification lets a request wait only behind earlier requests to its bank and fill writes, and the arbitration order within a cycle is free. The bench therefore holds a request to its earlier requests, its fills and three later requests per request of its own port only in the streaming section of test=hot, where the design stays within that bound. Elsewhere only the 2,000-cycle limit applies.
+Every return in every test is held to the matcher's wait bound (Jota-TPF interface, Node reads, Latency), except around a reset, sweep or MBIST, which the other latency checks leave out as well. The bound grants a cycle for every R beat, so while beats come every cycle it sets no limit, and only the 2,000-cycle limit applies there.
 
-The streaming section of test=hot runs beside back-to-back fills into each of the four banks, so a diagonal that fails to hold for one port's requests to one bank lets that port starve there, and the bound above catches it. Mutant 108 (port 0 to bank 1 left out of the hold) keeps port 0 waiting 197 cycles for bank 1, and with the hold removed altogether port 0 waits 196 cycles for bank 0. The opposite fault survives every run: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:25, request[12] stuck at 1 in the blocked term). It only moves the priority by a cycle, which the specification leaves free, and the waits it causes stay within the bench's bound.
+The last section of test=hot checks the diagonal's hold. Two ports ask now and then, each beside another port's stream into the same bank, while beats arrive in three cycles of ten. Over eight rounds every cell asks once. A cell left out of the hold loses four cycles on a fill where the bound gives one. Mutant 108 (port 0 to bank 1 left out of the hold) is caught there, with 15 returns over the bound in the sign-off mutant run. The opposite fault survives every run: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:25, request[12] stuck at 1 in the blocked term). It adds a hold only in a cycle that has a fill write, and the bound grants a cycle for each of those, so its waits can never exceed the bound. It only moves the priority, which the specification leaves free.
 
 Coverage leaves three branches unreached, and none is excluded:
 
