@@ -53,57 +53,43 @@ foreach net [$block getNets] {
 
 set work $::env(RESULTS_DIR)/strip_guides
 file mkdir $work
-write_guides $work/flow.guide
 set file [open $work/nets.txt w]
 puts $file [join $strip_nets \n]
 close $file
 write_db $work/input.odb
 set ::env(STRIP_ODB) $work/input.odb
 set ::env(STRIP_NETS) $work/nets.txt
-set ::env(STRIP_GUIDE) $work/strip.guide
+set ::env(STRIP_GUIDE) $work/strip_guides.txt
 exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/tpf/strip_route.tcl \
   > $::env(LOG_DIR)/5_1_strip_route.log 2>@1
 
-# MERGE
-# The global router's guides are copied net by net, with each strip net's guide
-# from the separate route, and read back as the database's guides.
-proc strip_guides_read {path} {
-  set guides [dict create]
-  set name ""
-  set lines {}
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    if {$line eq "("} {
-      set lines [list $line]
-    } elseif {$line eq ")"} {
-      lappend lines $line
-      dict set guides $name $lines
-    } elseif {[llength $lines] && [llength $line] == 5} {
-      lappend lines $line
-    } else {
-      set name $line
-      set lines {}
-    }
+# REPLACEMENT
+# Only the strip nets' guides are replaced, in the database, with the flags
+# that the separate route gave them. Every other net keeps its own guides.
+set tech [ord::get_db_tech]
+set replaced [dict create]
+set file [open $::env(STRIP_GUIDE)]
+while {[gets $file line] >= 0} {
+  lassign $line name layer via x0 y0 x1 y1 congested jumper on_term
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "strip guides: no net $name"
   }
-  close $file
-  return $guides
+  if {![dict exists $replaced $name]} {
+    $net clearGuides
+    dict set replaced $name 1
+  }
+  set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+    [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $on_term
 }
-set flow_guides [strip_guides_read $work/flow.guide]
-set alone_guides [strip_guides_read $::env(STRIP_GUIDE)]
-set missing [llength [lmap name $strip_nets {if {[dict exists $alone_guides $name]} continue; set name}]]
+close $file
+set missing [llength [lmap name $strip_nets {if {[dict exists $replaced $name]} continue; set name}]]
 if {$missing} {
   error "strip guides: $missing strip nets have no guide from the separate route"
 }
-set file [open $work/merged.guide w]
-dict for {name lines} $flow_guides {
-  if {[dict exists $alone_guides $name]} {
-    set lines [dict get $alone_guides $name]
-  }
-  puts $file $name
-  puts $file [join $lines \n]
-}
-close $file
-read_guides $work/merged.guide
 file delete $work/input.odb
-puts "strip guides: [llength $strip_nets] strip nets take the guides of their own route"
+puts "strip guides: [dict size $replaced] strip nets take the guides of their own route"
 source $::env(PROJECT_DIR)/flow/tpf/grt_layers_restore.tcl
