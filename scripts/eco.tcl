@@ -250,7 +250,9 @@ puts "ECO nets rerouted [llength $touched]"
 
 # ROUTING
 global_route {*}$incremental -end_incremental
-if {[env_var_exists_and_non_empty POST_GLOBAL_ROUTE_TCL]} {
+if {[env_var_exists_and_non_empty ECO_POST_GLOBAL_ROUTE_TCL]} {
+  source $::env(ECO_POST_GLOBAL_ROUTE_TCL)
+} elseif {[env_var_exists_and_non_empty POST_GLOBAL_ROUTE_TCL]} {
   source $::env(POST_GLOBAL_ROUTE_TCL)
 }
 

@@ -91,8 +91,9 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 # ROUTING
 # FastRoute counts the layer above a block's highest obstruction as blocked,
 # so it would route nothing over the banks on M7, where the traversal ports'
-# wires must climb. CUGR routes over them, and the incremental repair that
-# only FastRoute supports is left out. Timing is repaired after the tree.
+# wires must climb. CUGR routes over them, and the stock incremental repair,
+# which only FastRoute supports, is left out. Hold is repaired on the global
+# route by post_grt.tcl, setup after the tree.
 export MIN_CLK_ROUTING_LAYER = M4
 # The global route's overflow is allowed, so that every later problem is
 # known. Run 012's detailed route stalled at about 95,000 violations on a
@@ -106,7 +107,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 # route's diodes stay, and the antenna check of sign-off shows the rest.
 export GLOBAL_ROUTE_ARGS = -use_cugr -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/strip_guides.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_grt.tcl
+# The ECO stage repairs by itself, so after its global route it takes only
+# the strip nets' guides.
+export ECO_POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/strip_guides.tcl
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1

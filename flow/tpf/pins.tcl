@@ -41,8 +41,15 @@ proc free_tracks {layer_name direction} {
     }
   }
 
+  # A pin keeps a micron from the die's corners, where no via fits beside it
+  # (run 016: tp0_req_data[4] took the M7 track at x = 0 once the wider M7
+  # straps filled the tracks nearer its place, DRT-0255).
+  set die [$block getDieArea]
+  set margin [$block micronsToDbu 1.0]
+  set end [expr {$direction eq "vertical" ? [$die xMax] : [$die yMax]}]
   set free {}
   foreach track [expr {$direction eq "vertical" ? [$grid getGridX] : [$grid getGridY]}] {
+    if {$track < $margin || $track > $end - $margin} continue
     set blocked 0
     foreach span $covered {
       if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
