@@ -168,6 +168,14 @@ if {$mode ne "shift"} {
   set_false_path -hold -from $reset_pins -to $reset_first_stages
 }
 
+# mbist_mode is asynchronous and enters a two-flop synchroniser, and the
+# sign-off modes hold it by case analysis. In the implementation mode hold
+# into the first stage means nothing, and its repair stayed at -99 to -61 ps
+# through thousands of passes of the tree stage's hold repair (run 016).
+if {$mode eq "flow"} {
+  set_false_path -hold -from [get_ports mbist_mode] -to [get_pins u_mode/u_mbist_sync/meta*/D]
+}
+
 # REGISTER PORT CROSSING
 # reg_clk to clk: the request enters a two-flop synchroniser, and the held
 # write, address and data are sampled only after the synchronised request, so
