@@ -1,7 +1,7 @@
 # Supply entry points for static IR drop: the integrator's bumps carry 16 um
-# pads, VDD and VSS each on a 50 um grid, the two grids offset by 25 um in y.
-# Every pad lies over an M9 strap of its own net, and the points where that
-# strap passes under the pad are written as power.sources for sign-off.
+# pads, VDD and VSS each on a 50 um grid, the two grids offset by 25 um in
+# both directions. The points where the M9 straps of a pad's own net pass
+# under it are written as power.sources for sign-off.
 # Usage: openroad -exit flow/tpf/bumps.tcl with TPF_ODB and TPF_SOURCES set.
 read_db $::env(TPF_ODB)
 set block [ord::get_db_block]
@@ -16,7 +16,7 @@ set step 2.0
 set out [open $::env(TPF_SOURCES) w]
 puts $out "# Written by flow/tpf/bumps.tcl from the top's power grid: do not edit."
 puts $out "\[power\]"
-foreach net_name {VDD VSS} row_offset {25.0 50.0} {
+foreach net_name {VDD VSS} offset {25.0 50.0} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -29,22 +29,25 @@ foreach net_name {VDD VSS} row_offset {25.0 50.0} {
     error "bumps: no M9 straps on $net_name"
   }
 
-  # Every other strap, so that pads of one net stand 50 um apart.
-  set columns {}
-  foreach x $straps {
-    if {![llength $columns] || $x - [lindex $columns end] >= $grid - 1.0} {
-      lappend columns $x
-    }
-  }
-
+  # PADS
+  # Each net's pads stand on a 50 um grid, VSS 25 um from VDD in both
+  # directions, and feed every strap of their net that lies wholly under them.
   set points {}
   set pads 0
-  for {set y $row_offset} {$y + $pad / 2 <= $die_y1} {set y [expr {$y + $grid}]} {
-    foreach x $columns {
-      if {$x - $pad / 2 < 0 || $x + $pad / 2 > $die_x1} continue
+  for {set y $offset} {$y + $pad / 2 <= $die_y1} {set y [expr {$y + $grid}]} {
+    for {set x $offset} {$x + $pad / 2 <= $die_x1} {set x [expr {$x + $grid}]} {
+      set under [lmap strap $straps {
+        if {abs($strap - $x) > $pad / 2 - 1.0} continue
+        set strap
+      }]
+      if {[llength $under] < 2} {
+        error "bumps: the $net_name pad at $x, $y um covers [llength $under] of its straps, under two"
+      }
       incr pads
-      for {set py [expr {$y - $pad / 2 + $step / 2}]} {$py < $y + $pad / 2} {set py [expr {$py + $step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $py]
+      foreach strap $under {
+        for {set py [expr {$y - $pad / 2 + $step / 2}]} {$py < $y + $pad / 2} {set py [expr {$py + $step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap $py]
+        }
       }
     }
   }
