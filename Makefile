@@ -173,7 +173,7 @@ check-routed: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf/final.odb
 
 signoff:
 	failed=""; \
-	for step in signoff-tpf_bank tpf_bank-views signoff-tpf $(own_checks); do \
+	for step in signoff-tpf_bank tpf_bank-views signoff-tpf handoff $(own_checks); do \
 	  $(MAKE) $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
