@@ -18,9 +18,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # width, 2 um, at 1.125 um spacing. On run 015's routed top the drop was
 # 4.39% (VSS) with 1.6 um straps every 25 um; widening those to the metal of
 # this mesh and the M7 straps to 1.2 um gave 2.40% (a trial on the same
-# layout). M7 loses a quarter of its tracks to the straps, and it was half
-# used over the south banks.
-add_pdn_stripe -grid core -layer M7 -width 1.2 -spacing 0.32 -pitch 10.8 -offset 1.0
+# layout), and run 016 gave 1.85%. The deck allows M7 at most 640 nm wide
+# (M7.W.2, 56 markers in run 016), so the M7 metal comes as twice as many
+# straps of 0.544 um. M7 loses a quarter of its tracks to the straps, and it
+# was half used over the south banks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
