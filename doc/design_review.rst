@@ -101,8 +101,10 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        channel's mouth; the channels are kept free of cells (run 014).
      - CUGR global routes of runs 005 to 010 (overflow 366,267 to 547,167 without M2), run 012
        (24,649 with the tree), run 013 (2,008) and, with the channels plain, run 015 (172); the
-       detailed route of run 015 ends with 3 violations after 12 passes. Open: the wires from the
-       band down to the strip route far slower than estimated (setup -1.23 ns at sign-off)
+       detailed route of run 015 ends with 3 violations after 12 passes. The wires from the band
+       down to the strip took detours from CUGR's count of the band (run 015, setup -1.23 ns at
+       sign-off) and now take the guides of a route of their own; run 016 routes clean, with setup
+       -248 ps at sign-off. Open: the band's own long nets are still detoured.
    * - R3-2
      - serious
      - Four events on one counter SRAM, or four crossings on four SRAMs in one cycle, push ARVALID
@@ -151,7 +153,8 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - The block is balanced to the core spine's agreed insertion (540 ps at SS) within the cap. The
        figure is an integration input in "Jota-TPF integration notes", and the flat-timing script checks
        the port registers against that absolute arrival at both corners.
-     - not yet tested (the top's clock tree is not built)
+     - not yet tested: the tree is built at 532 ps of mean insertion at SS (run 016), but the
+       flat timing still counts the ports from the block's own mean arrival
    * - S3
      - serious
      - A request that misses without an immediate grant has no way to return its miss, since only a

@@ -154,14 +154,23 @@ full sign-off, the result of its drc check.
      - 172 with the tree
      - 3 router violations, drc passed
      - 302.8 x 344.9 um die, 104,430 um2
+   * - 016
+     - tpf
+     - GDS, full sign-off: SIGNOFF FAIL (drc, clocks, levels; slack and electrical open)
+     - -19.4 ps (tree: -9.2 ps; routed, sign-off: -248.4 ps)
+     - -68 ps (tree: -159 ps; routed: -9.29 ns)
+     - -4.4 ps (tree: -44.3 ps, repaired on the global route; routed, sign-off: +7.6 ps)
+     - 260 with the tree
+     - 0 router violations, drc 56 (M7.W.2)
+     - 302.742 x 344.908 um die, 104,418 um2
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
-``015-top-routed.rst``.
+``015-top-routed.rst``, ``016-top-straight-strip.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011 and on
-this machine; the top's from run 015).
+this machine and after run 016; the top's from run 016).

@@ -32,6 +32,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK_FAST_LIB)
+# The typical corner serves only the hand-off's timing view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(TPF_BANK_VIEWS)/tpf_bank_typical.lib
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 
 # FLOORPLAN

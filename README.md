@@ -10,25 +10,22 @@ crossbar, fetch, MBIST and register port) and the hardened bank `tpf_bank` (per-
 ![Routed bank](doc/images/tpf_bank_routed.png)
 
 *The routed bank (run 008): the SRAM row in mirrored pairs along the south edge, pins on the north
-edge. The routed top of run 015 is in `doc/images/tpf_routed_run015.png` (M2 blue, M3 red, M4
+edge. The routed top of run 016 is in `doc/images/tpf_routed_run016.png` (M2 blue, M3 red, M4
 green, M5 orange, M6 cyan, M7 magenta, from `scripts/gds_image.py`): the band in the middle, M7
 over the south banks carrying the band's wires down to the strip, and the plain channels between
 the banks.*
 
 ## Status
 
-The first full pass has reached sign-off at both levels. The bank is routed, streamed to GDS and
-signed off: its full `signoff run` says SIGNOFF PASS (run 011, repeated unchanged on this
-machine). The top is routed and streamed to GDS for the first time (run 015, at commit b10b9a0,
-finish stage at the commit after it): with the channels between the banks kept plain, as the
-plan draws them, the global route overflows by 172 and the detailed route ends with 3
-violations after 12 passes (47 minutes). Its first full `signoff run` in all three modes fails
-on timing, slew and capacitance, IR drop and routing (23 checks pass, DRC and LVS among them),
-with every miss listed in `signoff/pending`: the return nets from the crossbar in the band to the return registers in the
-strip come out of the router far slower than placement estimated (setup -1.23 ns at SS), and the
-flow does not yet time or repair anything after routing.
-Each figure names the run or commit that made it (records in `runs/`); `make ci` passed on a
-clean clone of commit b4cbe8c in 9 minutes on fourteen cores. Later commits touch only the README.
+The first full pass is complete at both levels, and the RTL is frozen. The bank is routed,
+streamed to GDS and signed off (SIGNOFF PASS, run 011). The top's second routed run (run 016,
+flow at commit 7495b79, implementation SDC at d9f3fb0) routes clean: the detailed router ends
+with no violation after 8 passes. Its full `signoff run` in all three modes passes 22 checks;
+hold in func and mbist and setup in shift now pass, and the IR drop is 1.85% against 2.5%. It fails on setup
+at SS (-248 ps, 207 endpoints) and TT (-79 ps), slew and capacitance on band nets that the global
+router still detours, 56 DRC markers of M7's largest width (the widened M7 supply straps), and
+the clock slew of one leaf net at TT. Every miss is listed in `signoff/pending` with its cause.
+Each figure names the run or commit that made it (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,8 +33,8 @@ clean clone of commit b4cbe8c in 9 minutes on fourteen cores. Later commits touc
 | node latency, uncontended | at most 8 cycles | 6 | bench `workload` |
 | fetch latency, slot free, contention included | at most 8 cycles | 5 | bench `workload` |
 | bench runs passing | 12 of 12 | 12 of 12 | `make ci-function` |
-| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | `signoff run --only ...,mutants,coverage` at b2b9be7 |
-| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.1% | same run |
+| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | `signoff run --only lock,design,bench,mutants,coverage` at 20edb1d, and run 016 |
+| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.1% | same runs |
 | bank cells at first synthesis | 22,000 planned | 14,662 (QUEUE_DEPTH 16) | run 003, unchanged at run 008 |
 | top cells, own logic (banks as black boxes) | 18,000 estimated, 30,000 to 40,000 planned | 44,742, planned size corrected | `make tpf-synth` at 8bc84a8 (run 010) |
 | bank placed setup WNS, SS, func and mbist | within 5% of 1 ns | +11.1 ps | run 003 |
@@ -46,22 +43,23 @@ clean clone of commit b4cbe8c in 9 minutes on fourteen cores. Later commits touc
 | bank routed setup / hold slack, all modes and corners | 0 | +7.0 ps / +3.6 ps | run 011, `signoff run` |
 | bank static IR drop | 0.5% | 0.30% | run 011, `signoff run` |
 | bank router violations, drc, lvs | 0 | 0, pass, pass | run 011 |
-| top placed setup WNS, SS | within 5% of 1 ns | -14.0 ps (TNS -48 ps) | run 015, `flow/report_timing.tcl` |
-| top global route overflow (CUGR), band 129.6 um | 0 | 172 with the tree | run 015 |
-| top detailed route violations | 0 | 3 after 12 passes (M6 against `u_bank0`'s edge in the channel) | run 015 |
-| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 511 to 569 / 58 ps | run 015, `flow/report_timing.tcl` on the tree |
-| top clock insertion / skew, FF | cap 100 ps skew | 298 to 349 / 51 ps | run 015 |
-| clock insertion / skew from `clk` over both levels, extracted, SS / FF | cap 590 / cap 100 ps | SS 490 to 627 / 136 ps (over both caps); FF 310 to 403 / 93 ps | run 015, `make clock-tree` |
-| top setup / hold after the tree, placement wires | 0 | -36.1 ps SS (TNS -1,454 ps) / +16.2 ps FF | run 015 |
-| top routed setup / hold, sign-off, func SS | 0 | -1,228.5 ps (952 endpoints) / -33.9 ps | run 015, `signoff run` |
-| top routed setup / hold, sign-off, func FF | 0 | -839.5 ps / -32.6 ps | run 015, `signoff run` |
-| flat timing of both levels, func SS / FF | 0 | setup -1,228.5 / -839.5 ps, hold -60.5 / -33.7 ps | run 015, `make flat-timing` |
-| top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; slack, electrical, ir and routing fail (structure and crossings passed once their entries were written) | run 015, `make signoff-tpf` |
-| top static IR drop | 2.5% | VSS 4.40%, VDD 3.17% | run 015, `signoff run` |
-| top power, func, workload at 1 GHz | - | 179.05 mW, four banks at 32.02 mW each included | run 015, `signoff run` |
-| top router violations, drc, lvs | 0 | 3, pass (217 of 1,085 windows), pass | run 015 |
-| SLVT share of cells | at most 35% | 19.3% top, 23.5% bank | run 015, `make design-checks` |
-| die area (goal `die_area_um2`) | 110,384 um2 from the plan's 54% bank utilisation | 302.8 x 344.9 um, 104,430 um2 | floorplan of runs 010 to 015 |
+| top placed setup WNS, SS | within 5% of 1 ns | -19.4 ps (TNS -68 ps) | run 016, `flow/report_timing.tcl` |
+| top global route overflow (CUGR), band 129.6 um | 0 | 260 with the tree and the hold repair on the global route | run 016 |
+| top detailed route violations | 0 | 0 after 8 passes (69 minutes, 14 threads) | run 016 |
+| top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 510.5 to 577.6 / 67.0 ps (platform clock wire model) | run 016, `flow/report_timing.tcl` on the tree |
+| top clock insertion / skew, FF | cap 100 ps skew | 304.1 to 397.6 / 93.4 ps | run 016 |
+| clock insertion / skew from `clk` over both levels, extracted, SS / FF | cap 590 / cap 100 ps | SS 415.8 to 563.0 / 147.1 ps (skew over the cap: the banks' flops at 445 to 483 ps lead the top's at 497 to 563 ps); FF 270.0 to 352.1 / 82.1 ps | run 016, `make clock-tree` |
+| top setup / hold after the tree, placement wires | 0 | -9.2 ps SS (TNS -159 ps) / -44.3 ps FF, then hold repaired on the global route | run 016 |
+| top routed setup / hold, sign-off, func and mbist, SS | 0 | -248.4 ps (207 endpoints, TNS -9.29 ns) / +29.3 ps | run 016, `signoff run` |
+| top routed setup / hold, sign-off, func and mbist, TT / FF | 0 | -78.9 / +19.8 ps; +5.2 / +7.6 ps | run 016, `signoff run` |
+| top routed setup / hold, sign-off, shift, SS / FF | 0 | +783.9 / -1.4 ps; +888.7 / -7.5 ps (`reg_rst_n`) | run 016, `signoff run` |
+| flat timing of both levels, func SS / FF, setup and hold | 0 | -393.0 / -1.2 ps; -78.8 / -1.2 ps (shift: +783.9 / -10.6 ps at SS) | run 016, `make flat-timing` |
+| top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; drc, clocks and levels fail, slack and electrical open, ir and routing passed under stale pending rows | run 016, `make signoff-tpf` |
+| top static IR drop | 2.5% | VSS 1.85%, VDD 1.49% | run 016, `signoff run` |
+| top power, func, workload at 1 GHz | - | 178.29 mW, four banks at 32.02 mW each included | run 016, `signoff run` |
+| top router violations, drc, lvs | 0 | 0, FAIL (56 M7.W.2 markers in 217 of 1,085 windows), pass | run 016 |
+| SLVT share of cells | at most 35% | 19.1% top, 23.5% bank | run 016, `make design-checks` |
+| die area (goal `die_area_um2`) | 110,384 um2 from the plan's 54% bank utilisation | 302.742 x 344.908 um, 104,418 um2 | floorplan of run 016 |
 
 ## Closed and open
 
@@ -74,7 +72,8 @@ Closed at this commit:
   from registered counts, fill bank from a decoded beat ID), `evt_ready` no longer follows the
   reset pin in scan, and the L2 beat data has no clock gate.
 - Testbench with reference model, twelve runs, all passing, every mutant of the draw caught, and
-  coverage in CI. The four-state reset simulation runs in Icarus (`make reset-xsim`) and rejects
+  coverage in CI. Every return of every run is held to the round-robin matcher's wait bound
+  (`doc/interface.rst`, Latency), and the bound fails on the RTL with the matcher's hold removed. The four-state reset simulation runs in Icarus (`make reset-xsim`) and rejects
   its two failing cases.
 - Both levels placed on their designed floorplans with scan chains and clock gates, placed timing
   within the target at both levels (bank run 003, top run 010).
@@ -90,64 +89,77 @@ Closed at this commit:
   detailed route from 95,807 violations after three passes (run 012) to 3 after twelve.
 - The input buffers of the south and west pins stand beside their pins (run 014).
 - The top's clock trunk of the plan, a wire up the plain channel to buffers in the band, with
-  its branches balanced on the built tree (`flow/tpf/clock_trunk.tcl`): 511 to 569 ps of
-  insertion at SS (mean 536, skew 58 ps) and 298 to 349 ps at FF (skew 51 ps) in run 015 on
-  placement wires, within both caps and the plan's 60 ps of skew (on the routed wires see Open), with the bank pins 245 ps ahead of the mean at SS
-  against the bank's own 252 ps.
-- The top routed, streamed to GDS with the bank's layout, and through its first full `signoff
-  run` in all three modes (run 015): lock, size, placement, design, equiv, rtl, bench, coverage,
-  mutants, gatesim, grid, macros, lvs, parasitics, corners, power, clocks, constrained,
-  exceptions and sdc pass; what fails is listed under Open and in `signoff/pending`.
-- The own checks on the routed design (run 015): scan map and shift simulation of all 25 chains
-  of both levels (`make scan-map scan-sim`, chains of 771 and 915 flops, 19,733 flops), the
-  four-state reset simulation on both final netlists (`make reset-xsim-netlist`), SLVT share,
-  utilisation and BIST signals (`make design-checks`), and flat timing of both levels in every
-  mode at SS and FF (`make flat-timing`, table in the record). Each has its failing case.
+  its branches balanced on the built tree (`flow/tpf/clock_trunk.tcl`), now on the platform's
+  clock wire resistance, which the extracted tree of run 015 showed to be the right one: 510.5 to
+  577.6 ps of insertion at SS (skew 67 ps) and 304 to 398 ps at FF (skew 93 ps) in run 016 on
+  placement wires, with the bank pins 241 ps ahead of the mean at SS.
+- The top routed clean (run 016): the nets between the band and the strip take the guides of a
+  global route of their own (`flow/tpf/strip_guides.tcl`), since CUGR routed with the band's nets
+  sent them around the banks (run 015's worst, pins 173 um apart, was 732 um long); hold is
+  repaired on the global route (`flow/tpf/grt_repair.tcl`); the detailed route ends with no
+  violation after 8 passes. Sign-off setup at SS went from -1,229 ps (952 endpoints) to -248 ps
+  (207), and hold in func and mbist from -34 ps to +7.6 ps.
+- `scan_en` and `test_mode` each drive a balanced buffer tree (`flow/tpf/test_controls.tcl`);
+  shift setup went from -2.2 ns to +784 ps at SS (run 016).
+- IR drop at the top: the M8/M9 mesh at the deck's largest width, 2 um straps every 6.25 um, and
+  the bump sources as the plan states them, every strap of a pad's net under the pad: VSS 1.85%,
+  VDD 1.49% against 2.5% (run 016).
+- The channels measure 11.968 um (run 016, `make check-routed` passes); `l2_arready` to the AR
+  address has +24.6 ps at SS on the routed top (run 016, sign-off extraction).
+- The own checks on the routed design (run 016): scan map and shift simulation of all 25 chains
+  of both levels (`make scan-map scan-sim`, 19,733 flops), the four-state reset simulation on both
+  final netlists (`make reset-xsim-netlist`), SLVT share, utilisation and BIST signals (`make
+  design-checks`), floorplan rules on both routed databases (`make check-routed`), flat timing of
+  both levels in every mode at SS and FF and the clock tree over both levels (`make flat-timing
+  clock-tree`, tables in the record). Each has its failing case.
+- Hand-off views through make (`make handoff`): GDS, netlist, abstract LEF, Liberty per corner
+  (one session a corner, timed on sign-off's extraction), SPEF per corner and SDC per mode of
+  each level, under `build/handoff/`.
+- RTL freeze, declared at commit 20edb1d. The last RTL change was a comment in the matcher; the
+  routed top's misses (run 016) are all of placement, routing and the power grid, and none calls
+  for an RTL change. From here an RTL change needs a reason from a report, a review or a failing
+  test, stated in its commit.
 
 Open:
-- Top timing after routing (run 015, sign-off, func SS): setup -1.23 ns with 952 of 17,669
-  endpoints missing. The crossbar's multiplexers in the band drive the return registers in the
-  strip over nets that came out of the router at up to 137 fF: the worst, with its pins 173 um
-  apart, is routed 732 um long, out to the die's east edge and down it on M7. The flow times
-  nothing after routing: the incremental repair after the global route is off, since
-  CUGR does not support it, and the ECO stage is not yet part of the flow. Hold misses by 34 ps
-  on the L2 read data inputs (238 endpoints at FF), and `scan_out[23]` by 302 ps. Flat timing
-  gives the same setup and a hold of -60.5 ps at SS across the levels. Shift mode at SS misses
-  setup by 2.19 ns (flat).
-- Electrical: 1,671 pins over the 320 ps slew limit at SS. `test_mode`, held by case analysis in
-  every mode, is never buffered by repair (3.7 ns at the clock gates' SE pins); the rest are the
-  long return nets, 39 of which are also over the capacitance limit.
-- IR drop at the top: VSS 4.40% and VDD 3.17% against 2.5%, worst inside `u_bank0` and
-  `u_bank3`, which take their supply from the top's M7 straps.
-- Routing: 3 M6 spacing faults of two nets against `u_bank0`'s edge in the south channel.
-- The channels measure 12.004 um once the banks sit on the tracks, over the plan's 12 um, so the
-  floorplan check on the routed top (`make check-routed`) fails.
-- `l2_arready` misses setup by 36 ps after the tree: with the north channel plain, the L2
-  handshake pins' input buffers stand about 100 um away in the band.
-- The clock tree on the routed wires misses both caps at SS (`make clock-tree`, run 015): 490 to
-  627 ps from `clk` to every flop and SRAM pin of both levels, 136 ps of skew; the top's own flops
-  alone spread from 533 to 627 ps, against 511 to 569 ps estimated on the M5 wire model. At FF it
-  passes (310 to 403 ps, 93 ps). The tree's mean insertion on placement wires is 536 ps against
-  the plan's 450 ps: the strip's branch is delayed by 238 ps of buffers, and the whole tree by
-  60 ps so that the bank pins can lead.
-- The cell count of the top (44,742 at synthesis) is over the specification's planned 36,000;
-  sign-off's size check allows 1.5 times the plan and passes, so its pending row is gone.
-- Under back-to-back fills the matcher lets a queued request wait longer than the
-  specification's bound; one matcher mutant outside the current draw (the hold one cycle longer on
-  a fill) survives the bench (`tb/KNOWN_ISSUES.md`).
+- Top setup after routing (run 016, sign-off): -248 ps at SS and -79 ps at TT in func and mbist
+  (207 and 23 endpoints). The strip nets are straight now; the worst path is the band part before
+  them, a bank's return bit fanned out along the band's bottom to the four port multiplexers
+  (five pins 154 um apart, routed at 76 fF, 0.56 ns of wire). It is one of the band nets that
+  CUGR still detours (915 on run 015's tree), and nothing is repaired after the detailed route.
+  `scan_out[21]` misses its output budget by 37 ps at SS. Shift hold misses by 1 to 8 ps on
+  `reg_rst_n` into its synchroniser, which the shift mode times as an ordinary input.
+- Electrical (run 016): 1,277 pins over the 320 ps slew limit at SS, 623 of them in the crossbar
+  and 182 on the fill bus, the same detoured band nets (up to 1.34 ns), and 22 over the
+  capacitance limit (the fill bus to the four banks, up to 125 fF).
+- DRC (run 016): 56 markers of M7.W.2, M7 wider than 640 nm: the M7 supply straps were widened
+  to 1.2 um for the IR drop. The flow now draws the same metal as two straps of 0.544 um every
+  5.4 um (commit 265a040), run through the floorplan stage only (grid, pins and bump sources);
+  the layout and figures of run 016 are from the 1.2 um straps.
+- Clock tree over both levels, extracted (run 016, `make clock-tree`): 563 ps of insertion at SS,
+  within the cap, but 147 ps of skew against 100: the banks' flops (445 to 483 ps) lead the top's
+  (497 to 563 ps), since the bank pins are led by run 011's 252 ps of bank insertion and the
+  extracted bank's own tree is shorter. At FF the tree passes (352 ps, 82 ps).
+- Flat timing over both levels (run 016): setup -393 ps at SS, worse than the top alone, on the
+  fill bus into a bank (a detoured 5-pin net of 125 fF, 968 ps of wire); hold -1.2 ps in func and
+  -10.6 ps in shift.
+- Clock slew at TT (run 016): one leaf net of the fill register's gated branch gathers 16 flops
+  along 150 um of the band (121.8 ps against 60 ps at three of them).
+- The cell count of the top (44,734 at synthesis) is over the specification's planned 36,000;
+  sign-off's size check allows 1.5 times the plan and passes.
+- One matcher mutant outside the current draw (the priority held one cycle longer on a fill of
+  bank 0) survives the bench; it holds only in cycles with a fill write, which the wait bound
+  allows for, so it can never exceed it (`tb/KNOWN_ISSUES.md`).
 - The bank's SRAM row sits against the vertical channel, not at the die's outer corners as the
   plan drew it, which keeps the 512-bit fill and return buses short to the crossbar. The bank's
   pins are on M3 alone, since a mirrored bank cannot have both M3 and M5 on the top's tracks.
 - The configuration registers load through enable muxes rather than clock gates.
 - The slot protocol models leave out the counter pipeline's hold register, the second AR entry,
   the update stage one cycle after the lookup and the victim chosen a cycle ahead.
-- The ECO stage (`scripts/eco.tcl`, `make eco-test`) repairs and legalises on a routed bank, but
-  its detailed route stopped at 76 violations and then ran out of memory, so it is not yet a stage
-  of the flow. On the routed top (run 015), with the flow's own global-route settings, it repairs
-  hold to +20 ps and setup from 758 to 54 failing endpoints, but not the worst path (-1,022 ps,
-  a 732 um detour), and its detailed route of 3,061 nets was stopped unfinished.
-- RTL freeze is not declared: the routed top's timing may yet call for RTL changes (the L2
-  handshake, the return path to the strip).
+- The ECO stage (`scripts/eco.tcl`, `make eco-test`) is not a stage of the flow: on run 015's
+  routed top it repaired hold and most setup endpoints, but its detailed route of 3,061 nets was
+  stopped unfinished. It has not been run on run 016.
+- Review finding S2 (the block balanced to the core spine's 540 ps) has no check of its own yet:
+  the flat timing counts the ports from the block's own mean arrival.
 
 ## Using it
 
@@ -162,7 +174,7 @@ and the own checks (flat timing, clock tree, scan map and shift, reset simulatio
 scan rules on the routed databases, SLVT share, utilisation and BIST signals). Other targets: `make
 tpf_bank-place` (and `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, the same for `tpf`),
 `make timing-tpf`, `make congestion-tpf`, `make reset-xsim-netlist` (the reset simulation on the
-gate-level netlists), `make model`, and `scripts/gds_image.py GDS PNG` (a picture of a routed
+gate-level netlists), `make handoff` (the hand-off views of both levels), `make model`, and `scripts/gds_image.py GDS PNG` (a picture of a routed
 GDS, M1 to M7, with a Python that has the `klayout` module). Each stage saves a database under `build/`
 and is redone only when the content of its inputs changes.
 
