@@ -25,7 +25,8 @@ hold in func and mbist and setup in shift now pass, and the IR drop is 1.85% aga
 at SS (-248 ps, 207 endpoints) and TT (-79 ps), slew and capacitance on band nets that the global
 router still detours, 56 DRC markers of M7's largest width (the widened M7 supply straps), and
 the clock slew of one leaf net at TT. Every miss is listed in `signoff/pending` with its cause.
-Each figure names the run or commit that made it (records in `runs/`).
+Each figure names the run or commit that made it (records in `runs/`). `make ci` passed on a
+clean clone of commit de9e069 in 9 minutes on fourteen cores; later commits touch only the README.
 
 | target | specification | measured | run |
 |---|---|---|---|
