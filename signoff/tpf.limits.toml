@@ -70,3 +70,9 @@ max = 8
 [[goal]]
 figure = "bench_fetch_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: the banks at the specification's 54% utilisation in
+# the floorplan as built (channels under 12 um, strip 16.2 um, band 129.6 um).
+[[goal]]
+figure = "die_area_um2"
+max = 110384

@@ -103,11 +103,4 @@ mode = "func"
 macro_mw.fakeram7_256x32 = 1.0
 
 # DIE OUTLINE
-# The outline that the plan's 54% utilisation in the banks and the measured
-# floorplan give. The routed bank holds 2,459.6 um2 of cells and 5,618 um2 of
-# SRAM in 13,920 um2 of core (58.0%, run 011). At 54% and the same shape it
-# is 150.71 x 103.20 um; with the measured 11.988 um channel, 16.2 um strip
-# and 129.6 um band the die is 313.41 x 352.20 um, 110,384 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 110384
+# The outline goal (die_area_um2) is stated once, in the locked limits.
