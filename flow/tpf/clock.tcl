@@ -6,8 +6,12 @@ estimate_parasitics -placement
 # BRANCH BALANCE
 # The trunk's branches are evened out on the built tree and the whole tree
 # delayed to 540 ps of mean insertion at SS, 50 ps inside the cap, with the
-# bank pins leading by the bank's own insertion of 252 ps (run 011).
-clock_trunk_balance 540 252
+# bank pins leading by 172 ps. On run 016's extraction the banks' flops sat
+# 230 ps after their clock pin (pin 232.8 ps, flops 445 to 483 ps at SS), and
+# the placement estimate had put the same pins 58 ps later than extraction
+# did, so the 252 ps of the bank's own view left its flops 67 ps ahead of the
+# top's (skew 147 ps over both levels).
+clock_trunk_balance 540 172
 estimate_parasitics -placement
 
 # COUNTER SRAM CLOCKS

@@ -127,7 +127,11 @@ proc clock_trunk_build {} {
   return $roots
 }
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# Clustered by the buffer's load alone, one leaf of the fill register's gated
+# branch gathered 16 flops along 150 um of the band (clock slew 121.8 ps at
+# TT in run 016), so the clusters are bounded in size and diameter.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 15 \
+  -sink_clustering_max_diameter 40 -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [clock_trunk_build]]]
 
 # BRANCH BALANCE

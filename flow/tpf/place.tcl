@@ -5,7 +5,16 @@ global_connect
 # (test_controls.tcl, before detailed placement). The global connect leaves
 # the parasitics stale (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
-repair_design
+
+# LONG NETS
+# The band's long nets come out of the global route longer than their
+# Steiner trees (run 016: 915 detoured, 5-pin fill and return nets up to 125 fF
+# and 1.34 ns of slew at sign-off). They are buffered here at the resizer's
+# shortest useful span (RSZ-0065 gives 151 um) and with a fifth of the slew
+# and load limits in hand. On run 016's tree this added 2,639 buffers on 1,785
+# nets, and setup on the global route went from -1,257 to -749 ps at SS, with
+# 981 slew and load misses in place of 1,368.
+repair_design -max_wire_length 150 -slew_margin 20 -cap_margin 20
 
 # PLACED TIMING
 # Setup is repaired once on placement parasitics, so that the placed figures

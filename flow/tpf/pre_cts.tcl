@@ -16,3 +16,4 @@ if {[info commands tpf_detailed_placement_stock] eq ""} {
 source $::env(PROJECT_DIR)/flow/tpf/clock_trunk.tcl
 
 source $::env(PROJECT_DIR)/scripts/scan_port_buffers.tcl
+source $::env(PROJECT_DIR)/flow/tpf/scan_outputs.tcl

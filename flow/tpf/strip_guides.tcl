@@ -13,43 +13,8 @@
 # left 444, but sent some strip nets round again. The route runs in a session
 # of its own, since it deletes every other net.
 set block [ord::get_db_block]
-set south [[$block findInst u_bank0] getBBox]
-set north [[$block findInst u_bank2] getBBox]
-set strip_top [$south yMin]
-set band_bottom [$south yMax]
-set band_top [$north yMin]
-
-proc strip_guides_side {y} {
-  upvar 1 strip_top strip_top band_bottom band_bottom band_top band_top
-  if {$y < $strip_top} {
-    return strip
-  }
-  if {$y > $band_bottom && $y < $band_top} {
-    return band
-  }
-  return other
-}
-
-set strip_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
-  set sides {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend sides [strip_guides_side $y]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lassign [$bterm getFirstPinLocation] found x y
-    if {$found} {
-      lappend sides [strip_guides_side $y]
-    }
-  }
-  if {"strip" in $sides && "band" in $sides} {
-    lappend strip_nets [$net getName]
-  }
-}
+source $::env(PROJECT_DIR)/flow/tpf/strip_nets.tcl
+set strip_nets [lmap net [tpf_strip_nets] {$net getName}]
 
 set work $::env(RESULTS_DIR)/strip_guides
 file mkdir $work
