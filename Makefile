@@ -164,7 +164,7 @@ signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(BUILD)/tpf_bank/views
 	signoff run $(SIGNOFF_ARGS) signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
 
 own_checks := flat-timing clock-tree scan-map scan-sim reset-xsim check-routed \
-  "design-checks BLOCK=tpf_bank" "design-checks BLOCK=tpf"
+  "design-checks BLOCK=tpf_bank" "design-checks BLOCK=tpf" test-mux ir-sum
 
 # The floorplan and scan rules of CI, held on the routed databases.
 check-routed: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf/final.odb

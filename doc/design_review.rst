@@ -170,7 +170,9 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
        slot requests already waiting.
      - ``crossings``, ``workload`` (sustained crossings and the fetch latency figure)
 
-The BIST path itself, with a fault injected in each of the 20 macros, is covered by ``bist``.
+The BIST path itself is covered by ``bist``, which injects a stuck cell into each of the 20 macros in
+turn and checks ``bist_fail`` and the macro number and row in BIST_STATUS. CI runs it on the RTL, and
+sign-off's gate simulation runs it on the synthesised and final netlists of the bank and the top.
 
 Findings during implementation
 ------------------------------

@@ -1566,7 +1566,11 @@ module tpf_tb;
     else begin
       if (!bist_fail)
         fail($sformatf("fault in macro %0d row %0d not found", expect_macro, expect_row));
-      reg_expect(REG_BIST_STATUS, 32'h3 | (32'(expect_macro) << 8) | (32'(expect_row) << 16));
+      reg_read(REG_BIST_STATUS, value);
+      $display("march at cycle %0d: bist_fail %0b, BIST_STATUS %08h reports macro %0d row %0d, expected %0d row %0d",
+               now(), bist_fail, value, value[12:8], value[23:16], expect_macro, expect_row);
+      if (value !== (32'h3 | (32'(expect_macro) << 8) | (32'(expect_row) << 16)))
+        fail($sformatf("BIST_STATUS %08h after a fault in macro %0d row %0d", value, expect_macro, expect_row));
     end
     step(20);
     if (!bist_done)
@@ -1588,8 +1592,13 @@ module tpf_tb;
     int treelet;
 
     march(-1, 0);
-    faults = '{'{0, 0, 0, 1}, '{5, 77, 100, 0}, '{15, 255, 127, 1}, '{16, 3, 0, 0}, '{19, 128, 31, 1},
-               '{10, 200, 64, 1}, '{18, 1, 17, 0}};
+
+    // one stuck cell in every macro in turn
+    faults = '{'{0, 0, 0, 1}, '{1, 255, 127, 0}, '{2, 31, 45, 1}, '{3, 128, 96, 0},
+               '{4, 1, 32, 1}, '{5, 77, 100, 0}, '{6, 254, 7, 1}, '{7, 10, 90, 0},
+               '{8, 64, 127, 1}, '{9, 143, 0, 0}, '{10, 200, 64, 1}, '{11, 99, 63, 0},
+               '{12, 40, 3, 1}, '{13, 170, 118, 0}, '{14, 2, 58, 1}, '{15, 255, 127, 1},
+               '{16, 3, 0, 0}, '{17, 250, 31, 1}, '{18, 1, 17, 0}, '{19, 128, 31, 1}};
     foreach (faults[i]) begin
       tpf_sram_fault::clear_faults();
       tpf_sram_fault::add_fault(faults[i].macro, faults[i].row, faults[i].bit_index, faults[i].value);
