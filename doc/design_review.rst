@@ -150,11 +150,16 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - The clock tree aims at its own 450 ps insertion while neighbours on the core spine sit at up
        to 590 ps. Port constraints counted from the block's own mean arrival hide the 140 ps
        mismatch.
-     - The block is balanced to the core spine's agreed insertion (540 ps at SS) within the cap. The
-       figure is an integration input in "Jota-TPF integration notes", and the flat-timing script checks
-       the port registers against that absolute arrival at both corners.
-     - not yet tested: the tree is built at 532 ps of mean insertion at SS (run 016), but the
-       flat timing still counts the ports from the block's own mean arrival
+     - The block is balanced to the core spine's agreed insertion on ``clk`` (540 ps at SS)
+       within the cap. The figure is an integration input in "Jota-TPF integration notes". The
+       clock-tree check holds the traversal and L2 port registers to its window, and the flat
+       timing counts their budgets from it, at both corners. ``reg_clk`` is not on the spine, so
+       the register port, like the test ports, keeps the SDC's budgets on the block's own mean
+       arrival.
+     - ``make clock-tree`` and ``make flat-timing``, failing cases ``clock-tree-port-fault`` and
+       ``flat-timing-port-fault``. Fails on run 016's sign-off extraction: the traversal and L2
+       port registers lie in the window (497 to 558 ps at SS, 303 to 327 ps at FF), and their
+       ports pass at FF but miss setup at SS (traversal -156.6 ps, L2 -129.8 ps)
    * - S3
      - serious
      - A request that misses without an immediate grant has no way to return its miss, since only a

@@ -36,9 +36,116 @@ Clocks
 * Skew inside the block is aimed at 60 ps, against the specification's 100 ps.
 * Port budgets (traversal 400 ps, L2 550 ps) are referred to the agreed insertion, not to the
   block's own mean arrival.
-* ``reg_clk`` is the register port clock at 200 MHz, asynchronous to ``clk``. Its port budget is
-  2.0 ns on ``reg_clk``.
+* ``reg_clk`` is the register port clock at 200 MHz, asynchronous to ``clk``. It is not on the
+  core spine and has no agreed insertion. Its port budget is 2.0 ns on ``reg_clk``, counted from
+  the block's own mean ``reg_clk`` arrival.
 * In scan shift both clocks run at 100 MHz from the same pins.
+
+Port checks
+~~~~~~~~~~~
+
+The sign-off SDC counts every port budget from the block's mean clock arrival at the top's own
+flops. The agreed insertion belongs to ``clk`` alone, and the traversal units and L2 sit on the
+spine, so two of our own checks hold the traversal ports (``tp*``) and the L2 link (``l2_*``) to
+it instead. The register port (``reg_*`` without ``reg_clk``) and the test ports (``scan_*``,
+``test_mode``, ``mbist_mode``, ``bist_*``) are reported as the SDC times them, since the test
+ports run on the tester's clock in shift. Both checks read the two levels flat, with their
+extracted parasitics, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - rule
+     - failing case
+   * - ``make clock-tree``
+     - The late clock arrival at the first register behind each traversal and L2 input and at
+       the last register ahead of each output lies inside the corner's window. The register
+       port's registers are reported with their ``reg_clk`` arrival.
+     - ``make clock-tree-port-fault``: one traversal input register's clock leaf gets 1,000 times
+       its wire resistance in a copy of the top's SS extraction.
+   * - ``make flat-timing``
+     - Each clock first gets the mean early and late arrival at the top's flops as its ideal
+       latency, which is where the SDC counts from, and the whole design is timed so in every
+       mode. Then ``clk`` alone moves to the agreed insertion, and the setup and hold slack of
+       the paths from and to the traversal and L2 ports must not be negative. Internal paths
+       keep the block's own tree.
+     - ``make flat-timing-port-fault``: the agreed insertion at FF moved 150 ps later.
+
+The figures and windows are the make variables ``AGREED_INSERTION_SS``, ``AGREED_WINDOW_SS``,
+``AGREED_INSERTION_FF`` and ``AGREED_WINDOW_FF``. The mean stands in for the SDC's reference
+flop, the top flop nearest it. On run 016's sign-off extraction that flop lies within 1.5 ps of
+the mean on ``clk`` and exactly at it on ``reg_clk``. The two checks give the following on the
+same extraction. Arrivals are late arrivals in ps, and slacks are in ps in ``func`` (``mbist``
+gives the same).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 20 20 15 6 6 6 6
+
+   * - ports
+     - registers
+     - arrival at SS, mean
+     - arrival at FF, mean
+     - counted from, SS / FF
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - traversal
+     - 2,369
+     - 497.3 to 558.1, 544.3
+     - 303.2 to 327.1, 319.7
+     - agreed, 540 / 290
+     - -156.6
+     - +28.5
+     - +34.4
+     - +32.7
+   * - L2
+     - 647
+     - 507.7 to 532.9, 515.9
+     - 309.9 to 325.1, 315.7
+     - agreed, 540 / 290
+     - -129.8
+     - +43.0
+     - +117.0
+     - +18.2
+   * - register
+     - 78
+     - 93.9 to 97.5, 95.3
+     - 51.9 to 55.5, 53.4
+     - ``reg_clk`` mean, 88.3 / 49.7
+     - +403.4
+     - +45.1
+     - +434.4
+     - +20.7
+   * - test
+     - none traced
+     - none
+     - none
+     - ``clk`` mean, 495.6 / 298.4
+     - -319.7
+     - +45.4
+     - -85.0
+     - +19.3
+
+The reference of the register and test ports averages early and late arrival, so it lies below
+the mean late arrival (88.3 against 95.3 ps on ``reg_clk`` at SS). The traversal and L2 registers
+lie in the window at both corners, and their ports pass at FF. At SS they fail setup, because
+the worst traversal and L2 inputs (``tp3_evt_valid`` and ``l2_rdata[115]``) are captured at
+about 450 ps of early arrival, against the launch at 540 ps.
+
+Outside the port check:
+
+* The register port passes in ``func`` and ``mbist``. In ``shift`` its hold misses on
+  ``reg_rst_n`` by 1.5 ps at SS and 7.5 ps at FF, as in sign-off's own shift timing.
+* The test ports miss setup at both corners on ``scan_in[6]``, which reaches a scan input in
+  ``u_bank1`` through one buffer of 506 ps at SS. The SDC times ``scan_in`` into the scan inputs
+  in ``func`` as well.
+
+In ``shift`` the traversal and L2 ports have more than 3.8 ns of setup slack, and hold is the same
+as in ``func``.
 
 Resets
 ------

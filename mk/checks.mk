@@ -19,6 +19,14 @@ CLOCK_SKEW_CAP ?= 100
 FLAT_TIMEOUT ?= 3600
 CHECK_THREADS ?= 4
 
+# The core spine's agreed insertion on clk and its window, per corner. The
+# traversal and L2 budgets count from it, and their registers must lie in
+# the window.
+AGREED_INSERTION_SS ?= 540
+AGREED_WINDOW_SS ?= 490 590
+AGREED_INSERTION_FF ?= 290
+AGREED_WINDOW_FF ?= 240 340
+
 # Development only: FLAT_ESTIMATE=1 stands placement estimates in for the
 # extracted parasitics, from each run's layout/final.odb, until the levels
 # are routed. The tables say so.
@@ -53,6 +61,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=tpf FLAT_BANK=tpf_bank \
 # The sessions run side by side on one thread each.
 flat_session = $(call flat_env,$(1),$(2)) FLAT_REPORT=$@ \
   CLOCK_INSERTION_CAP=$(CLOCK_INSERTION_CAP) CLOCK_SKEW_CAP=$(CLOCK_SKEW_CAP) \
+  AGREED_INSERTION=$(AGREED_INSERTION_$(2)) AGREED_WINDOW='$(AGREED_WINDOW_$(2))' \
   timeout $(FLAT_TIMEOUT) sta -no_splash -no_init -threads 1 -exit $(3) > $(@:.txt=.log) 2>&1 \
   || { grep -E '^(FAIL|Error)' $(@:.txt=.log) | tail -5; exit 1; }
 
@@ -142,6 +151,30 @@ clock-tree-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
 	grep -q '^FAIL sinks u_bank2 flops' $(fault_dir)/clock/SS.log
 	@echo "clock tree check rejects a bank without a clock"
 
+# The agreed insertion at FF moved 150 ps later: the traversal outputs then
+# miss hold against the spine's registers.
+flat-timing-port-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	mkdir -p $(fault_dir)
+	if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=FF \
+	    AGREED_INSERTION_FF=$$(( $(AGREED_INSERTION_FF) + 150 )) \
+	    FLAT_DIR=$(fault_dir)/flat_port FLAT_TABLE=$(fault_dir)/flat_port.txt > $(fault_dir)/flat_port.log 2>&1; then \
+	  echo "flat timing passed an agreed insertion 150 ps late"; exit 1; fi
+	awk '$$1 == "func" && $$2 == "FF" && $$3 == "traversal" && $$7 < 0 && $$8 == "FAIL" { found = 1 } END { exit !found }' \
+	  $(fault_dir)/flat_port.txt
+	@echo "flat timing rejects an agreed insertion 150 ps late"
+
+# A traversal input register's clock leaf gets 1,000 times its wire
+# resistance in a copy of the top's SS extraction.
+clock-tree-port-fault: $(if $(filter 1,$(FLAT_ESTIMATE)),flat-estimate)
+	mkdir -p $(fault_dir)/slow_parasitics
+	tests/cases/clock_slow_register $(TOP_NETLIST) $(TOP_PARASITICS)/SS.spef 'u_evt_in/evt_queue$$_SDFF_PP0_' \
+	  $(fault_dir)/slow_parasitics/SS.spef
+	if $(MAKE) --no-print-directory clock-tree FLAT_CORNERS=SS TOP_PARASITICS=$(fault_dir)/slow_parasitics \
+	    CLOCK_DIR=$(fault_dir)/clock_port CLOCK_TABLE=$(fault_dir)/clock_port.txt > $(fault_dir)/clock_port.log 2>&1; then \
+	  echo "clock tree check passed a port register with a slow clock"; exit 1; fi
+	grep -q '^FAIL port traversal SS ' $(fault_dir)/clock_port/SS.txt
+	@echo "clock tree check rejects a port register with a slow clock"
+
 # Every logic cell with an SLVT twin is swapped to it in a copy.
 design-checks-fault:
 	mkdir -p $(fault_dir)
@@ -152,4 +185,4 @@ design-checks-fault:
 	grep -q '^FAIL SLVT share' $(fault_dir)/slvt_$(BLOCK).check
 	@echo "design checks reject a copy swapped to SLVT"
 
-.PHONY: flat-timing-fault clock-tree-fault design-checks-fault
+.PHONY: flat-timing-fault clock-tree-fault flat-timing-port-fault clock-tree-port-fault design-checks-fault

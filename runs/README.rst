@@ -163,13 +163,22 @@ full sign-off, the result of its drc check.
      - 260 with the tree
      - 0 router violations, drc 56 (M7.W.2)
      - 302.742 x 344.908 um die, 104,418 um2
+   * - 017
+     - tpf
+     - global route; detailed route stopped in its first pass (session time)
+     - -13.0 ps (tree: -25.7 ps)
+     - -43.8 ps
+     - -34.4 ps after the tree, +20.0 ps repaired on the global route
+     - 546 with the tree
+     - not routed
+     - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
-``015-top-routed.rst``, ``016-top-straight-strip.rst``.
+``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011 and on

@@ -25,7 +25,7 @@ hold in func and mbist and setup in shift now pass, and the IR drop is 1.85% aga
 at SS (-248 ps, 207 endpoints) and TT (-79 ps), slew and capacitance on band nets that the global
 router still detours, 56 DRC markers of M7's largest width (the widened M7 supply straps), and
 the clock slew of one leaf net at TT. Every miss is listed in `signoff/pending` with its cause.
-Each figure names the run or commit that made it (records in `runs/`). `make ci` passed on a
+Run 017 (flow at 361718d: long nets buffered at placement, the bank pins led by 172 ps from run 016's extraction, bounded tree clusters, scan output buffers at their pins, the split M7 straps) reached the global route, placed at -13.0 ps, and was stopped in its detailed route; its figures are in `runs/017-top-long-nets.rst`, and the routed figures below are still run 016's. The ECO stage is not yet part of the flow. Each figure names the run or commit that made it (records in `runs/`). `make ci` passed on a
 clean clone of commit de9e069 in 9 minutes on fourteen cores; later commits touch only the README.
 
 | target | specification | measured | run |
@@ -54,7 +54,8 @@ clean clone of commit de9e069 in 9 minutes on fourteen cores; later commits touc
 | top routed setup / hold, sign-off, func and mbist, SS | 0 | -248.4 ps (207 endpoints, TNS -9.29 ns) / +29.3 ps | run 016, `signoff run` |
 | top routed setup / hold, sign-off, func and mbist, TT / FF | 0 | -78.9 / +19.8 ps; +5.2 / +7.6 ps | run 016, `signoff run` |
 | top routed setup / hold, sign-off, shift, SS / FF | 0 | +783.9 / -1.4 ps; +888.7 / -7.5 ps (`reg_rst_n`) | run 016, `signoff run` |
-| flat timing of both levels, func SS / FF, setup and hold | 0 | -393.0 / -1.2 ps; -78.8 / -1.2 ps (shift: +783.9 / -10.6 ps at SS) | run 016, `make flat-timing` |
+| flat timing of both levels, func SS / FF, setup and hold, port budgets as in the SDC | 0 | -393.0 / +15.9 ps; -85.0 / +3.6 ps (shift: +783.9 / -1.5 ps at SS) | run 016, `make flat-timing` |
+| traversal and L2 ports from the agreed insertion, func SS / FF, setup and hold | 0 | -156.6 / +28.5 ps; +34.4 / +18.2 ps | run 016, `make flat-timing` |
 | top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; drc, clocks and levels fail, slack and electrical open, ir and routing passed under stale pending rows | run 016, `make signoff-tpf` |
 | top static IR drop | 2.5% | VSS 1.85%, VDD 1.49% | run 016, `signoff run` |
 | top power, func, workload at 1 GHz | - | 178.29 mW, four banks at 32.02 mW each included | run 016, `signoff run` |
@@ -112,7 +113,8 @@ Closed at this commit:
   final netlists (`make reset-xsim-netlist`), SLVT share, utilisation and BIST signals (`make
   design-checks`), floorplan rules on both routed databases (`make check-routed`), flat timing of
   both levels in every mode at SS and FF and the clock tree over both levels (`make flat-timing
-  clock-tree`, tables in the record). Each has its failing case.
+  clock-tree`, tables in the record). Each has its failing case, and the agreed-insertion port
+  checks have two more (`make clock-tree-port-fault flat-timing-port-fault`).
 - Hand-off views through make (`make handoff`): GDS, netlist, abstract LEF, Liberty per corner
   (one session a corner, timed on sign-off's extraction), SPEF per corner and SDC per mode of
   each level, under `build/handoff/`.
@@ -141,8 +143,9 @@ Open:
   (497 to 563 ps), since the bank pins are led by run 011's 252 ps of bank insertion and the
   extracted bank's own tree is shorter. At FF the tree passes (352 ps, 82 ps).
 - Flat timing over both levels (run 016): setup -393 ps at SS, worse than the top alone, on the
-  fill bus into a bank (a detoured 5-pin net of 125 fF, 968 ps of wire); hold -1.2 ps in func and
-  -10.6 ps in shift.
+  fill bus into a bank (a detoured 5-pin net of 125 fF, 968 ps of wire); hold met in func and
+  -1.5 ps in shift (`reg_rst_n`). Counted from the agreed insertion, the traversal and L2 inputs
+  miss setup at SS by up to 157 ps.
 - Clock slew at TT (run 016): one leaf net of the fill register's gated branch gathers 16 flops
   along 150 um of the band (121.8 ps against 60 ps at three of them).
 - The cell count of the top (44,734 at synthesis) is over the specification's planned 36,000;
@@ -159,8 +162,10 @@ Open:
 - The ECO stage (`scripts/eco.tcl`, `make eco-test`) is not a stage of the flow: on run 015's
   routed top it repaired hold and most setup endpoints, but its detailed route of 3,061 nets was
   stopped unfinished. It has not been run on run 016.
-- Review finding S2 (the block balanced to the core spine's 540 ps) has no check of its own yet:
-  the flat timing counts the ports from the block's own mean arrival.
+- Review finding S2 (the block balanced to the core spine's 540 ps): `make clock-tree` and `make
+  flat-timing` hold the traversal and L2 ports to the agreed insertion on `clk`, and the register
+  and test ports keep the SDC's budgets on the block's own mean arrival. The traversal and L2
+  registers lie in the window, but their inputs miss setup at SS (run 016).
 
 ## Using it
 
