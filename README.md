@@ -117,7 +117,13 @@ Closed at this commit:
   checks have two more (`make clock-tree-port-fault flat-timing-port-fault`).
 - Hand-off views through make (`make handoff`): GDS, netlist, abstract LEF, Liberty per corner
   (one session a corner, timed on sign-off's extraction), SPEF per corner and SDC per mode of
-  each level, under `build/handoff/`.
+  each level, under `build/handoff/`, with each level's final database, the macro map of the 20
+  macros and the port budgets by interface, read back against the databases and the applied SDC
+  (`make handoff-maps`, failing case `make handoff-maps-fault`; passes on run 016's layout).
+- BIST test (`bist`) with a stuck cell in each of the 20 macros, the macro number and row checked
+  in BIST_STATUS; own checks of the test-mux depth at the SRAM pins (`make test-mux`) and the IR
+  drop summed over both levels (`make ir-sum`: VDD 1.71%, VSS 2.15% of 3%, run 016 and run 011),
+  each with its failing case.
 - RTL freeze, declared at commit 20edb1d. The last RTL change was a comment in the matcher; the
   routed top's misses (run 016) are all of placement, routing and the power grid, and none calls
   for an RTL change. From here an RTL change needs a reason from a report, a review or a failing
