@@ -107,65 +107,6 @@ $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/synth.v: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/hash/finish: | $(BUILD)/tpf_bank/final.odb
 
-# ECO STAGE
-# A level with ECO_<level> = 1 takes repair rounds on its routed database,
-# one session for each mode of ECO_MODES, each on the routed and extracted
-# result of the last. Its finish stage then reads the result in place of the
-# route's. The bank passes sign-off without it.
-ECO_tpf := 1
-ECO_tpf_bank := 0
-ECO_THREADS := 6
-# The implementation mode (flow) times func and mbist at once, since it
-# leaves mbist_mode free on the same clocks. Shift runs with test_mode high,
-# which the implementation mode never sees.
-ECO_MODES := flow shift
-ECO_REPORT_MODES := func mbist shift
-
-eco_session = $(call orfs,$(1),$(ECO_THREADS)) WORK_HOME=$(CURDIR)/$(2) FLOW_VARIANT=eco $(3) \
-  run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
-eco_results = $(2)/results/asap7/$(1)/eco
-eco_logs = $(2)/logs/asap7/$(1)/eco
-
-# Level, work folder, routed database, result and further settings of the
-# sessions. The sign-off modes are timed on the input and on the result, and
-# every figure is gathered in eco_figures.log.
-define eco_run
-rm -rf $(call eco_results,$(1),$(2)) $(call eco_logs,$(1),$(2))
-mkdir -p $(call eco_results,$(1),$(2))
-input=$(CURDIR)/$(3); spef=; \
-for mode in $(ECO_MODES); do \
-  $(call eco_session,$(1),$(2),$(5)) RUN_LOG_NAME_STEM=eco_$$mode ECO_MODE=$$mode ECO_IN=$$input ECO_SPEF_IN=$$spef \
-    ECO_OUT=$(CURDIR)/$(call eco_results,$(1),$(2))/eco_$$mode.odb > /dev/null; \
-  input=$(CURDIR)/$(call eco_results,$(1),$(2))/eco_$$mode.odb; \
-  spef=$(CURDIR)/$(call eco_results,$(1),$(2))/eco_$$mode.after.spef; \
-done; \
-cp $$input $(4)
-first=$(firstword $(ECO_MODES)); \
-for mode in $(ECO_REPORT_MODES); do \
-  $(call eco_session,$(1),$(2),$(5)) RUN_LOG_NAME_STEM=eco_before_$$mode ECO_REPORT=before ECO_MODE=$$mode ECO_OUT= \
-    ECO_IN=$(CURDIR)/$(3) ECO_SPEF_IN=$(CURDIR)/$(call eco_results,$(1),$(2))/eco_$$first.before.spef > /dev/null; \
-  $(call eco_session,$(1),$(2),$(5)) RUN_LOG_NAME_STEM=eco_after_$$mode ECO_REPORT=after ECO_MODE=$$mode ECO_OUT= \
-    ECO_IN=$(CURDIR)/$(4) ECO_SPEF_IN=$(CURDIR)/$(call eco_results,$(1),$(2))/eco_$(lastword $(ECO_MODES)).after.spef > /dev/null; \
-done
-cd $(call eco_logs,$(1),$(2)) && grep -h '^ECO' $(addsuffix .log,$(addprefix eco_,$(ECO_MODES)) \
-  $(foreach mode,$(ECO_REPORT_MODES),eco_before_$(mode) eco_after_$(mode))) > eco_figures.log
-cat $(call eco_logs,$(1),$(2))/eco_figures.log
-endef
-
-define eco_stage
-$(BUILD)/$(1)/hash/eco: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_MODES) $(ECO_REPORT_MODES))
-
-$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
-	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@)
-	cp $$@ $$(call results,$(1))/5_route.odb
-
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
-$(1)-eco: $(BUILD)/$(1)/eco.odb
-.PHONY: $(1)-eco
-endef
-$(foreach level,tpf_bank tpf,$(if $(filter 1,$(ECO_$(level))),$(eval $(call eco_stage,$(level)))))
-
 .PHONY: FORCE
 FORCE:
 

@@ -1,60 +1,4 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-
-# GUIDES
-# The touched nets are routed globally in a session of their own, with every
-# other net deleted, and their guides are handed back in a file with the
-# flags that a guide file does not keep. In the repair session, with the
-# other nets' wires in place, CUGR left nets without guides (GRT-0076), and
-# its -end_incremental stopped on a net that repair_design had buffered
-# (GRT-0265, a segment neither straight nor a via).
-if {[info exists ::env(ECO_GUIDE_NETS)]} {
-  read_db $::env(ECO_GUIDE_ODB)
-  set block [ord::get_db_block]
-  set keep [dict create]
-  set file [open $::env(ECO_GUIDE_NETS)]
-  foreach name [split [read -nonewline $file] \n] {
-    dict set keep $name 1
-  }
-  close $file
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
-    odb::dbNet_destroy $net
-  }
-
-  # The flow's layer settings, with the block's own for the global router
-  if {[env_var_exists_and_non_empty ROUTING_LAYER_ADJUSTMENT]} {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-  }
-  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-    source $::env(FASTROUTE_TCL)
-  } else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  }
-  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  set route_args {}
-  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-    set route_args $::env(GLOBAL_ROUTE_ARGS)
-  }
-  global_route {*}$route_args
-
-  set file [open $::env(ECO_GUIDE_FILE) w]
-  foreach net [$block getNets] {
-    if {![dict exists $keep [$net getName]]} continue
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set via [$guide getViaLayer]
-      puts $file [list [$net getName] [[$guide getLayer] getName] \
-        [expr {$via eq "NULL" ? "" : [$via getName]}] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-  }
-  close $file
-  exit
-}
-
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_IN)
@@ -77,22 +21,16 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # wire entries became 145,357), and the detailed router then reported 200,000
 # violations. The SPEF before the repair is therefore extracted by a second
 # session of this script, and the one after only once ECO_OUT is written.
-# A round that follows another reads the SPEF that the last one wrote.
-set spef_stem $::env(RESULTS_DIR)/eco_$::env(ECO_MODE)
+set spef_stem [file rootname $::env(ECO_OUT)]
 if {[info exists ::env(ECO_SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
   exit
 }
-if {[env_var_exists_and_non_empty ECO_SPEF_IN]} {
-  set spef_before $::env(ECO_SPEF_IN)
-} else {
-  set spef_before $spef_stem.before.spef
-  set ::env(ECO_SPEF) $spef_before
-  exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
-  unset ::env(ECO_SPEF)
-}
+set ::env(ECO_SPEF) $spef_stem.before.spef
+exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_SPEF)
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # It is read for each corner by name, since a single read_spef leaves the
@@ -106,49 +44,26 @@ proc read_parasitics {spef} {
   }
 }
 
-proc violators {corner check} {
-  set report [file join $::env(OBJECTS_DIR) eco_violators.rpt]
-  report_check_types -scenes $corner -$check -violators > $report
-  set file [open $report]
-  set count [regexp -all -line {\(VIOLATED\)$} [read $file]]
-  close $file
-  return $count
-}
-
-proc report_figures {label} {
+proc report_slack {stage} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     set setup [sta::format_time [sta::worst_slack_scene $scene max] 1]
     set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]
     set hold [sta::format_time [sta::worst_slack_scene $scene min] 1]
-    puts "ECO $label $corner setup wns $setup ps tns $total ps hold wns $hold ps\
-      slew [violators $corner max_slew] cap [violators $corner max_capacitance]"
+    puts "ECO $stage $corner setup wns $setup ps tns $total ps hold wns $hold ps"
   }
 }
 
 # CONSTRAINTS
-# One session times one mode of the SDC. OpenSTA 26Q2 has modes of its own
-# (read_sdc -mode, define_scene -mode), but in a session with two of them
-# the parasitics estimator aborts (an assertion in setLayerRC and in
-# estimate_parasitics), and read_sdc -mode func set the constraints of the
-# mode read last. The modes are therefore repaired in successive sessions,
-# each on the routed and extracted database of the last.
 # The port budgets pick their reference register from the clock arrivals, so
 # the SDC is read on extracted wires, and the SPEF once more after it because
 # a load set after the SPEF is timed wrongly until the SPEF is read again.
-read_parasitics $spef_before
+read_parasitics $spef_stem.before.spef
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 source $::env(TPF_SDC)
 set_propagated_clock [all_clocks]
-read_parasitics $spef_before
-
-# A session with no ECO_OUT only reports the mode.
-if {![env_var_exists_and_non_empty ECO_OUT]} {
-  report_figures "$::env(ECO_REPORT) $::env(ECO_MODE)"
-  exit
-}
-report_figures "round $::env(ECO_MODE) before"
+read_parasitics $spef_stem.before.spef
+report_slack before
 
 # A routed database carries its fill. Repair legalises the cells it adds,
 # and with the fill still in place that failed on the top (DPL-0036, 46
@@ -204,20 +119,35 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# CUGR, which the top needs to route over the banks on M7, reroutes
+# incrementally only after a full route in the same session. From a read
+# database its -end_incremental crashes (SIGSEGV in updateDbCongestion).
+# The block's own layer settings for the global router come first (the top's
+# M1 nearly closed and smaller reserves above M4): with the stock ones the
+# top's global route overflowed by 117,796, and the incremental route inside
+# repair stopped (GRT-0232). An overflow that the flow allowed is allowed
+# here as well.
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+set incremental {}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-use_cugr" in $::env(GLOBAL_ROUTE_ARGS)} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set incremental -use_cugr
+}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+  lappend incremental -allow_congestion
+}
+global_route {*}$incremental -start_incremental
+
 source $::env(PROJECT_DIR)/scripts/scan_port_buffers.tcl
 
-# Hold goes last, so that setup repair does not undo its buffers.
 set hold_margin 0
 if {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
 }
-set setup_margin 0
-if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
-  set setup_margin $::env(SETUP_SLACK_MARGIN)
-}
-repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -verbose
 
 # CHANGES
 set added {}
@@ -295,7 +225,7 @@ foreach inst $reshaped {
 }
 set touched {}
 foreach net [$block getNets] {
-  if {![signal_net $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![signal_net $net]} continue
   set name [$net getName]
   set hit [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
   if {!$hit} {
@@ -319,43 +249,11 @@ foreach net $touched {
 puts "ECO nets rerouted [llength $touched]"
 
 # ROUTING
-set guide_stem $spef_stem.guides
-set file [open $guide_stem.nets w]
-puts $file [join [lmap net $touched {$net getName}] \n]
-close $file
-if {[llength $touched]} {
-  write_db $guide_stem.odb
-  set ::env(ECO_GUIDE_ODB) $guide_stem.odb
-  set ::env(ECO_GUIDE_NETS) $guide_stem.nets
-  set ::env(ECO_GUIDE_FILE) $guide_stem.txt
-  exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] \
-    > $::env(LOG_DIR)/eco_$::env(ECO_MODE)_guides.log 2>@1
-  unset ::env(ECO_GUIDE_NETS)
-  file delete $guide_stem.odb
-}
-
-set tech [ord::get_db_tech]
-set guided [dict create]
-if {[llength $touched]} {
-  set file [open $guide_stem.txt]
-  while {[gets $file line] >= 0} {
-    lassign $line name layer via x0 y0 x1 y1 congested jumper on_term
-    set net [$block findNet $name]
-    if {![dict exists $guided $name]} {
-      $net clearGuides
-      dict set guided $name 1
-    }
-    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $on_term
-  }
-  close $file
-}
-set unguided [expr {[llength $touched] - [dict size $guided]}]
-if {$unguided} {
-  error "eco: $unguided touched nets got no guide, see $::env(LOG_DIR)/eco_$::env(ECO_MODE)_guides.log"
+global_route {*}$incremental -end_incremental
+if {[env_var_exists_and_non_empty ECO_POST_GLOBAL_ROUTE_TCL]} {
+  source $::env(ECO_POST_GLOBAL_ROUTE_TCL)
+} elseif {[env_var_exists_and_non_empty POST_GLOBAL_ROUTE_TCL]} {
+  source $::env(POST_GLOBAL_ROUTE_TCL)
 }
 
 # The detailed router routes every net that has guides, over the wires it
@@ -409,16 +307,13 @@ global_connect
 
 # RESULT
 write_db $::env(ECO_OUT)
-set spef_after $spef_stem.after.spef
 if {[llength $touched]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_after
-  read_parasitics $spef_after
-} else {
-  file copy -force $spef_before $spef_after
+  write_spef $spef_stem.after.spef
+  read_parasitics $spef_stem.after.spef
 }
-report_figures "round $::env(ECO_MODE) after"
+report_slack after
 
 if {$violations > 0} {
   error "eco: detailed_route left $violations violations, see $drc_report"
