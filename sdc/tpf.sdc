@@ -130,6 +130,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$register -min 0 [get_ports scan_en] -add_delay
 }
 
+# With scan_en held low, a scan input reaches only SI pins that their flops do
+# not select, here and in the banks, whose views check scan_in against clk
+# whatever scan_en is. Shift times these paths at its own period. make
+# scan-entry proves the structure on both final netlists.
+if {$mode in {func mbist}} {
+  set_false_path -from [get_ports scan_in*]
+}
+
 # The flow times the test controls at the functional clock only so that hold
 # on the shift paths is repaired. Shift gives them half of the test cycle, so
 # here they keep the whole cycle rather than the test pins' budget.
