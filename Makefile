@@ -107,6 +107,78 @@ $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/synth.v: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/hash/finish: | $(BUILD)/tpf_bank/final.odb
 
+# ECO STAGE
+# A level with ECO_<level> = 1 takes repair rounds on its routed and
+# extracted database, one session for each mode of ECO_MODES, each on the
+# result of the last. The nets that the rounds change are then routed in one
+# session, and the finish stage reads its result in place of the route's.
+# The bank passes sign-off without it.
+ECO_tpf := 1
+ECO_tpf_bank := 0
+ECO_THREADS := 14
+ECO_REPORT_THREADS := 4
+# Setup is repaired in func and mbist, which hold scan_en low, rather than in
+# the implementation mode, which times at 1 GHz the scan paths that only
+# shift runs, at 10 ns. Hold is repaired in every mode.
+ECO_MODES := func mbist shift
+ECO_SETUP_MODES := func mbist
+
+eco_session = $(call orfs,$(1),$(2)) WORK_HOME=$(CURDIR)/$(3) FLOW_VARIANT=eco $(4) \
+  ECO_SETUP_MODES='$(ECO_SETUP_MODES)' run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
+eco_results = $(2)/results/asap7/$(1)/eco
+eco_logs = $(2)/logs/asap7/$(1)/eco
+
+# Level, work folder, routed database, result and further settings of the
+# sessions. Every mode is timed on the input, beside the repair rounds, and
+# on the result, and every figure is gathered in eco_figures.log.
+define eco_run
+rm -rf $(call eco_results,$(1),$(2)) $(call eco_logs,$(1),$(2))
+mkdir -p $(call eco_results,$(1),$(2))
+results=$(CURDIR)/$(call eco_results,$(1),$(2)); \
+$(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_extract_before ECO_STEP=extract \
+  ECO_IN=$(CURDIR)/$(3) ECO_SPEF=$$results/before.spef > /dev/null; \
+pids=; \
+for mode in $(ECO_MODES); do \
+  $(call eco_session,$(1),$(ECO_REPORT_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_before_$$mode ECO_STEP=report ECO_REPORT=before \
+    ECO_MODE=$$mode ECO_IN=$(CURDIR)/$(3) ECO_SPEF_IN=$$results/before.spef > /dev/null & pids="$$pids $$!"; \
+done; \
+input=$(CURDIR)/$(3); \
+for mode in $(ECO_MODES); do \
+  $(call eco_session,$(1),$(ECO_REPORT_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_$$mode ECO_STEP=repair ECO_MODE=$$mode \
+    ECO_IN=$$input ECO_SPEF_IN=$$results/before.spef ECO_OUT=$$results/$$mode.odb > /dev/null; \
+  input=$$results/$$mode.odb; \
+done; \
+for pid in $$pids; do wait $$pid; done; \
+$(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_route ECO_STEP=route \
+  ECO_IN=$$input ECO_OUT=$$results/routed.odb > /dev/null; \
+$(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_extract_after ECO_STEP=extract \
+  ECO_IN=$$results/routed.odb ECO_SPEF=$$results/after.spef > /dev/null; \
+pids=; \
+for mode in $(ECO_MODES); do \
+  $(call eco_session,$(1),$(ECO_REPORT_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_after_$$mode ECO_STEP=report ECO_REPORT=after \
+    ECO_MODE=$$mode ECO_IN=$$results/routed.odb ECO_SPEF_IN=$$results/after.spef > /dev/null & pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid; done; \
+cp $$results/routed.odb $(4)
+cd $(call eco_logs,$(1),$(2)) && grep -h '^ECO' $(foreach mode,$(ECO_MODES),eco_before_$(mode).log) \
+  $(foreach mode,$(ECO_MODES),eco_$(mode).log) eco_route.log $(foreach mode,$(ECO_MODES),eco_after_$(mode).log) > eco_figures.log
+cat $(call eco_logs,$(1),$(2))/eco_figures.log
+endef
+
+define eco_stage
+$(BUILD)/$(1)/hash/eco: FORCE
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
+	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@,ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt)
+	cp $$@ $$(call results,$(1))/5_route.odb
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+.PHONY: $(1)-eco
+endef
+$(foreach level,tpf_bank tpf,$(if $(filter 1,$(ECO_$(level))),$(eval $(call eco_stage,$(level)))))
+
 .PHONY: FORCE
 FORCE:
 
@@ -164,7 +236,7 @@ signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(BUILD)/tpf_bank/views
 	signoff run $(SIGNOFF_ARGS) signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
 
 own_checks := flat-timing clock-tree scan-map scan-sim reset-xsim check-routed \
-  "design-checks BLOCK=tpf_bank" "design-checks BLOCK=tpf" test-mux ir-sum
+  "design-checks BLOCK=tpf_bank" "design-checks BLOCK=tpf" test-mux ir-sum scan-entry scan-entry-fault handoff-maps-fault
 
 # The floorplan and scan rules of CI, held on the routed databases.
 check-routed: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf/final.odb
@@ -173,7 +245,7 @@ check-routed: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf/final.odb
 
 signoff:
 	failed=""; \
-	for step in signoff-tpf_bank tpf_bank-views signoff-tpf handoff $(own_checks); do \
+	for step in signoff-tpf_bank tpf_bank-views signoff-tpf handoff layout-picture $(own_checks); do \
 	  $(MAKE) $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

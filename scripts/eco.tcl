@@ -1,4 +1,90 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# One script, five kinds of session (ECO_STEP): extract, report, repair,
+# guides and route. The Makefile chains them.
+set step $::env(ECO_STEP)
+if {$step ni {extract report repair guides route}} {
+  error "eco: unknown step $step"
+}
+
+proc flow_layers {} {
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
+
+proc signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
+proc routable {net} {
+  return [expr {[signal_net $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+
+proc write_guides {block names path} {
+  set file [open $path w]
+  foreach name $names {
+    foreach guide [[$block findNet $name] getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      puts $file [list $name [[$guide getLayer] getName] \
+        [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+  }
+  close $file
+}
+
+# GUIDES
+# A global route of every net, of which only the unrouted nets' guides are
+# kept. The global router skips a net that has wires and does not count
+# them, so run 016's 2,413 repaired nets, routed as if alone, took the
+# shortest way through regions that the old wires already filled, and the
+# detailed router's first pass left 47,531 violations after 47 minutes.
+# Every wire is therefore taken off in this session, which writes only the
+# guides. CUGR places a net's ends on the detailed router's access points,
+# and the cells that the repair adds or moves have none until pin_access
+# runs again (GRT-0076 on a net from a bank pin to a new hold buffer).
+if {$step eq "guides"} {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  set file [open $::env(ECO_GUIDE_NETS)]
+  set names [split [read -nonewline $file] \n]
+  close $file
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[signal_net $net] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  if {[env_var_exists_and_non_empty ROUTING_LAYER_ADJUSTMENT]} {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  }
+  flow_layers
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  set route_args {}
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    set route_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route {*}$route_args
+  if {[env_var_exists_and_non_empty ECO_POST_GLOBAL_ROUTE_TCL]} {
+    source $::env(ECO_POST_GLOBAL_ROUTE_TCL)
+  }
+  write_guides $block $names $::env(ECO_GUIDE_FILE)
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_IN)
@@ -7,36 +93,173 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   error "eco: no design in $::env(ECO_IN)"
 }
 source $::env(LAYER_PARASITICS_FILE)
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
+flow_layers
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# PARASITICS
+# EXTRACTION
 # Extraction rewrites the routed wires in the database (the bank's 775,745
 # wire entries became 145,357), and the detailed router then reported 200,000
-# violations. The SPEF before the repair is therefore extracted by a second
-# session of this script, and the one after only once ECO_OUT is written.
-set spef_stem [file rootname $::env(ECO_OUT)]
-if {[info exists ::env(ECO_SPEF)]} {
+# violations, so it runs in a session of its own that writes nothing else.
+# The kit's technology LEF gives the cuts no resistance, so extraction took
+# every via as a short. On run 016 that timing gave -161 ps of setup at SS in
+# func where sign-off, whose extraction sets the cut resistances, gave
+# -248 ps. The cuts take the platform's via resistances (in kilo-ohms).
+if {$step eq "extract"} {
+  set file [open $::env(SET_RC_TCL)]
+  set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $file]]
+  close $file
+  if {![llength $cuts]} {
+    error "eco: no via resistance in $::env(SET_RC_TCL)"
+  }
+  foreach {line layer kilo_ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilo_ohms * 1000.0}]
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)
   exit
 }
-set ::env(ECO_SPEF) $spef_stem.before.spef
-exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
-unset ::env(ECO_SPEF)
 
+# ROUTE
+# Every net without wires is routed: the nets that the repair rounds created
+# or changed, whose wires they took off.
+if {$step eq "route"} {
+  # The nets of the route's own remaining violations (run 017 stopped at
+  # its twelfth pass with some) are routed again with them.
+  set redone 0
+  if {[env_var_exists_and_non_empty ECO_ROUTE_DRC]} {
+    set file [open $::env(ECO_ROUTE_DRC)]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} {
+        error "eco: no net [string range $name 4 end] of $::env(ECO_ROUTE_DRC)"
+      }
+      if {[routable $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr redone
+      }
+    }
+  }
+  puts "ECO nets of the route's violations $redone"
+
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL"} {
+      lappend unrouted $net
+    }
+  }
+  set names [lmap net $unrouted {$net getName}]
+  puts "ECO nets rerouted [llength $unrouted]"
+  set stem [file rootname $::env(ECO_OUT)]
+  set violations 0
+  if {[llength $unrouted]} {
+    set file [open $stem.nets w]
+    puts $file [join $names \n]
+    close $file
+    set ::env(ECO_GUIDE_NETS) $stem.nets
+    set ::env(ECO_GUIDE_FILE) $stem.guides
+    set ::env(ECO_STEP) guides
+    exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] \
+      > $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_guides.log 2>@1
+
+    set tech [ord::get_db_tech]
+    set guided [dict create]
+    set file [open $stem.guides]
+    while {[gets $file line] >= 0} {
+      lassign $line name layer via x0 y0 x1 y1 congested jumper on_term
+      set net [$block findNet $name]
+      if {![dict exists $guided $name]} {
+        $net clearGuides
+        dict set guided $name 1
+      }
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $on_term
+    }
+    close $file
+    set unguided [expr {[llength $unrouted] - [dict size $guided]}]
+    if {$unguided} {
+      error "eco: $unguided unrouted nets got no guide"
+    }
+
+    # The detailed router routes every net that has guides, over the wires
+    # it already has, which shorted the old wires by the hundred thousand.
+    # The routed nets' guides are taken off while it runs and put back after.
+    set held_guides {}
+    foreach net [$block getNets] {
+      if {[dict exists $guided [$net getName]]} continue
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+          [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      }
+      if {[llength $guides]} {
+        lappend held_guides $net $guides
+        $net clearGuides
+      }
+    }
+
+    set route_args [list -output_drc $stem.drc.rpt -verbose 1]
+    foreach {name flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
+      if {[env_var_exists_and_non_empty $name]} {
+        lappend route_args $flag $::env($name)
+      }
+    }
+    detailed_route {*}$route_args
+    set violations [drt::detailed_route_num_drvs]
+
+    foreach {net guides} $held_guides {
+      foreach guide $guides {
+        lassign $guide layer via_layer box congested jumper on_term
+        set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $restored setIsJumper $jumper
+        $restored setIsConnectedToTerm $on_term
+      }
+    }
+  }
+  puts "ECO router violations $violations"
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(ECO_OUT)
+  if {$violations > 0} {
+    error "eco: detailed_route left $violations violations, see $stem.drc.rpt"
+  }
+  exit
+}
+
+# PARASITICS
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # It is read for each corner by name, since a single read_spef leaves the
 # fast corner's hold a few ps off. Placement estimates lie beneath it, so
-# that nets which the repair creates are timed with a wire rather than with
-# none (EST-0027).
+# that a net without wires (new, or changed by an earlier round) is timed
+# with a wire rather than with none (EST-0027). Such nets are dropped from
+# the SPEF first, since its figures belong to their old pins.
+set spef $::env(ECO_SPEF_IN)
+if {$step eq "repair"} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    set stem [file rootname $::env(ECO_OUT)]
+    set file [open $stem.unrouted w]
+    puts $file [join $unrouted \n]
+    close $file
+    exec python3 $::env(PROJECT_DIR)/scripts/spef_drop.py $spef $stem.unrouted $stem.input.spef
+    set spef $stem.input.spef
+  }
+}
+
 proc read_parasitics {spef} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -44,31 +267,52 @@ proc read_parasitics {spef} {
   }
 }
 
-proc report_slack {stage} {
+proc violators {corner check} {
+  set report [file join $::env(OBJECTS_DIR) $::env(RUN_LOG_NAME_STEM)_${corner}_$check.rpt]
+  report_check_types -scenes $corner -$check -violators > $report
+  set file [open $report]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $file]]
+  close $file
+  return $count
+}
+
+proc report_figures {label} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     set setup [sta::format_time [sta::worst_slack_scene $scene max] 1]
     set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]
     set hold [sta::format_time [sta::worst_slack_scene $scene min] 1]
-    puts "ECO $stage $corner setup wns $setup ps tns $total ps hold wns $hold ps"
+    puts "ECO $label $corner setup wns $setup ps tns $total ps hold wns $hold ps\
+      slew [violators $corner max_slew] cap [violators $corner max_capacitance]"
   }
 }
 
 # CONSTRAINTS
+# One session times one mode of the SDC. OpenSTA 26Q2 has modes of its own
+# (read_sdc -mode, define_scene -mode), but in a session with two of them
+# the parasitics estimator aborts (an assertion in setLayerRC and in
+# estimate_parasitics), and read_sdc -mode func set the constraints of the
+# mode read last. The modes are therefore repaired in successive sessions.
 # The port budgets pick their reference register from the clock arrivals, so
 # the SDC is read on extracted wires, and the SPEF once more after it because
 # a load set after the SPEF is timed wrongly until the SPEF is read again.
-read_parasitics $spef_stem.before.spef
+read_parasitics $spef
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 source $::env(TPF_SDC)
 set_propagated_clock [all_clocks]
-read_parasitics $spef_stem.before.spef
-report_slack before
+read_parasitics $spef
+
+if {$step eq "report"} {
+  report_figures "$::env(ECO_REPORT) $::env(ECO_MODE)"
+  exit
+}
+report_figures "round $::env(ECO_MODE) before"
 
 # A routed database carries its fill. Repair legalises the cells it adds,
 # and with the fill still in place that failed on the top (DPL-0036, 46
-# filler cells out of reach, run 015's trial), so the fill goes first and is
-# put back after the route.
+# filler cells out of reach, run 015's trial), so the fill goes first and
+# the route session puts it back.
 remove_fillers
 
 # SNAPSHOT
@@ -103,10 +347,6 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc signal_net {net} {
-  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-}
-
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_key $inst]
@@ -119,35 +359,27 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# CUGR, which the top needs to route over the banks on M7, reroutes
-# incrementally only after a full route in the same session. From a read
-# database its -end_incremental crashes (SIGSEGV in updateDbCongestion).
-# The block's own layer settings for the global router come first (the top's
-# M1 nearly closed and smaller reserves above M4): with the stock ones the
-# top's global route overflowed by 117,796, and the incremental route inside
-# repair stopped (GRT-0232). An overflow that the flow allowed is allowed
-# here as well.
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-set incremental {}
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-use_cugr" in $::env(GLOBAL_ROUTE_ARGS)} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  set incremental -use_cugr
-}
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && "-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
-  lappend incremental -allow_congestion
-}
-global_route {*}$incremental -start_incremental
-
 source $::env(PROJECT_DIR)/scripts/scan_port_buffers.tcl
 
+# The repair runs on one thread. At six, two runs from the same input
+# resized 518 and 519 cells, and on one thread two runs gave the same cells.
+# Hold goes last, so that setup repair does not undo its buffers.
 set hold_margin 0
 if {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
 }
+set setup_margin 0
+if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+set_thread_count 1
+repair_design -verbose
+if {$::env(ECO_MODE) in $::env(ECO_SETUP_MODES)} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
-repair_timing -setup -verbose
+set_thread_count $::env(NUM_CORES)
+report_figures "round $::env(ECO_MODE) repaired"
 
 # CHANGES
 set added {}
@@ -181,8 +413,7 @@ puts "ECO cells added [llength $added] resized [llength $resized] (outline or pi
 # LEGALISATION
 # Only new cells and cells whose outline changed may move. The rest are
 # locked for the placer and released after it.
-set changed [expr {[llength $added] + [llength $reshaped] + $removed > 0}]
-if {$changed} {
+if {[llength $added] + [llength $reshaped] + $removed > 0} {
   set movable [dict create]
   foreach inst [concat $added $reshaped] {
     dict set movable [$inst getName] 1
@@ -205,8 +436,9 @@ if {$changed} {
 }
 
 # TOUCHED NETS
-# A net is rerouted when it is new, its pins changed, or one of its cells
-# moved or took a master of another shape.
+# A net loses its wires when it is new, its pins changed, or one of its
+# cells moved or took a master of another shape. The route session routes
+# it after the last round.
 set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -214,18 +446,16 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
     continue
   }
-  set before [dict get $cells_before $name]
-  set now [cell_key $inst]
-  if {[lrange $before 1 end] ne [lrange $now 1 end]} {
+  if {[lrange [dict get $cells_before $name] 1 end] ne [lrange [cell_key $inst] 1 end]} {
     dict set moved $name 1
   }
 }
 foreach inst $reshaped {
   dict set moved [$inst getName] 1
 }
-set touched {}
+set touched 0
 foreach net [$block getNets] {
-  if {![signal_net $net]} continue
+  if {![routable $net]} continue
   set name [$net getName]
   set hit [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
   if {!$hit} {
@@ -237,84 +467,12 @@ foreach net [$block getNets] {
     }
   }
   if {$hit} {
-    lappend touched $net
-  }
-}
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO nets rerouted [llength $touched]"
-
-# ROUTING
-global_route {*}$incremental -end_incremental
-if {[env_var_exists_and_non_empty ECO_POST_GLOBAL_ROUTE_TCL]} {
-  source $::env(ECO_POST_GLOBAL_ROUTE_TCL)
-} elseif {[env_var_exists_and_non_empty POST_GLOBAL_ROUTE_TCL]} {
-  source $::env(POST_GLOBAL_ROUTE_TCL)
-}
-
-# The detailed router routes every net that has guides, over the wires it
-# already has, which shorted the old wires by the hundred thousand. Only the
-# touched nets keep their guides while it runs. The others are taken off and
-# put back after it, for the global router of a later round.
-set touched_names [dict create]
-foreach net $touched {
-  dict set touched_names [$net getName] 1
-}
-set held_guides {}
-foreach net [$block getNets] {
-  if {[dict exists $touched_names [$net getName]]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  if {[llength $guides]} {
-    lappend held_guides $net $guides
-    $net clearGuides
-  }
-}
-
-set violations 0
-if {[llength $touched]} {
-  set drc_report $spef_stem.drc.rpt
-  set route_args [list -output_drc $drc_report -verbose 1]
-  foreach {name flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
-    if {[env_var_exists_and_non_empty $name]} {
-      lappend route_args $flag $::env($name)
+    incr touched
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
-  detailed_route {*}$route_args
-  set violations [drt::detailed_route_num_drvs]
 }
-puts "ECO router violations $violations"
-
-foreach {net guides} $held_guides {
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested jumper on_term
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $on_term
-  }
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# RESULT
+puts "ECO nets touched $touched"
 write_db $::env(ECO_OUT)
-if {[llength $touched]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_stem.after.spef
-  read_parasitics $spef_stem.after.spef
-}
-report_slack after
-
-if {$violations > 0} {
-  error "eco: detailed_route left $violations violations, see $drc_report"
-}
