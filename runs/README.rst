@@ -165,12 +165,12 @@ full sign-off, the result of its drc check.
      - 302.742 x 344.908 um die, 104,418 um2
    * - 017
      - tpf
-     - global route; detailed route stopped in its first pass (session time)
-     - -13.0 ps (tree: -25.7 ps)
-     - -43.8 ps
-     - -34.4 ps after the tree, +20.0 ps repaired on the global route
+     - detailed route (12 passes); no finish or sign-off
+     - -13.0 ps (tree: -25.7 ps; routed, ECO stage's extraction: -1,023.2 ps)
+     - -43.8 ps (routed: -42.4 ns)
+     - -34.4 ps after the tree, +20.0 ps repaired on the global route (routed, FF: -6.5 ps)
      - 546 with the tree
-     - not routed
+     - 16 router violations
      - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
