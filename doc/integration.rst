@@ -141,8 +141,8 @@ Outside the port check:
 * The register port passes in ``func`` and ``mbist``. In ``shift`` its hold misses on
   ``reg_rst_n`` by 1.5 ps at SS and 7.5 ps at FF, as in sign-off's own shift timing.
 * On run 016 the test ports missed setup at both corners on ``scan_in[6]``, which reaches a scan
-  input in ``u_bank1`` through one buffer of 506 ps at SS. The SDC has since declared the paths
-  from the scan inputs false in ``func`` and ``mbist`` (commit adb4843): with ``scan_en`` low they
+  input in ``u_bank1`` through one buffer of 506 ps at SS. The SDC has since declared setup
+  from the scan inputs false in ``func`` and ``mbist``, keeping their hold check: with ``scan_en`` low they
   reach only SI pins that their flops do not select, here and in the banks, which ``make
   scan-entry`` proves on both final netlists. In ``shift`` they are timed as before.
 

@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_map import BUFFER, INVERTER, Design, ScanError  # noqa: E402
 
-# The SDC of the top declares the scan_in ports a false path in modes func and
+# The SDC of the top declares setup from the scan_in ports false in modes func and
 # mbist. This check is the proof for it: with scan_en at 0, no register or
 # output of either level can see a scan_in port.
 

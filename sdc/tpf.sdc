@@ -132,10 +132,11 @@ if {$mode eq "shift"} {
 
 # With scan_en held low, a scan input reaches only SI pins that their flops do
 # not select, here and in the banks, whose views check scan_in against clk
-# whatever scan_en is. Shift times these paths at its own period. make
-# scan-entry proves the structure on both final netlists.
+# whatever scan_en is. Shift times these paths at its own period, and hold
+# stays timed here as for any clocked port. make scan-entry proves the
+# structure on both final netlists.
 if {$mode in {func mbist}} {
-  set_false_path -from [get_ports scan_in*]
+  set_false_path -setup -from [get_ports scan_in*]
 }
 
 # The flow times the test controls at the functional clock only so that hold
