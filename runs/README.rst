@@ -172,13 +172,23 @@ full sign-off, the result of its drc check.
      - 546 with the tree
      - 16 router violations
      - 302.742 x 344.908 um die
+   * - 018
+     - tpf
+     - ECO stage on run 017's routed top: repair rounds done, detailed route stopped in pass 3 (DRT-1231)
+     - routed input -1,023.2 ps (ECO extraction); after the rounds -54.0 ps (estimates)
+     - -42.4 ns; after the rounds -54.0 ps
+     - FF -6.5 ps; after the rounds +20.0 ps
+     - 655 (global route of every net)
+     - 2,812 violations left in pass 3
+     - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
-``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``.
+``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
+``018-top-eco.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011 and on
