@@ -93,6 +93,16 @@ congestion lies on M6 in the strip's west end. With no reserve on M7 run 017's r
 The other change that reaches the strip is the placement buffering of long nets: the
 band-to-strip nets now end on buffers spread along the strip (``wire37416`` at 109.9, 14.9 um
 drives ``tp_ret_data`` flops further along it), which adds wiring along the strip's 16 um
-height. That it causes the detours is likely but not yet tested. The next run keeps the strip's
+height. Counting the strip nets by what they reach in the strip supports it:
+
+=========================================  ===========  ===========
+strip nets, by their cells in the strip    run 016      run 017
+=========================================  ===========  ===========
+ending on a buffer                         695 (3)      1,178 (122)
+ending on other cells or ports             1,711 (5)    1,234 (40)
+=========================================  ===========  ===========
+
+(detoured nets in brackets). That the buffers cause the detours is likely but not yet tested by
+a run without them. The next run keeps the strip's
 own nets out of the long-net buffering, or places their buffers beside the strip registers, and
 is judged by this detour count at global route.
