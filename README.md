@@ -25,7 +25,7 @@ clock skew over both levels), and run 017, which carries the fixes for those cla
 with a worse strip than run 016 (below). Every miss is listed in `signoff/pending` with its
 cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
 flow. `make ci` passed on a clean clone of commit fc279f2 in 11 minutes on fourteen cores; the
-commit after it touches only this README.
+later commits touch only this README and a run record.
 
 ## Results
 
