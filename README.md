@@ -24,7 +24,7 @@ and load on the band's detoured nets, 56 M7.W.2 markers, one clock leaf's slew a
 clock skew over both levels), and run 017, which carries the fixes for those classes, routed
 with a worse strip than run 016 (below). Every miss is listed in `signoff/pending` with its
 cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
-flow. `make ci` passed on a clean clone of commit fc279f2 in 11 minutes on fourteen cores; the
+flow. `make ci` passed on a clean clone of commit fc279f2 in 11 minutes on fourteen cores;
 later commits touch only this README and a run record.
 
 ## Results
