@@ -97,7 +97,7 @@ $(eval $(call stages,tpf_bank))
 # views rewritten from a later bank stage leave the top's stages standing.
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
 floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl flow/tpf/channels.tcl flow/tpf/channels_cut.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
-place_inputs_tpf := flow/tpf/test_controls.tcl flow/tpf/scan.tcl flow/tpf/channels.tcl flow/tpf/channels_evict.tcl
+place_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/test_controls.tcl flow/tpf/scan.tcl flow/tpf/channels.tcl flow/tpf/channels_evict.tcl
 cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/scan_outputs.tcl flow/tpf/clock_trunk.tcl flow/tpf/channels.tcl
 route_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl flow/tpf/post_grt.tcl flow/tpf/grt_repair.tcl flow/tpf/strip_guides.tcl flow/tpf/strip_route.tcl flow/tpf/channels.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
