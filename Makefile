@@ -122,6 +122,10 @@ ECO_REPORT_THREADS := 4
 # shift runs, at 10 ns. Hold is repaired in every mode.
 ECO_MODES := func mbist shift
 ECO_SETUP_MODES := func mbist
+# The route of the result: every net again (1) or only the changed ones (0),
+# and its passes (the route stage stops at 12).
+ECO_ROUTE_ALL := 1
+ECO_ROUTE_END_ITERATION := 20
 
 eco_session = $(call orfs,$(1),$(2)) WORK_HOME=$(CURDIR)/$(3) FLOW_VARIANT=eco $(4) \
   ECO_SETUP_MODES='$(ECO_SETUP_MODES)' run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
@@ -150,7 +154,7 @@ for mode in $(ECO_MODES); do \
 done; \
 for pid in $$pids; do wait $$pid; done; \
 $(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_route ECO_STEP=route \
-  ECO_IN=$$input ECO_OUT=$$results/routed.odb > /dev/null; \
+  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_IN=$$input ECO_OUT=$$results/routed.odb > /dev/null; \
 $(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_extract_after ECO_STEP=extract \
   ECO_IN=$$results/routed.odb ECO_SPEF=$$results/after.spef > /dev/null; \
 pids=; \
@@ -167,7 +171,7 @@ endef
 
 define eco_stage
 $(BUILD)/$(1)/hash/eco: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES))
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
 	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@,ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt)

@@ -146,6 +146,24 @@ if {$step eq "route"} {
   }
   puts "ECO nets of the route's violations $redone"
 
+  # With ECO_ROUTE_ALL every net is routed again, on the guides of one global
+  # route of all nets. On run 017's top the route of the changed nets alone
+  # stopped 60% into its third pass (2,812 violations left, 55 minutes in)
+  # with DRT-1231, a pin of an unchanged net without access point: the router
+  # tore up a net next to the changes and found no way back into its pin. Its
+  # passes cost as much as those of a full route (23 and 20 minutes, 37 GB),
+  # since the router loads the whole top either way.
+  if {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[routable $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO nets of the full route $cleared"
+  }
+
   set unrouted {}
   foreach net [$block getNets] {
     if {[routable $net] && [$net getWire] eq "NULL"} {
@@ -205,8 +223,12 @@ if {$step eq "route"} {
       }
     }
 
+    # The flow's own settings of the detailed route (detail_route.tcl).
     set route_args [list -output_drc $stem.drc.rpt -verbose 1]
-    foreach {name flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed} {
+    foreach {name flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter OR_SEED -or_seed
+      OR_K -or_k dbProcessNode -db_process_node VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+      VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DISABLE_VIA_GEN -disable_via_gen
+      REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
       if {[env_var_exists_and_non_empty $name]} {
         lappend route_args $flag $::env($name)
       }
@@ -228,9 +250,11 @@ if {$step eq "route"} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+  # A result with violations is kept, as the route stage keeps its own:
+  # sign-off's DRC reports what is left, and the run record lists it.
   write_db $::env(ECO_OUT)
   if {$violations > 0} {
-    error "eco: detailed_route left $violations violations, see $stem.drc.rpt"
+    puts "ECO warning: detailed_route left $violations violations, see $stem.drc.rpt"
   }
   exit
 }
