@@ -101,7 +101,7 @@ place_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/test_controls.tcl flow/tpf/
 cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/scan_outputs.tcl flow/tpf/clock_trunk.tcl flow/tpf/channels.tcl
 route_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl flow/tpf/post_grt.tcl flow/tpf/grt_repair.tcl flow/tpf/strip_guides.tcl flow/tpf/strip_route.tcl flow/tpf/channels.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
-finish_inputs_tpf := flow/tpf/final_report.tcl $(BUILD)/tpf_bank/final.gds
+finish_inputs_tpf := flow/tpf/final_report.tcl scripts/cut_resistance.tcl $(BUILD)/tpf_bank/final.gds
 $(eval $(call stages,tpf))
 $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/synth.v: | $(BUILD)/tpf_bank/views/tpf_bank.lef
@@ -171,7 +171,7 @@ endef
 
 define eco_stage
 $(BUILD)/$(1)/hash/eco: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION))
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
 	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@,ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt)

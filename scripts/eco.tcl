@@ -102,20 +102,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # Extraction rewrites the routed wires in the database (the bank's 775,745
 # wire entries became 145,357), and the detailed router then reported 200,000
 # violations, so it runs in a session of its own that writes nothing else.
-# The kit's technology LEF gives the cuts no resistance, so extraction took
-# every via as a short. On run 016 that timing gave -161 ps of setup at SS in
-# func where sign-off, whose extraction sets the cut resistances, gave
-# -248 ps. The cuts take the platform's via resistances (in kilo-ohms).
+# The cuts take the platform's via resistances first (cut_resistance.tcl).
 if {$step eq "extract"} {
-  set file [open $::env(SET_RC_TCL)]
-  set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $file]]
-  close $file
-  if {![llength $cuts]} {
-    error "eco: no via resistance in $::env(SET_RC_TCL)"
-  }
-  foreach {line layer kilo_ohms} $cuts {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilo_ohms * 1000.0}]
-  }
+  source $::env(PROJECT_DIR)/scripts/cut_resistance.tcl
+  tpf_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)

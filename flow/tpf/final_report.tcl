@@ -2,6 +2,11 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# The cuts take the platform's via resistances, as in sign-off's extraction
+# and the ECO stage's (the flow's final report had taken them as shorts).
+source $::env(PROJECT_DIR)/scripts/cut_resistance.tcl
+puts "final report: [tpf_cut_resistances] cut layers take the platform's resistance"
+
 # NET NAMES FOR THE NETLIST
 # The database lets a net share its name with an instance, but Verilog does
 # not: the clock trunk's buffers and their output nets carry the same names
