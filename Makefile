@@ -126,6 +126,10 @@ ECO_SETUP_MODES := func mbist
 # and its passes (the route stage stops at 12).
 ECO_ROUTE_ALL := 1
 ECO_ROUTE_END_ITERATION := 20
+# Setup is repaired with this much in hand, since the route of every net
+# moves slack both ways: on the bank, a full route after the rounds took
+# setup from +7.3 to -2.6 ps and hold from +3.6 to -0.0 ps.
+ECO_SETUP_MARGIN := 15
 
 eco_session = $(call orfs,$(1),$(2)) WORK_HOME=$(CURDIR)/$(3) FLOW_VARIANT=eco $(4) \
   ECO_SETUP_MODES='$(ECO_SETUP_MODES)' run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
@@ -148,7 +152,7 @@ for mode in $(ECO_MODES); do \
 done; \
 input=$(CURDIR)/$(3); \
 for mode in $(ECO_MODES); do \
-  $(call eco_session,$(1),$(ECO_REPORT_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_$$mode ECO_STEP=repair ECO_MODE=$$mode \
+  $(call eco_session,$(1),$(ECO_REPORT_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_$$mode ECO_STEP=repair ECO_MODE=$$mode SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
     ECO_IN=$$input ECO_SPEF_IN=$$results/before.spef ECO_OUT=$$results/$$mode.odb > /dev/null; \
   input=$$results/$$mode.odb; \
 done; \
@@ -171,7 +175,7 @@ endef
 
 define eco_stage
 $(BUILD)/$(1)/hash/eco: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION))
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
 	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@,ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt)
