@@ -251,9 +251,17 @@ check-routed: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf/final.odb
 	scripts/check_floorplan tpf_bank $(BUILD)/tpf_bank/final.odb
 	scripts/check_floorplan_top $(BUILD)/tpf/final.odb
 
+# The bank's sign-off runs beside the top's flow, which reads only the bank's
+# views, so that a run from a clean checkout fits in a working day.
 signoff:
 	failed=""; \
-	for step in signoff-tpf_bank tpf_bank-views signoff-tpf handoff layout-picture $(own_checks); do \
+	mkdir -p $(BUILD)/signoff; \
+	$(MAKE) tpf_bank-final tpf_bank-views || failed="$$failed [tpf_bank-final]"; \
+	$(MAKE) signoff-tpf_bank > $(BUILD)/signoff/tpf_bank.make.log 2>&1 & bank=$$!; \
+	$(MAKE) tpf-final || failed="$$failed [tpf-final]"; \
+	wait $$bank || failed="$$failed [signoff-tpf_bank]"; \
+	cat $(BUILD)/signoff/tpf_bank.make.log; \
+	for step in signoff-tpf handoff layout-picture $(own_checks); do \
 	  $(MAKE) $$step || failed="$$failed [$$step]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
