@@ -55,6 +55,17 @@ from = ["rst_n", "l2_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in test_mode the reset synchronisers pass the pin straight through, so scan controls the reset"
 
+# In func and mbist the scan inputs carry a setup false path (the SDC, with
+# its proof make scan-entry), which makes them asynchronous inputs here. The
+# tester holds them outside shift, and each reaches the banks' scan_in pins,
+# whose chains sit behind scan_en at 0 in these modes.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data, held by the tester outside shift; in func and mbist the banks' scan_in pins reach only scan flops' SI behind scan_en at 0"
+
 # The register port's handshake between reg_clk and clk (tpf_regport_reg,
 # tpf_regfile): request and acknowledge each pass a two-flop synchroniser,
 # and the fields they qualify are held still while they are up.
