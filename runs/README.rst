@@ -181,6 +181,24 @@ full sign-off, the result of its drc check.
      - 655 (global route of every net)
      - 2,812 violations left in pass 3
      - 302.742 x 344.908 um die
+   * - 019
+     - tpf
+     - GDS; sign-off without the ECO stage: crossings failed (entry added), slack, electrical and clocks open, drc not recorded
+     - -36.3 ps (tree: -26.1 ps; routed, ECO extraction: -776.8 ps)
+     - -171.9 ps (tree: -392 ps; routed: -10.3 ns)
+     - -26.1 ps after the tree, +20 ps repaired on the global route (routed, FF: -0.0 ps)
+     - 367 with the tree
+     - 0 router violations after 9 passes
+     - 302.742 x 344.908 um die
+   * - 020
+     - tpf
+     - ECO stage on run 019, every net routed again: rounds done, route ended by a machine replacement
+     - routed input -776.8 ps; after the func round -52.4 ps (estimates)
+     - -10.3 ns; after the func round -76.1 ps
+     - FF -0.0 ps; after the func round +20.0 ps
+     - not measured
+     - not reached
+     - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -188,7 +206,7 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
-``018-top-eco.rst``.
+``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011 and on
