@@ -199,6 +199,24 @@ full sign-off, the result of its drc check.
      - not measured
      - not reached
      - 302.742 x 344.908 um die
+   * - 021
+     - tpf_bank, tpf
+     - clean-checkout ``make signoff`` at 1d29f76: bank SIGNOFF PASS; top routed, then signed off before its ECO stage (slack and electrical open, several checks not reported)
+     - bank +7.0 ps; top -36.3 ps placed (tree: -26.1 ps; routed, sign-off: -866 ps)
+     - top -171.9 ps placed (routed: -10.75 ns)
+     - bank +3.6 ps; top shift -17.6 ps at SS
+     - 367 with the tree
+     - bank 2 (non-default spacing), drc passed; top 0 after 9 passes, drc not reported
+     - 302.742 x 344.908 um die
+   * - 022
+     - tpf_bank
+     - GDS, full sign-off with the clock pin's neighbouring tracks kept free: SIGNOFF FAIL (electrical), not adopted
+     - +7.3 ps
+     - 0
+     - +3.1 ps
+     - 0
+     - 0 router violations, drc passed
+     - 14,474 um2 die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -206,8 +224,9 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``009-top-band-130.rst``, ``010-top-crossbar-above-ports.rst``, ``011-bank-signoff-pass.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
-``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``.
+``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
+``022-bank-clock-pin-clearance.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
-``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011 and on
+``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011, run 021 and on
 this machine and after run 016; the top's from run 016).
