@@ -56,9 +56,10 @@ Sign-off of the routed top, before the ECO stage
 reported before the session's end:
 
 - passed: size, placement, design, structure, equiv, bench, crossings (with the scan inputs'
-  new entry), coverage, grid, parasitics, gatesim, corners, macros, mutants, power, lvs;
+  new entry), coverage, grid, parasitics, gatesim, corners, macros, mutants, power, lvs, ir
+  (VDD 0.58% and VSS 0.72% in the tool's log, against 2.5%), rtl;
 - open: slack (41 of 54 items) and electrical (1 of 19);
-- not reported: clocks, ir, drc, routing, sdc, exceptions, constrained, levels. They were still
+- not reported: clocks, drc, routing, sdc, exceptions, constrained, levels. They were still
   running when the session had to land, so this run gives no drc result for the M7 strap split.
 
 .. code-block:: text

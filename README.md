@@ -62,6 +62,7 @@ stage named.
 | top slew / load misses, SS, before the ECO stage | 0 | 1,120 / 1 | run 021, `signoff run` |
 | top shift hold, SS, before the ECO stage | 0 | -17.6 ps (`l2_rst_n` into its synchroniser) | run 021, `signoff run` |
 | top detailed route violations | 0 | 0 after 9 passes (2 hours, 14 threads, 39.7 GB) | run 021 |
+| top static IR drop, VDD / VSS, split M7 straps | 2.5% | 0.58% / 0.72% (IR check passed) | run 021, `signoff run` |
 | top routed setup / hold, sign-off, func and mbist, SS | 0 | -248.4 ps (207 endpoints, TNS -9.29 ns) / +29.3 ps | run 016, `signoff run` |
 | top routed setup / hold, sign-off, func and mbist, TT / FF | 0 | -78.9 / +19.8 ps; +5.2 / +7.6 ps | run 016, `signoff run` |
 | top routed setup / hold, sign-off, shift, SS / FF | 0 | +783.9 / -1.4 ps; +888.7 / -7.5 ps (`reg_rst_n`) | run 016, `signoff run` |
@@ -130,7 +131,8 @@ Open (the top, issue classes of `signoff/pending`):
   the two spacing markers), the top to its detailed route about 3 h 20 min, and the ECO stage
   and the finish and sign-off of the top come on top of that.
 - **DRC** (run 016: 56 markers of M7.W.2 from 1.2 um M7 straps). Runs 019 and 021 route the M7 strap split of 265a040 (two 0.544 um straps
-  every 5.4 um); run 021's drc and IR drop had not reported when this README was written.
+  every 5.4 um). Run 021's IR check passed with the split (tool log: VDD 0.58%, VSS 0.72%,
+  against 2.5%), and its drc had not reported when the session ended.
 - **Clocks.** Run 016: skew over both levels 147 ps at SS against 100 ps, and 121.8 ps of
   clock slew at TT on the fill register's leaf. Runs 017 on lead the bank pins by 172 ps and
   bound the tree's clusters to 15 sinks and 40 um; run 021's clocks check had not reported
