@@ -99,7 +99,7 @@ tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.s
 floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl flow/tpf/channels.tcl flow/tpf/channels_cut.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
 place_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/test_controls.tcl flow/tpf/scan.tcl flow/tpf/channels.tcl flow/tpf/channels_evict.tcl
 cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/scan_outputs.tcl flow/tpf/clock_trunk.tcl flow/tpf/channels.tcl
-route_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl flow/tpf/post_grt.tcl flow/tpf/grt_repair.tcl flow/tpf/strip_guides.tcl flow/tpf/strip_route.tcl flow/tpf/channels.tcl
+route_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/strip_straight.tcl flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl flow/tpf/post_grt.tcl flow/tpf/grt_repair.tcl flow/tpf/strip_guides.tcl flow/tpf/strip_route.tcl flow/tpf/channels.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
 finish_inputs_tpf := flow/tpf/final_report.tcl scripts/cut_resistance.tcl $(BUILD)/tpf_bank/final.gds
 $(eval $(call stages,tpf))

@@ -57,4 +57,6 @@ if {$missing} {
 }
 file delete $work/input.odb
 puts "strip guides: [dict size $replaced] strip nets take the guides of their own route"
+source $::env(PROJECT_DIR)/flow/tpf/strip_straight.tcl
+puts "strip guides: [tpf_straighten_strip_nets $block $strip_nets] detoured two-pin strip nets take a straight guide"
 source $::env(PROJECT_DIR)/flow/tpf/grt_layers_restore.tcl
