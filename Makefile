@@ -101,6 +101,7 @@ place_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/test_controls.tcl flow/tpf/
 cts_inputs_tpf := scripts/sram_clock.tcl scripts/scan_port_buffers.tcl flow/tpf/scan_outputs.tcl flow/tpf/clock_trunk.tcl flow/tpf/channels.tcl
 route_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/strip_straight.tcl flow/tpf/grt_layers.tcl flow/tpf/grt_layers_restore.tcl flow/tpf/post_grt.tcl flow/tpf/grt_repair.tcl flow/tpf/strip_guides.tcl flow/tpf/strip_route.tcl flow/tpf/channels.tcl
 cts_inputs_tpf_bank := scripts/scan_port_buffers.tcl
+route_inputs_tpf_bank := flow/tpf_bank/route.tcl
 finish_inputs_tpf := flow/tpf/final_report.tcl scripts/cut_resistance.tcl $(BUILD)/tpf_bank/final.gds
 $(eval $(call stages,tpf))
 $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef

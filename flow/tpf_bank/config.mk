@@ -57,6 +57,7 @@ export TPF_SDC = $(PROJECT_DIR)/sdc/tpf_bank.sdc
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # FINISH
 # The kit's SRAMs are abstracts with no layout of their own.
