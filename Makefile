@@ -230,6 +230,14 @@ congestion-tpf: $(BUILD)/tpf/$(CONGESTION_STAGE).odb
 	scripts/congestion_layers.py $(BUILD)/tpf/congestion
 .PHONY: congestion-tpf
 
+# DETOURS
+# Nets of the top whose global route is far longer than their pins' span
+# (scripts/detours.tcl), on the route stage's global route by default.
+DETOUR_ODB ?= $(call results,tpf)/5_1_grt.odb
+detours-tpf:
+	PROJECT_DIR=$(CURDIR) TPF_ODB=$(abspath $(DETOUR_ODB)) openroad -no_splash -exit scripts/detours.tcl | grep -v '^\[INFO'
+.PHONY: detours-tpf
+
 # SIGN-OFF
 # Both levels to GDS, a full sign-off run of each, the bank first, then the
 # project's own checks on the routed design. Every step runs, and the target

@@ -21,7 +21,8 @@ top's ECO stage of run 023.
 figure                        run 021            run 024
 ============================  =================  ==========================
 router violations             2 after 64 passes  0 after 7 passes
-                              (3,535 ... 2)      (3,535, 486, 326, 5, 1, 1, 0)
+                              (3,568, 494, 277,  (3,535, 486, 326, 5,
+                              10, 6, 6, 2 ...)   1, 1, 0)
 route stage time, 4 threads   68.6 min           34.6 min (beside the top's route)
 setup / hold slack, sign-off  +7.0 / +3.6 ps     +4.6 / +1.8 ps
 static IR drop, VDD / VSS     0.23% / 0.30%      0.23% / 0.30%

@@ -217,6 +217,24 @@ full sign-off, the result of its drc check.
      - 0
      - 0 router violations, drc passed
      - 14,474 um2 die
+   * - 024
+     - tpf_bank
+     - route, GDS and full sign-off from run 021's tree, with the clock port net off the tree's non-default rule: SIGNOFF PASS, adopted
+     - +4.6 ps
+     - 0
+     - +1.8 ps
+     - 0
+     - 0 router violations after 7 passes, drc passed
+     - 14,474 um2 die
+   * - 025
+     - tpf
+     - global route of run 021's tree with straight guides for the detoured strip nets (no detailed route)
+     - not timed
+     - not timed
+     - 4 hold buffers on the global route
+     - 367
+     - not routed; 727 nets detoured, none of them strip nets (run 021: 750 and 23)
+     - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -225,8 +243,8 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
-``022-bank-clock-pin-clearance.rst``.
+``022-bank-clock-pin-clearance.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
-``signoff run CONFIG --record`` (the bank's from run 008, rewritten unchanged by run 011, run 021 and on
-this machine and after run 016; the top's from run 016).
+``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the
+top's from run 016).

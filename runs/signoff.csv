@@ -20,15 +20,15 @@ tpf_bank,bench_bytes_per_cycle,256
 tpf_bank,bench_cycles,3860
 tpf_bank,bench_fetch_latency_cycles,5
 tpf_bank,bench_node_latency_cycles,6
-tpf_bank,cell_area_um2,2459.62
+tpf_bank,cell_area_um2,2471.28
 tpf_bank,core_area_um2,13919.8
 tpf_bank,die_area_um2,14473.9
 tpf_bank,excepted_endpoints,0
 tpf_bank,exceptions,3
-tpf_bank,hold_slack_ns,0.0036
+tpf_bank,hold_slack_ns,0.001814
 tpf_bank,period_ns,1
-tpf_bank,power_mw,32.0191
-tpf_bank,setup_slack_ns,0.007043
+tpf_bank,power_mw,32.0426
+tpf_bank,setup_slack_ns,0.004624
 tpf_bank,synth_cells,14658
 tpf_bank,timed_endpoints,24903
-tpf_bank,wire_length_um,139878
+tpf_bank,wire_length_um,140217
