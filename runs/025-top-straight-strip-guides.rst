@@ -1,5 +1,5 @@
-Top global route with straight guides for the detoured strip nets
-=================================================================
+Top global route with straight guides for the detoured strip nets, and the band's long nets routed alone
+========================================================================================================
 
 Run 021's global route left 23 of the 2,412 strip nets on detours, although they take the guides
 of a global route of their own (``strip_guides.tcl``): CUGR's first pass of that route overflowed
@@ -46,3 +46,33 @@ Run 025 stopped at the global route: its detailed route (about two hours and 40 
 beside run 023's. The 727 nets left are the band's, the worst the fill bus from both south banks'
 pins to one buffer (``net39306``) and the crossbar's bank-return nets along the band's south edge
 (``u_reqpath/u_xbar/net35895``, 417 um for 146 um).
+
+The band's long nets, routed alone
+----------------------------------
+
+The band's detours come from routing its long nets among the short ones. Of the 4,794 nets over
+80 um of span on run 025's global route (strip nets aside), 495 were detoured; the same nets
+routed alone by CUGR on that database (every other net deleted, the flow's layer settings) left
+8. So the band has room for its long nets, and it is the short nets, most of its use, that push
+them round: better that the short nets give way a little than that the fill bus runs three
+times its length.
+
+Change (``TPF_LONG_ALONE_UM = 80`` in the top's configuration): after the strip nets,
+``strip_guides.tcl`` routes the band's nets over 80 um of span alone in a session of their own
+(``strip_route.tcl``, as the strip nets) and gives them its guides; the detailed router works out
+their crossings with the short nets, as it does for the strip nets. The ECO stage's route takes
+the same step. On run 025's global-routed database (``strip_guides.tcl`` sourced again, 2
+threads, then ``make detours-tpf``):
+
+==================================  ========================  ==========================
+figure                              run 025                   with the long nets alone
+==================================  ========================  ==========================
+nets detoured                       727 of 71,206             240 of 71,206
+strip nets detoured                 0                         0
+worst net                           net39306 (fill bus),      u_reqpath/u_xbar/net31585,
+                                    502 um for 148 um         200 um for 67 um, 46 pins
+==================================  ========================  ==========================
+
+Not yet run: a detailed route on these guides. Guides of separate routes can share gcells beyond
+their capacity, which the detailed router must clear, so its passes and time are the next full
+run's first figures to read.

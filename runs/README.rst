@@ -228,12 +228,12 @@ full sign-off, the result of its drc check.
      - 14,474 um2 die
    * - 025
      - tpf
-     - global route of run 021's tree with straight guides for the detoured strip nets (no detailed route)
+     - global route of run 021's tree with straight guides for the detoured strip nets, then the band's long nets routed alone (no detailed route)
      - not timed
      - not timed
      - 4 hold buffers on the global route
      - 367
-     - not routed; 727 nets detoured, none of them strip nets (run 021: 750 and 23)
+     - not routed; 727 nets detoured, none of them strip nets (run 021: 750 and 23); 240 with the long nets alone
      - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,

@@ -113,6 +113,11 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_grt.tcl
 # The ECO stage repairs by itself, so after its global route it takes only
 # the strip nets' guides.
 export ECO_POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/strip_guides.tcl
+# The band's nets over 80 um of span take the guides of a global route of
+# their own (strip_guides.tcl): on run 025's global route the nets detoured
+# went from 727 to 240, the worst from 502 um of guides for 148 um of span
+# (the fill bus) to 200 um for 67 um (a 46-pin net).
+export TPF_LONG_ALONE_UM = 80
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1

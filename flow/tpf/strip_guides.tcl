@@ -16,47 +16,96 @@ set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/tpf/strip_nets.tcl
 set strip_nets [lmap net [tpf_strip_nets] {$net getName}]
 
-set work $::env(RESULTS_DIR)/strip_guides
-file mkdir $work
-set file [open $work/nets.txt w]
-puts $file [join $strip_nets \n]
-close $file
-write_db $work/input.odb
-set ::env(STRIP_ODB) $work/input.odb
-set ::env(STRIP_NETS) $work/nets.txt
-set ::env(STRIP_GUIDE) $work/strip_guides.txt
-exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/tpf/strip_route.tcl \
-  > $::env(LOG_DIR)/5_1_strip_route.log 2>@1
+# tpf_route_alone: routes the named nets alone in a session of their own
+# (strip_route.tcl) and gives each of them the guides of that route, in the
+# database, with the flags that the route gave them. Every other net keeps
+# its own guides. Returns how many nets took new guides.
+proc tpf_route_alone {block names tag} {
+  set work $::env(RESULTS_DIR)/${tag}_guides
+  file mkdir $work
+  set file [open $work/nets.txt w]
+  puts $file [join $names \n]
+  close $file
+  write_db $work/input.odb
+  set ::env(STRIP_ODB) $work/input.odb
+  set ::env(STRIP_NETS) $work/nets.txt
+  set ::env(STRIP_GUIDE) $work/guides.txt
+  exec openroad -no_splash -threads $::env(NUM_CORES) -exit $::env(PROJECT_DIR)/flow/tpf/strip_route.tcl \
+    > $::env(LOG_DIR)/5_1_${tag}_route.log 2>@1
 
-# REPLACEMENT
-# Only the strip nets' guides are replaced, in the database, with the flags
-# that the separate route gave them. Every other net keeps its own guides.
-set tech [ord::get_db_tech]
-set replaced [dict create]
-set file [open $::env(STRIP_GUIDE)]
-while {[gets $file line] >= 0} {
-  lassign $line name layer via x0 y0 x1 y1 congested jumper on_term
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "strip guides: no net $name"
+  set tech [ord::get_db_tech]
+  set replaced [dict create]
+  set file [open $::env(STRIP_GUIDE)]
+  while {[gets $file line] >= 0} {
+    lassign $line name layer via x0 y0 x1 y1 congested jumper on_term
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$tag guides: no net $name"
+    }
+    if {![dict exists $replaced $name]} {
+      $net clearGuides
+      dict set replaced $name 1
+    }
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $on_term
   }
-  if {![dict exists $replaced $name]} {
-    $net clearGuides
-    dict set replaced $name 1
+  close $file
+  set missing [llength [lmap name $names {if {[dict exists $replaced $name]} continue; set name}]]
+  if {$missing} {
+    error "$tag guides: $missing nets have no guide from the separate route"
   }
-  set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-  set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-    [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-  $guide setIsJumper $jumper
-  $guide setIsConnectedToTerm $on_term
+  file delete $work/input.odb
+  return [dict size $replaced]
 }
-close $file
-set missing [llength [lmap name $strip_nets {if {[dict exists $replaced $name]} continue; set name}]]
-if {$missing} {
-  error "strip guides: $missing strip nets have no guide from the separate route"
-}
-file delete $work/input.odb
-puts "strip guides: [dict size $replaced] strip nets take the guides of their own route"
+
+puts "strip guides: [tpf_route_alone $block $strip_nets strip] strip nets take the guides of their own route"
 source $::env(PROJECT_DIR)/flow/tpf/strip_straight.tcl
 puts "strip guides: [tpf_straighten_strip_nets $block $strip_nets] detoured two-pin strip nets take a straight guide"
+
+# LONG NETS OF THE BAND
+# Routed with every other net, the band's long nets go round the short ones:
+# on run 025's global route, 495 of the 4,794 nets over 80 um of span (strip
+# nets aside) had guides longer than 1.5 times their span plus 20 um, the
+# worst the fill bus from both south banks' pins to one buffer (502 um for
+# 148 um). Routed alone, 8 of them did. With TPF_LONG_ALONE_UM set, the nets
+# over that span take the guides of a route of their own, as the strip nets
+# do, and the detailed router works out their crossings with the short nets.
+if {[info exists ::env(TPF_LONG_ALONE_UM)] && $::env(TPF_LONG_ALONE_UM) ne ""} {
+  set strip [dict create]
+  foreach name $strip_nets {
+    dict set strip $name 1
+  }
+  set least [$block micronsToDbu $::env(TPF_LONG_ALONE_UM)]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} continue
+    if {[dict exists $strip [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $least} {
+      lappend long_nets [$net getName]
+    }
+  }
+  puts "strip guides: [tpf_route_alone $block $long_nets long] band nets over $::env(TPF_LONG_ALONE_UM) um take the guides of their own route"
+}
 source $::env(PROJECT_DIR)/flow/tpf/grt_layers_restore.tcl

@@ -1,4 +1,5 @@
-# Global route of the strip nets alone, for strip_guides.tcl.
+# Global route of a list of nets alone (the strip nets, or the band's long
+# nets), for strip_guides.tcl.
 read_db $::env(STRIP_ODB)
 set block [ord::get_db_block]
 set keep [dict create]
