@@ -217,6 +217,15 @@ full sign-off, the result of its drc check.
      - 0
      - 0 router violations, drc passed
      - 14,474 um2 die
+   * - 023
+     - tpf
+     - ECO stage on run 021's routed top (every net routed again), finish and full sign-off: SIGNOFF FAIL, slack, electrical and clocks open; drc and levels failed only on stale pending rows
+     - -591 ps at SS, sign-off (the stage's extraction: -500.4 ps; before it -776.8 ps)
+     - -6.82 ns at SS
+     - -12.0 ps at FF in shift (l2_rst_n); func +9.7 ps
+     - 439 in the stage's global route
+     - 0 router violations after 20 passes, drc passed (no M7.W.2 marker)
+     - 302.742 x 344.908 um die
    * - 024
      - tpf_bank
      - route, GDS and full sign-off from run 021's tree, with the clock port net off the tree's non-default rule: SIGNOFF PASS, adopted
@@ -243,8 +252,8 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
-``022-bank-clock-pin-clearance.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``.
+``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the
-top's from run 016).
+top's from run 023, before it from run 016).
