@@ -76,9 +76,10 @@ extracted parasitics, one corner a session.
 The figures and windows are the make variables ``AGREED_INSERTION_SS``, ``AGREED_WINDOW_SS``,
 ``AGREED_INSERTION_FF`` and ``AGREED_WINDOW_FF``. The mean stands in for the SDC's reference
 flop, the top flop nearest it. On run 016's sign-off extraction that flop lies within 1.5 ps of
-the mean on ``clk`` and exactly at it on ``reg_clk``. The two checks give the following on the
-same extraction. Arrivals are late arrivals in ps, and slacks are in ps in ``func`` (``mbist``
-gives the same).
+the mean on ``clk`` and exactly at it on ``reg_clk`` (not measured again since). The two checks
+give the following on run 023's sign-off extraction of both levels (run 021's layout after the
+ECO stage, with run 021's bank). Arrivals are late arrivals in ps, and slacks are in ps in
+``func`` (``mbist`` gives the same).
 
 .. list-table::
    :header-rows: 1
@@ -95,51 +96,56 @@ gives the same).
      - hold FF
    * - traversal
      - 2,369
-     - 497.3 to 558.1, 544.3
-     - 303.2 to 327.1, 319.7
+     - 517.0 to 564.5, 550.6
+     - 313.5 to 353.2, 322.8
      - agreed, 540 / 290
-     - -156.6
-     - +28.5
-     - +34.4
-     - +32.7
+     - -103.1
+     - +33.7
+     - +75.3
+     - +23.0
    * - L2
      - 647
-     - 507.7 to 532.9, 515.9
-     - 309.9 to 325.1, 315.7
+     - 519.7 to 559.1, 539.3
+     - 317.8 to 348.7, 333.8
      - agreed, 540 / 290
-     - -129.8
-     - +43.0
-     - +117.0
-     - +18.2
+     - -90.7
+     - +65.9
+     - +157.7
+     - +14.0
    * - register
      - 78
-     - 93.9 to 97.5, 95.3
-     - 51.9 to 55.5, 53.4
-     - ``reg_clk`` mean, 88.3 / 49.7
-     - +403.4
-     - +45.1
-     - +434.4
-     - +20.7
+     - 97.1 to 100.6, 98.8
+     - 53.3 to 56.8, 55.0
+     - ``reg_clk`` mean, 91.7 / 51.2
+     - +375.1
+     - +49.0
+     - +420.5
+     - +21.9
    * - test
      - none traced
      - none
      - none
-     - ``clk`` mean, 495.6 / 298.4
-     - -319.7
-     - +45.4
-     - -85.0
-     - +19.3
+     - ``clk`` mean, 510.1 / 308.8
+     - -110.3
+     - +48.4
+     - +28.1
+     - +22.8
 
 The reference of the register and test ports averages early and late arrival, so it lies below
-the mean late arrival (88.3 against 95.3 ps on ``reg_clk`` at SS). The traversal and L2 registers
-lie in the window at both corners, and their ports pass at FF. At SS they fail setup, because
-the worst traversal and L2 inputs (``tp3_evt_valid`` and ``l2_rdata[115]``) are captured at
-about 450 ps of early arrival, against the launch at 540 ps.
+the mean late arrival (91.7 against 98.8 ps on ``reg_clk`` at SS). At SS the traversal and L2
+registers lie in the window (490 to 590 ps), and their ports fail setup by up to 103 ps, on the
+same detoured nets as the top's own setup. At FF they lie late: 79 traversal and 121 L2
+registers arrive after the window's 340 ps (up to 353.2 ps, against 290 ps agreed), so the
+clock-tree check fails there, although the port paths pass setup and hold at FF. In run 016 the
+traversal and L2 registers lay inside the window at both corners (SS 497.3 to 558.1 ps, FF 303.2
+to 327.1 ps).
 
 Outside the port check:
 
-* The register port passes in ``func`` and ``mbist``. In ``shift`` its hold misses on
-  ``reg_rst_n`` by 1.5 ps at SS and 7.5 ps at FF, as in sign-off's own shift timing.
+* The register port passes in ``func`` and ``mbist``. In run 016 its hold in ``shift`` missed on
+  ``reg_rst_n`` by 1.5 ps at SS and 7.5 ps at FF; in run 023 the shift hold misses on
+  ``l2_rst_n`` instead (-12.0 ps at FF in sign-off's timing, -11.0 ps over both levels), and the
+  L2 ports' hold in ``shift`` at FF by 11.4 ps.
 * On run 016 the test ports missed setup at both corners on ``scan_in[6]``, which reaches a scan
   input in ``u_bank1`` through one buffer of 506 ps at SS. The SDC has since declared setup
   from the scan inputs false in ``func`` and ``mbist``, keeping their hold check: with ``scan_en`` low they

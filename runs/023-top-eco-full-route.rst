@@ -100,3 +100,43 @@ The drc and levels checks failed only on their pending rows, which no longer hol
 M7 strap split of commit 265a040 cleared M7.W.2 (run 016: 56 markers), and the bank's sign-off
 report matches the RTL. Both rows are removed. Lock was not applicable in this checkout (it has
 no locked limits beside it); ``signoff lock`` in the project says LOCK PASS.
+
+Own checks
+----------
+
+Run after the sign-off in the same checkout, in four lanes side by side (the steps of ``make
+signoff`` after the top's sign-off; ``make handoff`` in one lane, then ``scan-map`` and
+``handoff-maps-fault`` after it):
+
+- passed: ``design-checks`` of both levels (SLVT share 18.6% of the top's logic cells and 23.5%
+  of the bank's, cap 35%; BIST signals into every bank), ``test-mux`` (4 SRAMs of the top),
+  ``ir-sum`` (VDD 0.23% + 0.82% = 1.04%, VSS 0.30% + 1.47% = 1.77%, against 3%), ``scan-entry``
+  and its failing case, ``scan-sim`` (25 of 25 chains shift), ``reset-xsim``, ``check-routed``;
+- failed, ``flat-timing`` (slack over both levels, extracted):
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  result
+   func   SS        -583.0      -9311.0       23.2          0.0  FAIL
+   func   FF        -227.8       -227.8       -2.1        -24.5  FAIL
+   shift  SS         782.9          0.0       12.3          0.0  PASS
+   shift  FF         888.1          0.0      -11.0        -62.2  FAIL
+   func   SS    traversal agreed 540         -103.1       33.7  FAIL
+   func   SS    L2        agreed 540          -90.7       65.9  FAIL
+   func   FF    traversal agreed 290           75.3       23.0  PASS
+   func   FF    L2        agreed 290          157.7       14.0  PASS
+
+- failed, ``clock-tree`` (late arrivals from ``clk`` over both levels, extracted):
+
+.. code-block:: text
+
+   FAIL clk      SS     19670 sinks, insertion  588.1 ps (cap 590), skew  114.2 ps (cap 100), shortest  473.9 ps
+   PASS port traversal SS     2369 registers on clk, arrival  517.0 to  564.5 ps, mean  550.6 ps, agreed 540 ps (window 490 to 590)
+   PASS port L2        SS      647 registers on clk, arrival  519.7 to  559.1 ps, mean  539.3 ps, agreed 540 ps (window 490 to 590)
+   PASS clk      FF     19670 sinks, insertion  379.0 ps (cap 590), skew   87.1 ps (cap 100), shortest  292.0 ps
+   FAIL port traversal FF     2369 registers on clk, arrival  313.5 to  353.2 ps, mean  322.8 ps, agreed 290 ps (window 240 to 340), 79 outside
+   FAIL port L2        FF      647 registers on clk, arrival  317.8 to  348.7 ps, mean  333.8 ps, agreed 290 ps (window 240 to 340), 121 outside
+
+The banks no longer lead the top (their flops at 537 to 573 ps at SS, against 445 to 483 ps in
+run 016); the skew at SS now runs from the top's counter SRAMs (473.9 ps) to its latest flops
+(588.1 ps). At FF the port registers lie up to 13 ps after the agreed window.

@@ -66,7 +66,8 @@ stage named.
 | top after the ECO stage's repair rounds, func, SS / FF, placement estimates for changed nets | 0 | -54.0 / +98.3 ps, hold +37.6 / +20.0 ps, 504 slew misses; its detailed route stopped in pass 3 (DRT-1231) | run 018 |
 | top clock insertion / skew, SS | 450 ps planned, cap 590 / cap 100 ps | 510.5 to 577.6 / 67.0 ps (platform clock wire model) | run 016, `flow/report_timing.tcl` on the tree |
 | top clock insertion / skew, FF | cap 100 ps skew | 304.1 to 397.6 / 93.4 ps | run 016 |
-| clock insertion / skew from `clk` over both levels, extracted, SS / FF | cap 590 / cap 100 ps | SS 415.8 to 563.0 / 147.1 ps (skew over the cap: the banks' flops at 445 to 483 ps lead the top's at 497 to 563 ps); FF 270.0 to 352.1 / 82.1 ps | run 016, `make clock-tree` |
+| clock insertion / skew from `clk` over both levels, extracted, SS / FF | cap 590 / cap 100 ps | SS 473.9 to 588.1 / 114.2 ps (skew over the cap: the top's SRAMs at 473.9 ps, its flops up to 588.1 ps; the banks' flops at 537 to 573 ps); FF 292.0 to 379.0 / 87.1 ps | run 023, `make clock-tree` (run 016: SS skew 147.1 ps) |
+| traversal / L2 port registers against the agreed insertion and window, SS / FF | 540 ps (490 to 590) / 290 ps (240 to 340) | SS 517.0 to 564.5 / 519.7 to 559.1 ps, inside; FF 313.5 to 353.2 / 317.8 to 348.7 ps, 79 and 121 registers late | run 023, `make clock-tree` |
 | top setup / hold after the tree, placement wires | 0 | -9.2 ps SS (TNS -159 ps) / -44.3 ps FF, then hold repaired on the global route | run 016 |
 | top routed setup, sign-off before the ECO stage, func and mbist, SS / TT / FF | 0 | -866 / -578 / -442 ps (186 endpoints at SS, TNS -10.75 ns) | run 021 at 1d29f76, `signoff run` |
 | top slew / load misses, SS, before the ECO stage | 0 | 1,120 / 1 | run 021, `signoff run` |
@@ -83,13 +84,14 @@ stage named.
 | top routed setup / hold, sign-off, func and mbist, SS | 0 | -248.4 ps (207 endpoints, TNS -9.29 ns) / +29.3 ps | run 016, `signoff run` |
 | top routed setup / hold, sign-off, func and mbist, TT / FF | 0 | -78.9 / +19.8 ps; +5.2 / +7.6 ps | run 016, `signoff run` |
 | top routed setup / hold, sign-off, shift, SS / FF | 0 | +783.9 / -1.4 ps; +888.7 / -7.5 ps (`reg_rst_n`) | run 016, `signoff run` |
-| flat timing of both levels, func SS / FF, setup and hold, port budgets as in the SDC | 0 | -393.0 / +15.9 ps; -85.0 / +3.6 ps (shift: +783.9 / -1.5 ps at SS) | run 016, `make flat-timing` |
-| traversal and L2 ports from the agreed insertion, func SS / FF, setup and hold | 0 | -156.6 / +28.5 ps; +34.4 / +18.2 ps | run 016, `make flat-timing` |
+| flat timing of both levels, func SS / FF, setup and hold, port budgets as in the SDC | 0 | -583.0 / +23.2 ps; -227.8 / -2.1 ps (shift hold: +12.3 ps SS, -11.0 ps FF) | run 023, `make flat-timing` (run 016: -393.0 ps at SS) |
+| traversal and L2 ports from the agreed insertion, func SS / FF, setup and hold | 0 | -103.1 / +33.7 ps; +75.3 / +14.0 ps (worst of the two groups) | run 023, `make flat-timing` (run 016: -156.6 ps at SS) |
 | top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; slack, electrical and clocks open; drc and levels failed only on their stale pending rows, since removed | run 023, `make signoff-tpf` (run 016: 22 passed) |
 | top static IR drop | 2.5% | VSS 1.85%, VDD 1.49% | run 016, `signoff run` |
 | top power, func, workload at 1 GHz | - | 178.98 mW, four banks at 32.02 mW each included | run 023, `signoff run` (run 016: 178.29 mW) |
 | top router violations, drc, lvs | 0 | 0 after the ECO stage's 20 passes, drc passed (no M7.W.2 marker on the split straps, 217 of 1,085 windows), lvs passed | run 023 (run 016: 56 M7.W.2 markers) |
-| SLVT share of cells | at most 35% | 19.1% top, 23.5% bank | run 016, `make design-checks` |
+| SLVT share of cells | at most 35% | 18.6% top, 23.5% bank | run 023, `make design-checks` |
+| static IR drop summed over both levels, VDD / VSS | 3% | 1.04% / 1.77% | run 023, `make ir-sum` |
 | die area (goal `die_area_um2`) | 110,384 um2 from the plan's 54% bank utilisation | 302.742 x 344.908 um, 104,418 um2 | floorplan of run 016 |
 
 
@@ -159,9 +161,14 @@ Open (the top, issue classes of `signoff/pending`):
 - **Clocks** (run 023): 7 clock pins of the fill register over the 60 ps clock slew limit at TT
   (108.7 ps at `u_fill/fill_data[221]`; run 016: 121.8 ps), on the gated leaf that gathers the
   register along the band, although the tree's clusters are bound to 15 sinks and 40 um.
-- **Flat timing and the agreed insertion** (run 016, not measured since): setup -393 ps at SS
-  over both levels on the fill bus into a bank; counted from the agreed insertion, the traversal
-  and L2 inputs miss setup at SS by up to 157 ps (review finding S2).
+- **Flat timing and the agreed insertion** (run 023, `make flat-timing clock-tree`, both
+  failing): over both levels func setup -583.0 ps at SS and -227.8 ps at FF, hold -2.1 ps at FF
+  and -11.0 ps in shift at FF; counted from the agreed insertion the traversal and L2 inputs miss
+  setup at SS by up to 103 ps (review finding S2). The clock's skew over both levels is 114.2 ps
+  at SS against 100 ps (the top's SRAMs at 473.9 ps against its flops up to 588.1 ps), and at FF
+  79 traversal and 121 L2 port registers arrive after the agreed window (up to 353.2 ps against
+  340 ps). The other own checks passed in run 023: scan-sim (25 of 25 chains), reset-xsim,
+  check-routed, design-checks of both levels, test-mux, ir-sum, scan-entry and its failing case.
 - **Bank weaknesses** (run 022, not adopted). Keeping two free tracks on each side of the bank's
   `clk` pin removed the router's two markers (0 after 7 passes), but the shifted placement then
   failed sign-off's electrical check: 47 scan-enable pins of SRAM 3's write-data registers over
