@@ -178,6 +178,14 @@ Open (the top, issue classes of `signoff/pending`):
   weaknesses stand.
 - **One clean `make signoff`** giving SIGNOFF PASS at both levels has not been run, and release
   1.0 is not made.
+- **Bank mutants on the netlist.** The bank's sign-off mutants check passes its bars, but its
+  notes list three survivors, the same in runs 021 and 024: bit 5 of the address register of
+  SRAM 1 and of SRAM 2 inverted, and the chip enable of SRAM 3 stuck at 1
+  (`rtl/tpf_bank_sram.sv`, lines 97 and 104). An inverted address bit on both write and read
+  only permutes rows, and a stuck enable only reads more often, so functional traffic cannot
+  tell them apart; the runs that the check draws do not report the failing row of those macros
+  in a way that does. Why the BIST case with its row check misses them has not been traced, and
+  the better test is not yet written.
 - The cell count of the top (44,734 at synthesis) is over the specification's planned 36,000;
   sign-off's size check allows 1.5 times the plan and passes.
 - One matcher mutant outside the current draw (the priority held one cycle longer on a fill of
