@@ -106,9 +106,13 @@ Own checks
 
 Run after the sign-off in the same checkout, in four lanes side by side (the steps of ``make
 signoff`` after the top's sign-off; ``make handoff`` in one lane, then ``scan-map`` and
-``handoff-maps-fault`` after it):
+``handoff-maps-fault`` after it). The layout picture came from the command of ``make
+layout-picture`` (``scripts/gds_image.py`` on the final GDS, M1 to M6 dimmed) run by hand on the
+same GDS while the sign-off ran; the last own check ended at 11:59:
 
-- passed: ``design-checks`` of both levels (SLVT share 18.6% of the top's logic cells and 23.5%
+- passed: ``handoff`` (every view of both levels; ``handoff-maps``: "macro map: 20 rows, 20
+  macros in the databases", the bank's budgets 27 rows and the top's 35 rows matching 10,908 and
+  28,404 applied port delays), ``handoff-maps-fault``, ``scan-map``, ``design-checks`` of both levels (SLVT share 18.6% of the top's logic cells and 23.5%
   of the bank's, cap 35%; BIST signals into every bank), ``test-mux`` (4 SRAMs of the top),
   ``ir-sum`` (VDD 0.23% + 0.82% = 1.04%, VSS 0.30% + 1.47% = 1.77%, against 3%), ``scan-entry``
   and its failing case, ``scan-sim`` (25 of 25 chains shift), ``reset-xsim``, ``check-routed``;

@@ -167,8 +167,10 @@ Open (the top, issue classes of `signoff/pending`):
   setup at SS by up to 103 ps (review finding S2). The clock's skew over both levels is 114.2 ps
   at SS against 100 ps (the top's SRAMs at 473.9 ps against its flops up to 588.1 ps), and at FF
   79 traversal and 121 L2 port registers arrive after the agreed window (up to 353.2 ps against
-  340 ps). The other own checks passed in run 023: scan-sim (25 of 25 chains), reset-xsim,
-  check-routed, design-checks of both levels, test-mux, ir-sum, scan-entry and its failing case.
+  340 ps). The other own checks passed in run 023: scan-sim (25 of 25 chains), scan-map,
+  reset-xsim, check-routed, design-checks of both levels, test-mux, ir-sum, scan-entry and its
+  failing case, and `make handoff` with its maps and budgets read back (`handoff-maps`) and their
+  failing case.
 - **Bank weaknesses** (run 022, not adopted). Keeping two free tracks on each side of the bank's
   `clk` pin removed the router's two markers (0 after 7 passes), but the shifted placement then
   failed sign-off's electrical check: 47 scan-enable pins of SRAM 3's write-data registers over
