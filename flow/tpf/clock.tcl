@@ -3,6 +3,14 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# LEAF SPLIT
+# Leaves whose sinks span over 80 um are split into parts of at most 60 um
+# (clock_trunk.tcl), and the new buffers legalised, before the branches are
+# balanced on them.
+clock_trunk_split_leaves 80 60
+detailed_placement
+estimate_parasitics -placement
+
 # BRANCH BALANCE
 # The trunk's branches are evened out on the built tree and the whole tree
 # delayed to 540 ps of mean insertion at SS, 50 ps inside the cap, with the

@@ -295,3 +295,125 @@ proc clock_trunk_balance {insertion bank_insertion {cell BUFx4_ASAP7_75t_L}} {
   sta::worst_slack_cmd max
   puts [format "clock trunk: %d delay buffers, mean register arrival %.1f ps at the slow corner" $::clock_trunk_delays [mean_clock_arrival clk slow]]
 }
+
+# LEAF SPLIT
+# The tree builder's sink clusters are bounded to 15 sinks and 40 um, yet
+# leaves of the fill register's gated branch kept sinks 105 to 150 um apart
+# (run 023: clknet_leaf_0_u_fill/data_clk, 15 flops over 38 to 144 um of x),
+# and their far flops saw 108.7 ps of clock slew at TT against 60. Each leaf
+# whose sinks span more than max_um (half perimeter) is cut at the widest gap
+# along its longer side, or at its middle where no gap stands out, until every
+# part spans at most part_um. The largest part keeps the leaf's buffer, moved
+# to its centre; every other part gets a copy of that buffer at its own
+# centre, driven from the same net, so that no sink gains a stage.
+
+proc clock_trunk_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $xs $ys]
+}
+
+proc clock_trunk_span {iterms} {
+  lassign [clock_trunk_centre $iterms] xs ys
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy]
+}
+
+proc clock_trunk_parts {iterms limit dbu} {
+  lassign [clock_trunk_span $iterms] dx dy
+  if {[llength $iterms] < 2 || $dx + $dy <= $limit * $dbu} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set key [expr {$axis == 0 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    lappend keyed [list $key $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  set cut [expr {$count / 2}]
+  set widest 0
+  for {set index 1} {$index < $count} {incr index} {
+    set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set at $index
+    }
+  }
+  if {$widest > 10 * $dbu} {
+    set cut $at
+  }
+  set low [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $keyed $cut end] {lindex $entry 1}]
+  return [concat [clock_trunk_parts $low $limit $dbu] [clock_trunk_parts $high $limit $dbu]]
+}
+
+proc clock_trunk_split_leaves {max_um part_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+        set leaf 0
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {!$leaf || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength $sinks] < 2} continue
+    lassign [clock_trunk_span $sinks] dx dy
+    if {$dx + $dy > $max_um * $dbu} {
+      lappend leaves $net $driver $sinks
+    }
+  }
+  set added 0
+  foreach {net driver sinks} $leaves {
+    set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+      [clock_trunk_parts $sinks $part_um $dbu]]
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set spans {}
+    foreach part $parts {
+      lassign [clock_trunk_centre $part] xs ys
+      set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+      set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+      lassign [clock_trunk_span $part] dx dy
+      lappend spans [format "%d sinks %.0f um" [llength $part] [expr {double($dx + $dy) / $dbu}]]
+      if {$part eq [lindex $parts 0]} {
+        $buffer setLocation $x $y
+        continue
+      }
+      set name clock_split_$added
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $output
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr added
+    }
+    puts "clock trunk: leaf [$net getName] split into [join $spans {, }]"
+  }
+  puts "clock trunk: [expr {[llength $leaves] / 3}] leaves over $max_um um split, $added buffers added"
+}
