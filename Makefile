@@ -131,9 +131,13 @@ ECO_ROUTE_END_ITERATION := 20
 # moves slack both ways: on the bank, a full route after the rounds took
 # setup from +7.3 to -2.6 ps and hold from +3.6 to -0.0 ps.
 ECO_SETUP_MARGIN := 15
+# The resets' shift paths into their synchronisers take this much hold over
+# the margin (scripts/eco.tcl, PORT HOLD).
+ECO_PORT_HOLD_PORTS := rst_n l2_rst_n reg_rst_n
+ECO_PORT_HOLD_EXTRA := 45
 
 eco_session = $(call orfs,$(1),$(2)) WORK_HOME=$(CURDIR)/$(3) FLOW_VARIANT=eco $(4) \
-  ECO_SETUP_MODES='$(ECO_SETUP_MODES)' run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
+  ECO_SETUP_MODES='$(ECO_SETUP_MODES)' ECO_PORT_HOLD_PORTS='$(ECO_PORT_HOLD_PORTS)' ECO_PORT_HOLD_EXTRA=$(ECO_PORT_HOLD_EXTRA) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
 eco_results = $(2)/results/asap7/$(1)/eco
 eco_logs = $(2)/logs/asap7/$(1)/eco
 
@@ -176,7 +180,7 @@ endef
 
 define eco_stage
 $(BUILD)/$(1)/hash/eco: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN))
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_EXTRA))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
 	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@,ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt)

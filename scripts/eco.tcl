@@ -392,6 +392,44 @@ if {$::env(ECO_MODE) in $::env(ECO_SETUP_MODES)} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# PORT HOLD
+# Sign-off reads one corner a session and picks the port budgets' reference
+# register for that corner. This session loads both and picks one register
+# for both, which put the shift path from l2_rst_n to its synchroniser 45 ps
+# apart (run 023's shift round read +33.2 ps, sign-off -12.0 ps at FF). The
+# resets' first stages are bounded only by 1 ns in func and mbist (the SDC's
+# RESETS) and in func and mbist the test bypass holds them off every other
+# register, so in shift their paths take ECO_PORT_HOLD_EXTRA ps over the hold
+# margin, by buffers at the port.
+if {$::env(ECO_MODE) eq "shift" && [env_var_exists_and_non_empty ECO_PORT_HOLD_PORTS]} {
+  set wanted [expr {$hold_margin + $::env(ECO_PORT_HOLD_EXTRA)}]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $::env(ECO_PORT_HOLD_PORTS) {
+    set port [get_ports $name]
+    if {$port eq ""} {
+      error "eco: no port $name"
+    }
+    for {set added_buffers 0} {1} {incr added_buffers} {
+      set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+      if {$path eq ""} {
+        error "eco: no hold path from $name"
+      }
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {$slack >= $wanted || $added_buffers == 12} break
+      set bterm [$block findBTerm $name]
+      lassign [$bterm getFirstPinLocation] found x y
+      insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_hold -net_name port_hold
+    }
+    puts [format "ECO port hold %s to %s %.1f ps with %d buffers" $name $endpoint $slack $added_buffers]
+    if {$slack < $wanted} {
+      puts "ECO warning: hold from $name stays under [format %.1f $wanted] ps"
+    }
+  }
+}
 set_thread_count $::env(NUM_CORES)
 report_figures "round $::env(ECO_MODE) repaired"
 
