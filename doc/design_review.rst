@@ -178,6 +178,10 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
 The BIST path itself is covered by ``bist``, which injects a stuck cell into each of the 20 macros in
 turn and checks ``bist_fail`` and the macro number and row in BIST_STATUS. CI runs it on the RTL, and
 sign-off's gate simulation runs it on the synthesised and final netlists of the bank and the top.
+The march reaches the macros through the collar's own registers, so the same case then fills every
+slot, puts back the stuck cell of each line macro and reads the line of that row through a node
+port. This holds the functional address register of every macro to the row that the march reports.
+Over those reads each macro must be read once for each hit of its bank and never for a miss.
 
 Findings during implementation
 ------------------------------

@@ -253,6 +253,7 @@ module tpf_ref
   longint window_bytes = 0;
   int returns_total = 0;
   int hits_total = 0;
+  int bank_hits [4] = '{0, 0, 0, 0};
   int uncontended_total = 0;
   int outstanding_peak = 0;
   int wait_judged = 0;
@@ -448,6 +449,21 @@ module tpf_ref
   endfunction
 
   // RETURNS
+  // A line as the four macros of its bank return it, with the stuck cells of
+  // the fault model at its row applied.
+  function automatic logic [511:0] line_as_read(int record, int line);
+    logic [511:0] data;
+    int row;
+    data = line_data(records[record].address + 40'(64 * line));
+    row = 8 * records[record].slot + line / 4;
+    tpf_sram_fault::load_plusarg();
+    for (int i = 0; i < tpf_sram_fault::fault_count; i++)
+      if (tpf_sram_fault::fault_macro[i] < 16 && tpf_sram_fault::fault_macro[i] / 4 == line % 4
+          && tpf_sram_fault::fault_row[i] == row && tpf_sram_fault::fault_bit[i] < 128)
+        data[128 * (tpf_sram_fault::fault_macro[i] % 4) + tpf_sram_fault::fault_bit[i]] = tpf_sram_fault::fault_value[i];
+    return data;
+  endfunction
+
   function automatic void check_return(int port, int now);
     int tag;
     int bank;
@@ -582,7 +598,7 @@ module tpf_ref
     if (hit) begin
       if (!maybe_hit)
         fail($sformatf("port %0d tag %0h hit treelet %0h that was not resident at lookup %0d", port, tag, request.treelet, lookup));
-      else if (ret_data[port] !== line_data(records[candidate].address + 40'(64 * request.line)))
+      else if (ret_data[port] !== line_as_read(candidate, request.line))
         fail($sformatf("port %0d tag %0h treelet %0h line %0d returned wrong data", port, tag, request.treelet, request.line));
       if (candidate >= 0) begin
         records[candidate].hit_lookups.push_back(lookup);
@@ -595,6 +611,7 @@ module tpf_ref
       if (counted)
         count(S_HITS, !near_reset(lookup));
       hits_total++;
+      bank_hits[bank]++;
       if (now >= window_start && now < window_end)
         window_bytes += 64;
     end
@@ -1398,6 +1415,10 @@ module tpf_ref
 
   function automatic int slot_treelet(int slot);
     return slot_record[slot] >= 0 ? records[slot_record[slot]].treelet : -1;
+  endfunction
+
+  function automatic logic [511:0] slot_line(int slot, int line);
+    return line_data(records[slot_record[slot]].address + 40'(64 * line));
   endfunction
 
   function automatic bit treelet_resident(int treelet);

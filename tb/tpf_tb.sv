@@ -1650,6 +1650,64 @@ module tpf_tb;
     mbist_mode = 0;
     tpf_sram_fault::clear_faults();
     wait_ready();
+
+    node_rows(faults);
+  endtask
+
+  // STUCK CELLS THROUGH THE NODE PORTS
+  // The march reaches the macros through the collar's address register, never
+  // the functional one. So each line macro gets back the cell that its march
+  // found, stuck at the inverse of the stored bit, and the line in that row
+  // must return the stuck bit. The macros' reads must equal the bank's hits,
+  // since a miss or an idle cycle reads nothing.
+  task automatic node_rows(fault_t faults [$]);
+    int waited;
+    int missing;
+
+    // a treelet in every slot
+    set_threshold(1);
+    for (int s = 0; s < 32; s++)
+      post(s % 4, QUEUE, fresh_treelet());
+    wait_events();
+    waited = 0;
+    while (u_ref.resident_slots() != 32 && waited < 4000) begin
+      step();
+      waited++;
+    end
+    if (u_ref.resident_slots() != 32) begin
+      fail($sformatf("%0d of 32 slots resident for the node row check", u_ref.resident_slots()));
+      return;
+    end
+    missing = fresh_treelet();
+
+    for (int bank = 0; bank < 4; bank++) begin
+      int hits;
+      tpf_sram_fault::clear_faults();
+      tpf_sram_fault::clear_reads();
+      hits = u_ref.bank_hits[bank];
+      for (int k = 0; k < 4; k++) begin
+        fault_t fault;
+        int slot;
+        int line;
+        logic [511:0] stored;
+        fault = faults[4 * bank + k];
+        slot = fault.row / 8;
+        line = 4 * (fault.row % 8) + bank;
+        stored = u_ref.slot_line(slot, line);
+        tpf_sram_fault::add_fault(fault.macro, fault.row, fault.bit_index, !stored[128 * k + fault.bit_index]);
+        send(k, u_ref.slot_treelet(slot), line);
+        send(k, missing, line);
+      end
+      drain();
+      hits = u_ref.bank_hits[bank] - hits;
+      if (hits != 4)
+        fail($sformatf("%0d hits of bank %0d in the read count window, expected 4", hits, bank));
+      for (int k = 0; k < 4; k++)
+        if (tpf_sram_fault::reads[4 * bank + k] != hits)
+          fail($sformatf("macro %0d read %0d times for %0d hits of bank %0d", 4 * bank + k,
+                         tpf_sram_fault::reads[4 * bank + k], hits, bank));
+    end
+    tpf_sram_fault::clear_faults();
   endtask
 
   // REGISTER MAP AND STATISTICS

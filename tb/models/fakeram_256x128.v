@@ -43,6 +43,7 @@ module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
     if (ce_in && !we_in) begin
       rd_out <= with_faults(memory[addr_in], addr_in);
       unknown <= 0;
+      tpf_sram_fault::count_read(macro);
     end
     else if (!unknown) begin
       rd_out <= garbage();

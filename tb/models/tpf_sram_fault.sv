@@ -48,6 +48,21 @@ package tpf_sram_fault;
     fault_count++;
   endfunction
 
+  // READS OF EACH MACRO
+  // The line SRAM models count the reads at their pins, so that a test can hold
+  // them to the grants that asked for them.
+  int reads [20];
+
+  function automatic void clear_reads();
+    foreach (reads[m])
+      reads[m] = 0;
+  endfunction
+
+  function automatic void count_read(int macro);
+    if (macro >= 0 && macro < 20)
+      reads[macro]++;
+  endfunction
+
   // MACRO NUMBER FROM THE INSTANCE PATH
   // Bank b macro u_sram<k> is 4b+k, counter wrapper u_counter_sram<k> is 16+k.
   function automatic int digit_after(string path, string name, bit last);

@@ -106,8 +106,19 @@ Closed:
 - Testbench with reference model, twelve runs, all passing, every mutant of the draw caught, and
   coverage in CI. The BIST test injects a stuck cell into each of the 20 macros in turn and
   checks the macro number and row in BIST_STATUS, on the RTL in CI and on both levels' final
-  netlists through sign-off's gate simulation. The four-state reset simulation runs in Icarus
+  netlists through sign-off's gate simulation. It then fills every slot, puts each line macro's
+  stuck cell back and reads the line of that row through a node port, and holds each macro's
+  reads to its bank's hits. The four-state reset simulation runs in Icarus
   (`make reset-xsim`) with its two failing cases.
+- The bank's mutants. Runs 021 and 024 left three survivors in the notes of the bank's mutants
+  check: bit 5 of the address register of SRAM 1 and of SRAM 2 inverted, and the chip enable of
+  SRAM 3 stuck at 1 (`rtl/tpf_bank_sram.sv`). The march drives the macros through the collar's
+  registers and never through these, so its row check could not see them. The BIST case's reads
+  through the node ports now catch both address bits, and its count of macro reads catches the
+  enable. The enable shows at the node ports only in the data of a miss, which the specification
+  leaves undefined, so that count is taken at the pins of the SRAM model (`tb/KNOWN_ISSUES.md`).
+  `signoff run signoff/tpf_bank.toml --only mutants` draws the same mutants and catches 30 of 30
+  and 20 of 20, with no survivor.
 - The bank: routed, GDS, and a full `signoff run` that says SIGNOFF PASS (run 024, 26 checks,
   setup +4.6 ps and hold +1.8 ps over all modes and corners, IR drop 0.30%, router clean after 7
   passes; runs 011 and 021 before it).
@@ -180,14 +191,6 @@ Open (the top, issue classes of `signoff/pending`):
   weaknesses stand.
 - **One clean `make signoff`** giving SIGNOFF PASS at both levels has not been run, and release
   1.0 is not made.
-- **Bank mutants on the netlist.** The bank's sign-off mutants check passes its bars, but its
-  notes list three survivors, the same in runs 021 and 024: bit 5 of the address register of
-  SRAM 1 and of SRAM 2 inverted, and the chip enable of SRAM 3 stuck at 1
-  (`rtl/tpf_bank_sram.sv`, lines 97 and 104). An inverted address bit on both write and read
-  only permutes rows, and a stuck enable only reads more often, so functional traffic cannot
-  tell them apart; the runs that the check draws do not report the failing row of those macros
-  in a way that does. Why the BIST case with its row check misses them has not been traced, and
-  the better test is not yet written.
 - The cell count of the top (44,734 at synthesis) is over the specification's planned 36,000;
   sign-off's size check allows 1.5 times the plan and passes.
 - One matcher mutant outside the current draw (the priority held one cycle longer on a fill of

@@ -23,6 +23,8 @@ Coverage leaves three branches unreached, and none is excluded:
 - The hold register taking a new crossing in the cycle that it passes its own crossing to the pending request (tpf_counter_pipe.sv, the second `if (crossing)`). Three crossings would have to be in one pipeline at once, which the pacing (a pipeline with two items takes no event) appears to rule out. No proof of this exists, so the branch is listed rather than excluded.
 - A burst that ends before its 32nd beat (tpf_residency.sv, the FREE arm after `beat_last`). The specification does not support other beat counts, so the L2 model never sends one.
 
+The reads of the line macros are counted at the pins of the SRAM model and checked only in the last section of test=bist, over four hits and four misses in each bank. A chip enable that reads more often than the grants ask is seen at the node ports only in the data of a miss, which the specification leaves undefined (Jota-TPF interface, Node reads), so no check at the ports alone can find it.
+
 The SRAM models draw the data of an unread output from the same random stream as the stimulus. From a random start a bank macro can be read in the first few cycles, before the bank reset arrives from the top's reset register, so each start of gate simulation runs different traffic in test=random, and a failure from one start cannot be repeated from zeros with the same traffic.
 
 The reset check from an unknown state runs in Icarus on the RTL itself. Icarus takes the else branch of an `if` whose condition is unknown, so idle inputs can define a register that has lost its reset. The bench therefore asserts all three resets from time zero, keeps every other input unknown until two edges after each reset pin rises, and judges the outputs from the first cycle after the reset. A register without reset that the idle inputs define in that first cycle, and that reaches an output only later, is still missed. Concurrent assertions are not simulated, and the Yosys `proc` front (RESET_XSIM_FRONT=yosys) leaves out the immediate checks of the RTL as well.
