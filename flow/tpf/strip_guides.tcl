@@ -70,9 +70,13 @@ puts "strip guides: [tpf_straighten_strip_nets $block $strip_nets] detoured two-
 # on run 025's global route, 495 of the 4,794 nets over 80 um of span (strip
 # nets aside) had guides longer than 1.5 times their span plus 20 um, the
 # worst the fill bus from both south banks' pins to one buffer (502 um for
-# 148 um). Routed alone, 8 of them did. With TPF_LONG_ALONE_UM set, the nets
-# over that span take the guides of a route of their own, as the strip nets
-# do, and the detailed router works out their crossings with the short nets.
+# 148 um). Routed alone, 8 of them did. With TPF_LONG_ALONE_UM set, the
+# detoured nets over that span take the guides of a route of their own, as
+# the strip nets do, and the detailed router works out their crossings with
+# the short nets. Run 026 gave every net over 80 um (4,895) its own route's
+# guides, and the detailed router's first pass left 67,205 violations
+# against run 021's 30,415, with 56,349 still 60% into its second pass: the
+# guides of nets routed apart overlap beyond the band's tracks.
 if {[info exists ::env(TPF_LONG_ALONE_UM)] && $::env(TPF_LONG_ALONE_UM) ne ""} {
   set strip [dict create]
   foreach name $strip_nets {
@@ -102,10 +106,10 @@ if {[info exists ::env(TPF_LONG_ALONE_UM)] && $::env(TPF_LONG_ALONE_UM) ne ""} {
     if {[llength $xs] < 2} continue
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $least} {
+    if {$span > $least && [tpf_guide_length $net] > 1.5 * $span + [$block micronsToDbu 20]} {
       lappend long_nets [$net getName]
     }
   }
-  puts "strip guides: [tpf_route_alone $block $long_nets long] band nets over $::env(TPF_LONG_ALONE_UM) um take the guides of their own route"
+  puts "strip guides: [tpf_route_alone $block $long_nets long] detoured band nets over $::env(TPF_LONG_ALONE_UM) um take the guides of their own route"
 }
 source $::env(PROJECT_DIR)/flow/tpf/grt_layers_restore.tcl
