@@ -244,6 +244,15 @@ full sign-off, the result of its drc check.
      - 367
      - not routed; 727 nets detoured, none of them strip nets (run 021: 750 and 23); 240 with the long nets alone
      - 302.742 x 344.908 um die
+   * - 026
+     - tpf
+     - from synthesis with run 024's bank, split clock leaves and the detoured long nets routed alone; detailed route under way (a first route with every long net alone stopped in pass 1)
+     - -26.9 ps after the tree (placement wires)
+     - not timed
+     - +19.4 ps after the tree
+     - 495
+     - 47,179 after pass 0, 23,764 after pass 1 (run 021: 30,415 and 7,237); 234 nets detoured
+     - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -252,7 +261,8 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``012-top-first-route.rst``, ``013-top-spread.rst``, ``014-top-plain-channels.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
-``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``.
+``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
+``026-top-leaf-split-long-nets.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the

@@ -31,16 +31,22 @@ the ECO stage's own global route detoured them again (833 nets, 50 of them strip
 then the top's global route straightens the detoured strip nets (commit c432a22) and routes the
 band's long nets alone (commit b5e769c), which took the detoured nets from 750 to 240 and the
 strip nets among them from 23 to 0 on run 021's tree (run 025); neither has had a detailed route
-yet. Every miss is listed in `signoff/pending` with its cause. Each figure below names the run
-that made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of
-commit b5e769c in 23 minutes, beside run 023; later commits touch only this README, the run
-records, the layout picture, the integration notes and `signoff/pending`.
+yet. Run 026, the top from synthesis with run 024's bank, carries them to a detailed route
+together with three fixes for run 023's misses: clock leaves that span over 80 um are split
+(commit aad4f92), the ECO stage's shift round gives the resets' paths 45 ps of hold over the
+margin (commit 5bd8501), and of the band's long nets only the detoured ones are routed alone
+(commit 0289ccf), since all 4,895 of them routed alone left the detailed router 67,205
+violations after its first pass. Its detailed route was still running when these figures were
+written (`runs/026-top-leaf-split-long-nets.rst`), so the top's sign-off figures below are still
+run 023's. Every miss is listed in `signoff/pending` with its cause. Each figure below names the
+run that made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean
+clone of commit 0289ccf in 20 minutes; later commits touch only this README and the run records.
 
 ## Results
 
 Run 016's flow is at commit 7495b79 (its implementation SDC at d9f3fb0), run 017's at 361718d,
 run 018's ECO stage at eb0eecc, run 019's flow at 2a4d503, runs 021 and 023 at 1d29f76, run 024's
-bank at 4300cba and run 025's global route at c432a22 and b5e769c. Sign-off figures come from `signoff run`, the others from the
+bank at 4300cba, run 025's global route at c432a22 and b5e769c, and run 026 at aad4f92 to 0289ccf. Sign-off figures come from `signoff run`, the others from the
 stage named.
 
 | target | specification | measured | run |
@@ -72,6 +78,7 @@ stage named.
 | top routed setup, sign-off before the ECO stage, func and mbist, SS / TT / FF | 0 | -866 / -578 / -442 ps (186 endpoints at SS, TNS -10.75 ns) | run 021 at 1d29f76, `signoff run` |
 | top slew / load misses, SS, before the ECO stage | 0 | 1,120 / 1 | run 021, `signoff run` |
 | top nets detoured on the global route (guides over 1.5 times the span plus 20 um), all / strip nets | 0 | 750 / 23 of 2,412 (run 021); 727 / 0 with the straight strip guides, 240 / 0 with the band's long nets routed alone (run 025) | runs 021 and 025, `make detours-tpf` |
+| top nets detoured, run 026's tree (all / strip), and the detailed router's violations after passes 0 and 1 | 0 | 234 / 2 (both multi-pin); 47,179 and 23,764 with the 527 detoured long nets alone (run 021: 30,415 and 7,237), 67,205 after pass 0 with all 4,895 alone | run 026, `make detours-tpf` and the route log |
 | top after the ECO stage, func, SS / FF, the stage's extraction | 0 | -500.4 / -185.4 ps, hold +28.5 / +9.7 ps, 822 slew misses; router 0 after 20 passes | run 023, `make tpf-eco` |
 | top routed setup, sign-off after the ECO stage, func and mbist, SS / TT / FF | 0 | -591 / -359 / -228 ps (154 endpoints at SS, TNS -6.82 ns; worst `u_bank2/ret_data[279]` to `tp_ret_data[279]` over a detoured strip net) | run 023 at 1d29f76, `signoff run` |
 | top slew / load misses after the ECO stage, SS / TT / FF | 0 | 822 / 624 / 548 slew, 0 load | run 023, `signoff run` |
@@ -152,10 +159,13 @@ Open (the top, issue classes of `signoff/pending`):
   committed and judged there (run 025, on run 021's tree): straight Z-shaped guides for the
   detoured two-pin strip nets (23 to 0), and the band's nets over 80 um routed alone, as the
   strip nets are (all detoured nets 727 to 240, the worst from 502 um for 148 um to 200 um for a
-  67 um, 46-pin net). Neither has had a detailed route: that, the ECO stage on it and the
-  sign-off are the next full run. The physical attempts recorded so far: long-net buffering at
-  placement (run 017), the strip nets kept out of it (run 019), the ECO stage (runs 018, 020,
-  023), and the two guide fixes (run 025).
+  67 um, 46-pin net). Their first detailed route is run 026's: with every long net routed
+  alone the router left 67,205 violations after its first pass (run 021: 30,415) and was
+  stopped, and with only the detoured ones (527, commit 0289ccf) it left 47,179 and then
+  23,764, still behind run 021. Its end, the ECO stage on it and the sign-off are the next
+  figures. The physical attempts recorded so far: long-net buffering at placement (run 017), the
+  strip nets kept out of it (run 019), the ECO stage (runs 018, 020, 023), and the two guide
+  fixes (runs 025 and 026).
 - **ECO stage** (`scripts/eco.tcl`, `make tpf-eco`, in `make signoff` for the top). Run 023 ran
   it whole on the top: it repeats at its pinned thread counts (its rounds equal run 020's), and
   its route of every net ended with 0 violations after 20 passes (2 h 26 min, about 38 GB).
@@ -168,17 +178,26 @@ Open (the top, issue classes of `signoff/pending`):
 - **Shift and test outputs** (run 023). Shift hold misses by 3.0 ps at TT and 12.0 ps at FF on
   `l2_rst_n` into its synchroniser's first stage (met at SS after the ECO stage's shift round),
   and `scan_out[22]` misses its func output budget by 2.3 ps at SS: the chains' stripes end in
-  the strip, far from the west-edge pins.
+  the strip, far from the west-edge pins. The ECO stage sees the resets' path 45 ps better than
+  sign-off does, since it picks the budgets' reference register for both corners at once; its
+  shift round now gives the three resets 45 ps of hold over the margin at the port (commit
+  5bd8501, on run 023's round: `l2_rst_n` +66.8 ps with 3 buffers, `reg_rst_n` +73.7 ps with 6).
+  Not yet measured at sign-off.
 - **Clocks** (run 023): 7 clock pins of the fill register over the 60 ps clock slew limit at TT
   (108.7 ps at `u_fill/fill_data[221]`; run 016: 121.8 ps), on the gated leaf that gathers the
-  register along the band, although the tree's clusters are bound to 15 sinks and 40 um.
+  register along the band, although the tree's clusters are bound to 15 sinks and 40 um. Four
+  leaves of run 023's tree spanned 86 to 149 um. The tree stage now splits every leaf over 80 um
+  into parts of at most 60 um, each on a copy of its buffer from the same net (commit aad4f92;
+  in run 026, 3 leaves and 4 buffers). Not yet measured on a routed tree.
 - **Flat timing and the agreed insertion** (run 023, `make flat-timing clock-tree`, both
   failing): over both levels func setup -583.0 ps at SS and -227.8 ps at FF, hold -2.1 ps at FF
   and -11.0 ps in shift at FF; counted from the agreed insertion the traversal and L2 inputs miss
   setup at SS by up to 103 ps (review finding S2). The clock's skew over both levels is 114.2 ps
   at SS against 100 ps (the top's SRAMs at 473.9 ps against its flops up to 588.1 ps), and at FF
   79 traversal and 121 L2 port registers arrive after the agreed window (up to 353.2 ps against
-  340 ps). The other own checks passed in run 023: scan-sim (25 of 25 chains), scan-map,
+  340 ps). The tree scales by about 0.60 from SS to FF (run 023: band 539.8 to 333.3 ps, strip
+  551.5 to 321.5 ps in the mean), against the 0.54 of the agreed figures, so a tree balanced to
+  540 ps at SS sits near 325 ps at FF. The other own checks passed in run 023: scan-sim (25 of 25 chains), scan-map,
   reset-xsim, check-routed, design-checks of both levels, test-mux, ir-sum, scan-entry and its
   failing case, and `make handoff` with its maps and budgets read back (`handoff-maps`) and their
   failing case.
