@@ -113,11 +113,13 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/post_grt.tcl
 # The ECO stage repairs by itself, so after its global route it takes only
 # the strip nets' guides.
 export ECO_POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/strip_guides.tcl
-# The band's nets over 80 um of span take the guides of a global route of
-# their own (strip_guides.tcl): on run 025's global route the nets detoured
-# went from 727 to 240, the worst from 502 um of guides for 148 um of span
-# (the fill bus) to 200 um for 67 um (a 46-pin net).
-export TPF_LONG_ALONE_UM = 80
+# With TPF_LONG_ALONE_UM set, the band's detoured nets over that span take
+# the guides of a global route of their own (strip_guides.tcl). At 80 um the
+# nets detoured went from 727 to 240 (run 025), but the detailed router then
+# left 47,179, 23,764 and 22,777 violations after its first three passes
+# against run 021's 30,415, 7,237 and 5,557 (run 026), too slow to finish in
+# its 12 passes. It stays unset until the short nets are routed round them.
+export TPF_LONG_ALONE_UM =
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1
