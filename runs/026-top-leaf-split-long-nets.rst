@@ -83,12 +83,16 @@ pass                                   run 021               run 026, all 4,895 
 0                                      30,415                67,205               47,179
 1                                      7,237                 56,349 at 60%,       23,764
                                                              stopped
+2                                      5,557                                      22,777
+3                                      565                                        18,766 at 60%,
+                                                                                  stopped
 =====================================  ====================  ===================  ====================
 
 The guides of nets routed apart from the rest overlap beyond the band's tracks, and the detailed
-router has to clear every such overlap. Change (commit ``0289ccf``): only the long nets whose
-guides are detoured (over 1.5 times their span plus 20 um) take their own route's guides. On run
-026's global route that is 527 nets, and the detour count is the same as with all of them:
+router has to clear every such overlap. A first change (commit ``0289ccf``) gave their own
+route's guides only to the long nets whose guides are detoured (over 1.5 times their span plus
+20 um). On run 026's global route that is 527 nets, and the detour count is the same as with all
+of them:
 
 .. code-block:: text
 
@@ -100,15 +104,20 @@ guides are detoured (over 1.5 times their span plus 20 um) take their own route'
 The two strip nets left are multi-pin (the scan enable tree and ``net754``), which the straight
 guides do not cover. CUGR's overflow before the guides were replaced was 495 (run 021: 367).
 
-The second route still starts well behind run 021's (47,179 and 23,764 against 30,415 and
-7,237). It was still running when this record was written. Its passes, the ECO stage, the finish and
-the sign-off are the next figures to read. If the router's later passes stay behind run 021's,
-the long nets' guides cost more routing than their detours cost timing, and the next step is to
-route them alone but then route the short nets around them rather than over them.
+That route still fell further behind run 021's at every pass, at about 25 minutes a pass, and
+would not have ended inside its 12 passes or the session. It was stopped, and the long nets
+went back to the global route's own guides (commit ``2c072d3``, ``TPF_LONG_ALONE_UM`` unset),
+so that the top reaches a routed database with the straight strip guides, the split leaves and
+the reset hold step. On that commit's global route 756 nets are detoured again, 2 of them strip
+nets (the same two), the worst ``net39564`` with 437 um of guides for 148 um of span. The
+detours of the band's long nets stay open. The next attempt is to route
+them alone first and then route the short nets round them, rather than laying both sets of
+guides over the same gcells.
 
 What was not run
 ----------------
 
-The detailed route had not finished when this record was written, so no routed timing, no ECO stage,
+The third route (commit ``2c072d3``) had not finished when this record was
+written, so no routed timing, no ECO stage,
 no sign-off and none of the own checks come from this run yet. The tree stage's figures are
 placement estimates: setup -26.9 ps at SS and hold +19.4 ps at FF (run 021: -26.3 and +19.7 ps).

@@ -246,12 +246,12 @@ full sign-off, the result of its drc check.
      - 302.742 x 344.908 um die
    * - 026
      - tpf
-     - from synthesis with run 024's bank, split clock leaves and the detoured long nets routed alone; detailed route under way (a first route with every long net alone stopped in pass 1)
+     - from synthesis with run 024's bank and split clock leaves; two detailed routes with the band's long nets routed alone stopped (all 4,895 in pass 1, the 527 detoured ones in pass 3), a third on the global route's own guides under way
      - -26.9 ps after the tree (placement wires)
      - not timed
      - +19.4 ps after the tree
      - 495
-     - 47,179 after pass 0, 23,764 after pass 1 (run 021: 30,415 and 7,237); 234 nets detoured
+     - 47,179, 23,764 and 22,777 after passes 0 to 2 with the 527 long nets alone (run 021: 30,415, 7,237 and 5,557); 234 nets detoured with them
      - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,

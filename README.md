@@ -31,22 +31,25 @@ the ECO stage's own global route detoured them again (833 nets, 50 of them strip
 then the top's global route straightens the detoured strip nets (commit c432a22) and routes the
 band's long nets alone (commit b5e769c), which took the detoured nets from 750 to 240 and the
 strip nets among them from 23 to 0 on run 021's tree (run 025); neither has had a detailed route
-yet. Run 026, the top from synthesis with run 024's bank, carries them to a detailed route
+yet. Run 026, the top from synthesis with run 024's bank, took them to a detailed route
 together with three fixes for run 023's misses: clock leaves that span over 80 um are split
 (commit aad4f92), the ECO stage's shift round gives the resets' paths 45 ps of hold over the
-margin (commit 5bd8501), and of the band's long nets only the detoured ones are routed alone
-(commit 0289ccf), since all 4,895 of them routed alone left the detailed router 67,205
-violations after its first pass. Its detailed route was still running when these figures were
-written (`runs/026-top-leaf-split-long-nets.rst`), so the top's sign-off figures below are still
-run 023's. Every miss is listed in `signoff/pending` with its cause. Each figure below names the
-run that made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean
-clone of commit 0289ccf in 20 minutes; later commits touch only this README and the run records.
+margin (commit 5bd8501), and of the band's long nets only the detoured ones were routed alone
+(commit 0289ccf). Routed alone, the long nets' guides overlap the short nets' beyond the band's
+tracks: with all 4,895 of them the detailed router left 67,205 violations after its first pass,
+and with the 527 detoured ones 47,179, 23,764 and 22,777 after three (run 021: 30,415, 7,237
+and 5,557), too slow to end. Both routes were stopped, and the long nets are back on the global
+route's own guides (commit 2c072d3). Run 026's third route, on that commit, was still running
+when these figures were written (`runs/026-top-leaf-split-long-nets.rst`), so the top's
+sign-off figures below are still run 023's. Every miss is listed in `signoff/pending` with its
+cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
+flow. `make ci` passed on a clean clone of commit 0289ccf in 20 minutes.
 
 ## Results
 
 Run 016's flow is at commit 7495b79 (its implementation SDC at d9f3fb0), run 017's at 361718d,
 run 018's ECO stage at eb0eecc, run 019's flow at 2a4d503, runs 021 and 023 at 1d29f76, run 024's
-bank at 4300cba, run 025's global route at c432a22 and b5e769c, and run 026 at aad4f92 to 0289ccf. Sign-off figures come from `signoff run`, the others from the
+bank at 4300cba, run 025's global route at c432a22 and b5e769c, and run 026 at aad4f92 to 2c072d3. Sign-off figures come from `signoff run`, the others from the
 stage named.
 
 | target | specification | measured | run |
@@ -78,7 +81,7 @@ stage named.
 | top routed setup, sign-off before the ECO stage, func and mbist, SS / TT / FF | 0 | -866 / -578 / -442 ps (186 endpoints at SS, TNS -10.75 ns) | run 021 at 1d29f76, `signoff run` |
 | top slew / load misses, SS, before the ECO stage | 0 | 1,120 / 1 | run 021, `signoff run` |
 | top nets detoured on the global route (guides over 1.5 times the span plus 20 um), all / strip nets | 0 | 750 / 23 of 2,412 (run 021); 727 / 0 with the straight strip guides, 240 / 0 with the band's long nets routed alone (run 025) | runs 021 and 025, `make detours-tpf` |
-| top nets detoured, run 026's tree (all / strip), and the detailed router's violations after passes 0 and 1 | 0 | 234 / 2 (both multi-pin); 47,179 and 23,764 with the 527 detoured long nets alone (run 021: 30,415 and 7,237), 67,205 after pass 0 with all 4,895 alone | run 026, `make detours-tpf` and the route log |
+| top nets detoured with the long nets alone, run 026's tree (all / strip), and the detailed router's violations after passes 0, 1 and 2 | 0 | 234 / 2 (both multi-pin); 47,179, 23,764 and 22,777 with the 527 detoured long nets alone (run 021: 30,415, 7,237 and 5,557), 67,205 after pass 0 with all 4,895 alone; both stopped | run 026, `make detours-tpf` and the route logs |
 | top after the ECO stage, func, SS / FF, the stage's extraction | 0 | -500.4 / -185.4 ps, hold +28.5 / +9.7 ps, 822 slew misses; router 0 after 20 passes | run 023, `make tpf-eco` |
 | top routed setup, sign-off after the ECO stage, func and mbist, SS / TT / FF | 0 | -591 / -359 / -228 ps (154 endpoints at SS, TNS -6.82 ns; worst `u_bank2/ret_data[279]` to `tp_ret_data[279]` over a detoured strip net) | run 023 at 1d29f76, `signoff run` |
 | top slew / load misses after the ECO stage, SS / TT / FF | 0 | 822 / 624 / 548 slew, 0 load | run 023, `signoff run` |
@@ -159,13 +162,16 @@ Open (the top, issue classes of `signoff/pending`):
   committed and judged there (run 025, on run 021's tree): straight Z-shaped guides for the
   detoured two-pin strip nets (23 to 0), and the band's nets over 80 um routed alone, as the
   strip nets are (all detoured nets 727 to 240, the worst from 502 um for 148 um to 200 um for a
-  67 um, 46-pin net). Their first detailed route is run 026's: with every long net routed
-  alone the router left 67,205 violations after its first pass (run 021: 30,415) and was
-  stopped, and with only the detoured ones (527, commit 0289ccf) it left 47,179 and then
-  23,764, still behind run 021. Its end, the ECO stage on it and the sign-off are the next
-  figures. The physical attempts recorded so far: long-net buffering at placement (run 017), the
-  strip nets kept out of it (run 019), the ECO stage (runs 018, 020, 023), and the two guide
-  fixes (runs 025 and 026).
+  67 um, 46-pin net). Their first detailed route was run 026's: with every long net routed
+  alone the router left 67,205 violations after its first pass (run 021: 30,415), and with only
+  the detoured ones (527, commit 0289ccf) 47,179, 23,764 and 22,777 after three passes (run 021:
+  30,415, 7,237 and 5,557). Both were stopped, and the long nets are back on the global route's
+  own guides (commit 2c072d3), so their detours stay open (756 nets on run 026's third global
+  route, 2 of them strip nets); the straight strip guides remain.
+  The next attempt is to route the long nets first and the short nets round them. The physical
+  attempts recorded so far: long-net buffering at placement (run 017), the strip nets kept out
+  of it (run 019), the ECO stage (runs 018, 020, 023), and the two guide fixes (runs 025 and
+  026).
 - **ECO stage** (`scripts/eco.tcl`, `make tpf-eco`, in `make signoff` for the top). Run 023 ran
   it whole on the top: it repeats at its pinned thread counts (its rounds equal run 020's), and
   its route of every net ended with 0 violations after 20 passes (2 h 26 min, about 38 GB).
