@@ -43,7 +43,8 @@ route's own guides (commit 2c072d3). Run 026's third route, on that commit, was 
 when these figures were written (`runs/026-top-leaf-split-long-nets.rst`), so the top's
 sign-off figures below are still run 023's. Every miss is listed in `signoff/pending` with its
 cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
-flow. `make ci` passed on a clean clone of commit 0289ccf in 20 minutes.
+flow. `make ci` passed on a clean clone of commit 2c072d3 in 24 minutes; later commits touch only
+this README, the run records and `signoff/pending`.
 
 ## Results
 
