@@ -117,7 +117,9 @@ guides over the same gcells.
 What was not run
 ----------------
 
-The third route (commit ``2c072d3``) had not finished when this record was
-written, so no routed timing, no ECO stage,
+The third route's detailed route left 30,814 violations after its first pass, as run 021's
+30,415, so the extra violations of the first two came from the long nets' own guides and not
+from run 026's placement. It had not finished its later passes when this record was written,
+and it ended with the session, so no routed timing, no ECO stage,
 no sign-off and none of the own checks come from this run yet. The tree stage's figures are
 placement estimates: setup -26.9 ps at SS and hold +19.4 ps at FF (run 021: -26.3 and +19.7 ps).

@@ -246,7 +246,7 @@ full sign-off, the result of its drc check.
      - 302.742 x 344.908 um die
    * - 026
      - tpf
-     - from synthesis with run 024's bank and split clock leaves; two detailed routes with the band's long nets routed alone stopped (all 4,895 in pass 1, the 527 detoured ones in pass 3), a third on the global route's own guides under way
+     - from synthesis with run 024's bank and split clock leaves; two detailed routes with the band's long nets routed alone stopped (all 4,895 in pass 1, the 527 detoured ones in pass 3), a third on the global route's own guides left 30,814 after pass 0 (run 021: 30,415) and ended with the session
      - -26.9 ps after the tree (placement wires)
      - not timed
      - +19.4 ps after the tree

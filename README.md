@@ -39,8 +39,8 @@ margin (commit 5bd8501), and of the band's long nets only the detoured ones were
 tracks: with all 4,895 of them the detailed router left 67,205 violations after its first pass,
 and with the 527 detoured ones 47,179, 23,764 and 22,777 after three (run 021: 30,415, 7,237
 and 5,557), too slow to end. Both routes were stopped, and the long nets are back on the global
-route's own guides (commit 2c072d3). Run 026's third route, on that commit, was still running
-when these figures were written (`runs/026-top-leaf-split-long-nets.rst`), so the top's
+route's own guides (commit 2c072d3). Run 026's third route, on that commit, left 30,814 after its
+first pass, as run 021 did, and was still running when these figures were written (`runs/026-top-leaf-split-long-nets.rst`), so the top's
 sign-off figures below are still run 023's. Every miss is listed in `signoff/pending` with its
 cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
 flow. `make ci` passed on a clean clone of commit 2c072d3 in 24 minutes; later commits touch only
