@@ -127,17 +127,27 @@ ECO_SETUP_MODES := func mbist
 # and its passes (the route stage stops at 12).
 ECO_ROUTE_ALL := 1
 ECO_ROUTE_END_ITERATION := 20
+# The nets that the rounds did not change keep the route stage's guides in
+# that route (scripts/eco.tcl, ROUTE), so that they run where the rounds
+# timed them.
+ECO_KEEP_GUIDES := 1
 # Setup is repaired with this much in hand, since the route of every net
 # moves slack both ways: on the bank, a full route after the rounds took
 # setup from +7.3 to -2.6 ps and hold from +3.6 to -0.0 ps.
 ECO_SETUP_MARGIN := 15
 # The resets' shift paths into their synchronisers take this much hold over
 # the margin (scripts/eco.tcl, PORT HOLD).
-ECO_PORT_HOLD_PORTS := rst_n l2_rst_n reg_rst_n
+ECO_PORT_HOLD_PORTS_tpf := rst_n l2_rst_n reg_rst_n
+ECO_PORT_HOLD_PORTS_tpf_bank :=
 ECO_PORT_HOLD_EXTRA := 45
+# The global route of the stage's guides takes the top's layer settings. The
+# bank's step before its global route only takes the clock port net off the
+# tree's rule, which its routed database has done already.
+ECO_PRE_GLOBAL_ROUTE_tpf := flow/tpf/grt_layers.tcl
+ECO_PRE_GLOBAL_ROUTE_tpf_bank :=
 
 eco_session = $(call orfs,$(1),$(2)) WORK_HOME=$(CURDIR)/$(3) FLOW_VARIANT=eco $(4) \
-  ECO_SETUP_MODES='$(ECO_SETUP_MODES)' ECO_PORT_HOLD_PORTS='$(ECO_PORT_HOLD_PORTS)' ECO_PORT_HOLD_EXTRA=$(ECO_PORT_HOLD_EXTRA) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
+  ECO_SETUP_MODES='$(ECO_SETUP_MODES)' ECO_PORT_HOLD_PORTS='$(ECO_PORT_HOLD_PORTS_$(1))' ECO_PRE_GLOBAL_ROUTE_TCL=$(if $(ECO_PRE_GLOBAL_ROUTE_$(1)),$(CURDIR)/$(ECO_PRE_GLOBAL_ROUTE_$(1))) ECO_PORT_HOLD_EXTRA=$(ECO_PORT_HOLD_EXTRA) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl
 eco_results = $(2)/results/asap7/$(1)/eco
 eco_logs = $(2)/logs/asap7/$(1)/eco
 
@@ -163,7 +173,7 @@ for mode in $(ECO_MODES); do \
 done; \
 for pid in $$pids; do wait $$pid; done; \
 $(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_route ECO_STEP=route \
-  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_IN=$$input ECO_OUT=$$results/routed.odb > /dev/null; \
+  ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) ECO_KEEP_GUIDES=$(ECO_KEEP_GUIDES) DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_IN=$$input ECO_OUT=$$results/routed.odb > /dev/null; \
 $(call eco_session,$(1),$(ECO_THREADS),$(2),$(5)) RUN_LOG_NAME_STEM=eco_extract_after ECO_STEP=extract \
   ECO_IN=$$results/routed.odb ECO_SPEF=$$results/after.spef > /dev/null; \
 pids=; \
@@ -180,7 +190,7 @@ endef
 
 define eco_stage
 $(BUILD)/$(1)/hash/eco: FORCE
-	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_EXTRA))
+	@$$(call hash,$(1),HEAD CORNERS PLACEMENT ROUTING,$$(common_$(1)) scripts/eco.tcl scripts/cut_resistance.tcl scripts/spef_drop.py scripts/scan_port_buffers.tcl $$(route_inputs_$(1)),$(ECO_THREADS) $(ECO_REPORT_THREADS) $(ECO_MODES) $(ECO_SETUP_MODES) $(ECO_ROUTE_ALL) $(ECO_KEEP_GUIDES) $(ECO_ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_PORT_HOLD_PORTS_$(1)) $(ECO_PORT_HOLD_EXTRA) $(ECO_PRE_GLOBAL_ROUTE_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
 	$$(call eco_run,$(1),$(BUILD)/$(1),$$<,$$@,ECO_ROUTE_DRC=$(CURDIR)/$(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt)

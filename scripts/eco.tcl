@@ -65,8 +65,8 @@ if {$step eq "guides"} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
   }
   flow_layers
-  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  if {[env_var_exists_and_non_empty ECO_PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(ECO_PRE_GLOBAL_ROUTE_TCL)
   }
   set access_args {}
   append_env_var access_args dbProcessNode -db_process_node 1
@@ -143,6 +143,12 @@ if {$step eq "route"} {
   # tore up a net next to the changes and found no way back into its pin. Its
   # passes cost as much as those of a full route (23 and 20 minutes, 37 GB),
   # since the router loads the whole top either way.
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
   if {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)} {
     set cleared 0
     foreach net [$block getNets] {
@@ -160,8 +166,23 @@ if {$step eq "route"} {
       lappend unrouted $net
     }
   }
-  set names [lmap net $unrouted {$net getName}]
   puts "ECO nets rerouted [llength $unrouted]"
+
+  # With ECO_KEEP_GUIDES the nets that the rounds left alone keep the route
+  # stage's guides, which the database still holds, and only the changed
+  # nets (and any net without guides) take those of the stage's own global
+  # route. The rounds timed every unchanged net on the extraction of the
+  # route stage's wires; routed on a new global route, run 023's top had 833
+  # nets detoured against the route stage's 750, not all the same ones, and
+  # its setup fell from -52.4 ps after the rounds to -500.4 ps.
+  set keep_guides [expr {[env_var_exists_and_non_empty ECO_KEEP_GUIDES] && $::env(ECO_KEEP_GUIDES)}]
+  set names {}
+  foreach net $unrouted {
+    if {!$keep_guides || [dict exists $touched [$net getName]] || [llength [$net getGuides]] == 0} {
+      lappend names [$net getName]
+    }
+  }
+  puts "ECO nets with new guides [llength $names] (route stage's guides kept: $keep_guides)"
   set stem [file rootname $::env(ECO_OUT)]
   set violations 0
   if {[llength $unrouted]} {
@@ -171,11 +192,14 @@ if {$step eq "route"} {
     set ::env(ECO_GUIDE_NETS) $stem.nets
     set ::env(ECO_GUIDE_FILE) $stem.guides
     set ::env(ECO_STEP) guides
-    exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] \
-      > $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_guides.log 2>@1
-
     set tech [ord::get_db_tech]
     set guided [dict create]
+    if {[llength $names]} {
+      exec $::env(OPENROAD_EXE) -no_splash -no_init -exit -threads $::env(NUM_CORES) [info script] \
+        > $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM)_guides.log 2>@1
+    } else {
+      close [open $stem.guides w]
+    }
     set file [open $stem.guides]
     while {[gets $file line] >= 0} {
       lassign $line name layer via x0 y0 x1 y1 congested jumper on_term
@@ -191,9 +215,9 @@ if {$step eq "route"} {
       $guide setIsConnectedToTerm $on_term
     }
     close $file
-    set unguided [expr {[llength $unrouted] - [dict size $guided]}]
+    set unguided [expr {[llength $names] - [dict size $guided]}]
     if {$unguided} {
-      error "eco: $unguided unrouted nets got no guide"
+      error "eco: $unguided nets got no guide"
     }
 
     # The detailed router routes every net that has guides, over the wires
@@ -201,7 +225,7 @@ if {$step eq "route"} {
     # The routed nets' guides are taken off while it runs and put back after.
     set held_guides {}
     foreach net [$block getNets] {
-      if {[dict exists $guided [$net getName]]} continue
+      if {[dict exists $guided [$net getName]] || [$net getWire] eq "NULL"} continue
       set guides {}
       foreach guide [$net getGuides] {
         lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
