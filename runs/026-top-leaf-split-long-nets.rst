@@ -114,12 +114,34 @@ detours of the band's long nets stay open. The next attempt is to route
 them alone first and then route the short nets round them, rather than laying both sets of
 guides over the same gcells.
 
+Critical nets first
+-------------------
+
+CUGR orders its nets by half-perimeter, short ones first, unless ``-critical_nets_percentage``
+names a share of the nets of least slack, which it then routes ahead of the rest. On run 026's
+tree (placement estimates, the flow's layer settings and strip guides, 1 thread, in a folder of
+its own), against the flow's own global route:
+
+==========================  =================  =================  =================
+figure                      flow (0%)          10%                30%
+==========================  =================  =================  =================
+CUGR overflow               495                409                386
+nets detoured               756                729                773
+worst net                   net39564, 437 um   net39516, 499 um   net39516, 510 um
+                            for 148 um         for 148 um         for 148 um
+==========================  =================  =================  =================
+
+The overflow falls by a fifth, but the fill bus nets from both south banks' pins to one buffer
+stay detoured by more than three times their span, so the ordering does not reach the cause and
+the flow keeps the stock order.
+
 What was not run
 ----------------
 
 The third route's detailed route left 30,814 violations after its first pass, as run 021's
 30,415, so the extra violations of the first two came from the long nets' own guides and not
-from run 026's placement. It had not finished its later passes when this record was written,
-and it ended with the session, so no routed timing, no ECO stage,
-no sign-off and none of the own checks come from this run yet. The tree stage's figures are
+from run 026's placement. It ended with the session in its second pass, and a second start of
+the same route (the same 30,814 after pass 0) was stopped in its second pass so that run 027,
+the top with the return stage register, could take the machine. So no routed timing, no ECO
+stage, no sign-off and none of the own checks come from this run. The tree stage's figures are
 placement estimates: setup -26.9 ps at SS and hold +19.4 ps at FF (run 021: -26.3 and +19.7 ps).
