@@ -154,7 +154,7 @@ Each traversal port ``p`` (0 to 3) has the prefix ``tp<p>_``.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 25, 25
+     - 27, 27
      - scan chains (table under Test)
    * - ``mbist_mode``
      - in
@@ -185,12 +185,12 @@ row ``{slot, line[4:2]}``. Every accepted request returns exactly once, on its o
   A miss takes no reference.
 * Order. Returns of one port from one bank come back in request order, hits and misses alike.
   Returns of one port from different banks may come back in any order.
-* Latency. Without contention the return is at the pin in cycle 6 (node latency 6, limit 8). A
+* Latency. Without contention the return is at the pin in cycle 7 (node latency 7, limit 8). A
   request waits behind the same port's earlier requests to that bank. At the head of its queue it
   is read within four cycles plus one for each cycle with a fill write to any bank, because the
   matcher is round-robin and holds its priority while a fill blocks it. A request handshaken in
-  cycle 0 therefore returns by cycle 9 + 4n + f. Here n counts the port's earlier requests to that
-  bank that return in cycle 6 or later, and f counts the R beats taken from cycle 0 until seven
+  cycle 0 therefore returns by cycle 10 + 4n + f. Here n counts the port's earlier requests to that
+  bank that return in cycle 7 or later, and f counts the R beats taken from cycle 0 until eight
   cycles before the return.
 * Throughput. Each bank reads one line a cycle. With every port requesting every cycle, the four
   ports naming four different banks and no fill, every port is ready every cycle and the block
@@ -518,9 +518,9 @@ both clocks run at 100 MHz. Chains hold at most 1,000 flops and never mix clocks
      - chain
    * - 4b + c (0 to 15)
      - bank b, chain c (four identical chains in every bank)
-   * - 16 to 23
+   * - 16 to 25
      - top flops on ``clk``
-   * - 24
+   * - 26
      - flops on ``reg_clk``
 
 In the RTL every ``scan_out`` is tied 0 and ``scan_en`` is unread, because scan is inserted in the

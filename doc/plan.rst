@@ -39,8 +39,10 @@ Top (``tpf``):
   a 4x4 round-robin matcher pairs each bank with at most one port a cycle, from request valid,
   ``line[1:0]`` and occupancy, in parallel with the lookup. No bank gets a read grant in its fill
   cycle.
-* Return crossbar. One 4:1 mux per port in the band, selected by a delayed copy of the grant. Since
-  no two banks return to one port in a cycle, it needs no arbitration or buffer.
+* Return crossbar. One 4:1 mux per port in the band, selected by a delayed copy of the grant, into a
+  return stage register in the band (valid, hit, tag and data of each port), which drives the
+  port's return register in the strip in the next cycle. Since no two banks return to one port in a
+  cycle, it needs no arbitration or buffer.
 * Counter table. 1,024 direct-mapped entries (valid, tag ``treelet[21:10]``, 16-bit count) in four
   256x32 SRAMs, one per ``treelet[1:0]``. Each SRAM has its own read-modify-write pipeline with
   forwarding, so back-to-back updates of one entry see each other. Each pipeline holds one pending
@@ -183,11 +185,23 @@ to the first cycle in which the result is at the pin.
      - bank
      - read staging register (``ret_*``), then the crossbar mux in the band in cycle 5
    * - 6
+     - band
+     - return stage register, which the mux loads; in cycle 6 its outputs cross to the strip
+   * - 7
      - strip
-     - return register, ``tp<p>_ret_valid`` high in cycle 6
+     - return register, ``tp<p>_ret_valid`` high in cycle 7
 
-The node latency is 6 without contention, against the limit of 8. The traversal unit captures the
-return at edge 7. A miss follows the same pipeline in its own grant slot without reading the SRAM.
+The node latency is 7 without contention, against the limit of 8. The traversal unit captures the
+return at edge 8. A miss follows the same pipeline in its own grant slot without reading the SRAM.
+
+The return stage register was added after RTL freeze. Without it, one cycle carried a bank's
+staging register through the bank's output path, the band's wires to the mux, the mux and the
+wires across the south bank row to the strip. Routed, that path missed setup at SS by 591 ps (run
+023), on wires that the global router sends round the band's congestion. Six physical attempts,
+each recorded in runs/, did not close it: long-net buffering at placement (run 017), the strip nets
+kept out of it (run 019), the ECO stage on extracted parasitics (runs 018, 020 and 023), straight
+guides for the strip nets (run 025), and the band's long nets routed alone (runs 025 and 026). The
+stage splits that path in two, each with a full cycle, at one cycle of node latency.
 
 .. list-table:: Threshold-crossing event
    :header-rows: 1
@@ -316,8 +330,8 @@ Test
 
 * Full scan with muxed scan flops, inserted in the flow. Chains hold at most 1,000 flops and never
   mix clocks. Each bank has four chains, identical in all instances, stitched by the top to
-  ``scan_in[4b+c]``. The top has eight ``clk`` chains (16 to 23), which hold about 6,000 flops, and
-  one ``reg_clk`` chain (24).
+  ``scan_in[4b+c]``. The top has ten ``clk`` chains (16 to 25), which hold about 9,000 flops with
+  the return stage register's 2,136, and one ``reg_clk`` chain (26).
 * One BIST controller in the band runs March C- over all 20 SRAMs in parallel at 1 GHz in
   ``mbist`` mode, about 2,570 cycles. It reports done and fail on pins, and the first failing macro
   (0 to 19) and its row through BIST_STATUS.
@@ -425,7 +439,7 @@ Pins:
    * - west
      - register port, scan, ``test_mode``, ``mbist_mode`` and BIST, at the band
      - M4, M6
-     - 133
+     - 137
 
 Routing: banks M1 to M6, top M1 to M7. M8 and M9 carry power only.
 
