@@ -232,6 +232,128 @@ columns are as above.
        events spread over the four SRAMs. The rates are stated in "Jota-TPF interface", section Ray events.
      - ``crossings``, ``workload`` (fetch latency figure)
 
+Review of the return stage register
+-----------------------------------
+
+We reviewed the change that adds a return stage register in the band after each port's 4:1 return
+mux, with node latency 7 and ten ``clk`` scan chains, against the requirements and the plan as
+changed. We worked ordinary operation, resets and mode changes, and the budgets through it case by
+case. The last column names the bench test or flow run that must cover each row, and none of them
+has yet been run on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 32 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RS1
+     - serious
+     - Run 023's failing return path, cut by a stage placed next to its mux at the south edge of the
+       band. The first half still carries every band wire that the router detoured round the
+       congestion, and only the 114 um over the south bank row moves to the second half, so most
+       of the 591 ps can stay in the first half. The plan gives each half a full cycle but says
+       neither where the stage sits nor how that path's delay divides there.
+     - In the plan now: the banks' return outputs keep 400 ps inside and 600 ps outside, the outside
+       share ends at the stage, and the band's contents list the stage. Still to be added: where
+       each port's mux and stage sit in the band, held there through global placement as the strip
+       registers are, and run 023's worst return path split at that place. Band wire and mux must
+       fit the 600 ps outside share, and stage to return register the cycle, at SS with 5% OCV.
+       The estimate must include the stage's clock and scan nets in the band's crowded middle.
+     - Global placement in CI and placed timing at SS, then sign-off timing and flat timing on the
+       routed top, for the paths from ``u_bank<b>`` ``ret_*`` to the stage and from the stage to
+       the return registers
+   * - RS2
+     - serious
+     - The stage is written with a load enable on its valid bit. ASAP7 has no flop with an enable,
+       so each hold mux maps to two cells, as the bank's data enables did, and the top grows from
+       47,842 to 47,842 + 2,136 + 4,272 = 54,250 cells. That is over the 54,000 that the size check
+       allows at ``cells`` = 36,000. A reset on every bit instead gives 52,114.
+     - In the plan now: the stage loads every cycle without an enable, and only its four valid bits
+       are reset. Hit, tag and data are qualified by valid. The planned top is about 50,000 cells.
+       A stage that loads every cycle also clears its valid in a cycle without a return, so
+       back-to-back returns from different banks leave the pin one cycle apart and none is
+       repeated.
+     - Top synthesis with the stage and the sign-off size check. ``workload`` and ``random`` for
+       back-to-back returns, ``resets`` and the four-state reset simulation for the valid bits
+   * - RS3
+     - moderate
+     - The plan's table in section Sizes still planned about 6,000 top flops, while section Test
+       puts about 9,000 on the ten ``clk`` chains with the stage's 2,136, and 6,000 + 2,136 is only
+       8,136. From the plan's own units the ``clk`` flops come to about 9,100: return registers and
+       stage 4,272, residency table 1,600 (32 slots of 50 bits), L2 link about 680, counter
+       pipelines about 680, fill register 524, dispatch and grant registers 492, register port
+       about 320, input registers 296, BIST about 140, occupancy and grant delay 116. The victim
+       order comes on top. Ten chains hold at most 10,000, which leaves about 9%, or under 4% if
+       the victim order is a 496-flop age matrix.
+     - In the plan now: the Sizes table plans about 9,000 top flops. Still to be added: the top's
+       flop count from the synthesised netlist with the stage, and the chain count derived from
+       it, with an eleventh ``clk`` chain (``scan_in`` and ``scan_out`` 28 wide) if ten cannot hold
+       it.
+     - Chain-length check on the scan-inserted top, scan shift simulation through all 27 chains
+   * - RS4
+     - moderate
+     - Slot 5 is the oldest resident slot, with no references, and its last hit read leaves its
+       bank in cycle 5. The stage carries no slot, so the in-flight count can only drop from the
+       bank's ``ret_slot``, two cycles before the return is at the pin. With the evictable vector
+       registered from the next state, the grant can take slot 5 in cycle 6, and ARVALID rises in
+       cycle 7 together with the hit's return. "Jota-TPF interface", section Slots, fetch and
+       eviction, bars a slot with "a hit read to return", which a testbench judges at the pin, so
+       it expects the next-oldest slot. The line returned is still right, because the SRAM was read
+       at edge 4.
+     - To be added to the plan and the interface: a hit read holds its slot until its bank returns
+       it (cycle 5 without contention), and the slot is evictable from the next cycle. The victim
+       rule reads "no hit read that its bank has still to return", and with ARREADY high ARVALID
+       for the slot's new burst can rise in the cycle in which that read's return is at the pin.
+     - ``victim``, with a new check in which the grant falls in the cycle in which the last hit's
+       return is in the stage, the victim judged by the stated rule and the return carrying the old
+       treelet's line
+   * - RS5
+     - moderate
+     - ``mbist_mode`` rises while hits to every port from different banks are in the stage. A drain
+       that ends on empty queues, no read in flight and no open burst lets the march start while
+       those returns are still in the stage and the return registers, two cycles after their
+       banks. The interface has the march run after the dispatched reads finish with their returns,
+       and the plan did not say what the drain waits on.
+     - In the plan now: the drain ends when the bank queues are empty, no read lies between its
+       grant and its bank's return, the valid bits of the return stage and the return registers
+       are clear and no burst is open. The same condition ends the drain when ``mbist_mode`` falls
+       early. The interface now starts the march after the last of those returns.
+     - ``mbist``, with a new check that raises ``mbist_mode`` with returns in the stage, once
+       held and once falling before the drain ends, and every accepted request returning once with
+       its line. A new RTL assertion that no BIST operation is issued while a stage or return
+       valid bit is set
+   * - RS6
+     - moderate
+     - The plan counted 137 west pins. The interface gives 77 for the register port (``reg_clk``,
+       ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_we``, 8 address and 32 + 32 data bits), 57
+       for ``test_mode``, ``scan_en``, ``mbist_mode`` and 27 + 27 scan pins, and 2 for
+       ``bist_done`` and ``bist_fail``, which is 136. The count was one high before the change as
+       well (133 for 132).
+     - In the plan now: 136.
+     - Floorplan check of pin sides in CI, hand-off pin map
+   * - RS7
+     - moderate
+     - Sign-off holds the workload's node latency figure only to at most 8. A port built without
+       the stage, or with it twice, returns in cycle 6 or 8 and still passes. Every exact figure
+       in the interface moved by one: the return in cycle 7, and the bound 10 + 4n + f with n
+       counted from returns in cycle 7 and f up to eight cycles before the return.
+     - None in the plan. We derived the figures again from the pipeline table. A request at the
+       head of its queue is matched within four cycles from cycle 1, plus f, and its return is at
+       the pin six cycles after its matcher cycle, so the uncontended return is in cycle 7 and the
+       bound is 10 + 4n + f. The node latency of 6 given in R1-5 no longer holds.
+     - ``workload`` and ``random``, with every uncontended return checked in cycle 7 on each port
+       and every return against 10 + 4n + f
+
+A hit, a miss, back-to-back returns to one port from different banks, a fill while returns are in
+flight, a core reset with a return in the stage (the top is still in reset at the second edge, so
+the stage drops the banks' last return), the counter sweep, the throughput of 256 B a cycle and
+the width of the in-flight count (256 queued reads and the pipeline stay within 9 bits) needed no
+change.
+
 Known deviations
 ----------------
 

@@ -468,7 +468,8 @@ MBIST
 
 A rising ``mbist_mode`` drops every ready within 4 cycles. Slot requests not yet granted are
 dropped, ARs already granted complete, and dispatched reads and open bursts finish, with their
-returns and fills as in normal operation. The march then runs and BIST_STATUS.RUNNING is 1.
+returns and fills as in normal operation. The march starts after the last of those returns, and
+BIST_STATUS.RUNNING is then 1.
 
 The march is March C- at 1 GHz on all 20 macros in parallel: up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0), up(r0), with words all 0 or all 1. It takes 10 x 256 operations, about

@@ -42,7 +42,8 @@ Top (``tpf``):
 * Return crossbar. One 4:1 mux per port in the band, selected by a delayed copy of the grant, into a
   return stage register in the band (valid, hit, tag and data of each port), which drives the
   port's return register in the strip in the next cycle. Since no two banks return to one port in a
-  cycle, it needs no arbitration or buffer.
+  cycle, it needs no arbitration or buffer. The stage loads every cycle without an enable, and only
+  its four valid bits are reset.
 * Counter table. 1,024 direct-mapped entries (valid, tag ``treelet[21:10]``, 16-bit count) in four
   256x32 SRAMs, one per ``treelet[1:0]``. Each SRAM has its own read-modify-write pipeline with
   forwarding, so back-to-back updates of one entry see each other. Each pipeline holds one pending
@@ -99,7 +100,8 @@ With the banks as black boxes, the flow's synthesis of the top (``make tpf-synth
 was moved a cycle ahead in the residency table) gave 47,842 cells, against the specification's
 18,000 and our planned 30,000 to 40,000. The sign-off ceiling ``cells = 36,000`` allows 54,000
 cells in the synthesised netlist, so the count lies within it, and the planned top size is
-corrected to about 48,000. Per unit:
+corrected to about 48,000. The return stage adds 2,136 flops that need no enable or reset cells,
+which brings the planned top to about 50,000. Per unit:
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +148,7 @@ corrected to about 48,000. Per unit:
      - about 3,000 at depth 8
      - 3,084 at depth 16
    * - top flops
-     - about 6,000
+     - about 9,000, with the return stage's 2,136
      - not yet taken
    * - bank outline
      - 150 x 102 um
@@ -292,7 +294,9 @@ Clocks, resets and modes
 * After a core reset the counter table is cleared by a 256-cycle sweep. No port is ready during the
   reset or the sweep.
 * MBIST entry drops every ready, stops fetching and lets dispatched reads and open bursts finish
-  before the march. Exit clears the residency table and runs the sweep again.
+  before the march. The drain ends when the bank queues are empty, no read lies between its grant
+  and its bank's return, the valid bits of the return stage and the return registers are clear and
+  no burst is open. Exit clears the residency table and runs the sweep again.
 * Minimum reset length is 4 cycles of the reset's own clock. The derivation, and what each reset
   alone does at the ports, are given in "Jota-TPF interface", section Resets.
 
@@ -403,10 +407,10 @@ run east-west across the band, and M2 serves the band's own cells.
   010), and the record of each run gives where.
 * Cells do not set the band: 47,842 top cells (about 7,000 um2 after placement) and the four
   counter SRAMs (1,404 um2) fill about a quarter of its planned 31,200 um2.
-* The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar,
-  counter table, fetch, BIST and, at its west end, the register port. The counter SRAMs
-  ``u_counter/g_pipe[k].u_sram/u_sram`` of pipelines 0 and 1 stand west of the crossbar and those of
-  pipelines 2 and 3 east of it.
+* The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar
+  with its return stage register, counter table, fetch, BIST and, at its west end, the register
+  port. The counter SRAMs ``u_counter/g_pipe[k].u_sram/u_sram`` of pipelines 0 and 1 stand west of
+  the crossbar and those of pipelines 2 and 3 east of it.
 
 South strip. It holds the four ports' return registers (2,136 flops, about 780 um2) and the pin
 buffers, so each return leaves from a register next to its pin. Each register and the inverter that
@@ -439,7 +443,7 @@ Pins:
    * - west
      - register port, scan, ``test_mode``, ``mbist_mode`` and BIST, at the band
      - M4, M6
-     - 137
+     - 136
 
 Routing: banks M1 to M6, top M1 to M7. M8 and M9 carry power only.
 
@@ -469,8 +473,9 @@ Budgets
   ``reg_clk``, referred to the agreed insertion. Uncertainty 30 ps setup and 8 ps hold, OCV 5%.
 * Bank ports: 600 ps outside and 400 ps inside for every input and output. The inside share covers
   the flop and the few gates at each bank port. The outside share covers the band's wiring, which
-  reaches 150 um across the band and 114 um down to the strip for the returns. These budgets live
-  in the bank's own configuration.
+  reaches 150 um across the band. For the returns it ends at the return stage register, and the
+  path from the stage down to the strip (114 um over the south bank row) has a cycle of its own.
+  These budgets live in the bank's own configuration.
 * Vt: SLVT on at most 35% of cells, measured by our own script.
 
 Sign-off set-up
