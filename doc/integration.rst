@@ -220,8 +220,8 @@ Test pins
      - 1 in scan test: clock gates enabled, reset synchronisers bypassed. 0 otherwise.
    * - ``scan_en``
      - shift enable, timed at 100 MHz in shift mode. 0 in functional and MBIST use.
-   * - ``scan_in[24:0]``, ``scan_out[24:0]``
-     - chain 4b + c is bank b chain c (0 to 15), 16 to 23 are top ``clk`` chains, 24 the ``reg_clk``
+   * - ``scan_in[26:0]``, ``scan_out[26:0]``
+     - chain 4b + c is bank b chain c (0 to 15), 16 to 25 are top ``clk`` chains, 26 the ``reg_clk``
        chain. Every chain holds at most 1,000 flops.
    * - ``mbist_mode``
      - level. High runs the at-speed march on all 20 SRAMs after the traffic drains.

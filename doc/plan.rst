@@ -43,7 +43,9 @@ Top (``tpf``):
   return stage register in the band (valid, hit, tag and data of each port), which drives the
   port's return register in the strip in the next cycle. Since no two banks return to one port in a
   cycle, it needs no arbitration or buffer. The stage loads every cycle without an enable, and only
-  its four valid bits are reset.
+  its four valid bits are reset. A hit read leaves its slot's in-flight count in the cycle that its
+  return is at the pin, two edges after its bank's return, so a slot with a read in the stage or
+  the return register is not yet a victim.
 * Counter table. 1,024 direct-mapped entries (valid, tag ``treelet[21:10]``, 16-bit count) in four
   256x32 SRAMs, one per ``treelet[1:0]``. Each SRAM has its own read-modify-write pipeline with
   forwarding, so back-to-back updates of one entry see each other. Each pipeline holds one pending

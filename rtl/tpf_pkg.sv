@@ -35,7 +35,7 @@ package tpf_pkg;
 
   // TEST
   localparam int BANK_CHAINS = 4;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 10;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + TOP_CHAINS + 1;
   localparam int BIST_LATENCY = 4;           // controller output to bist_fail
 

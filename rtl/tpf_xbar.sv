@@ -1,4 +1,4 @@
-// Return crossbar: delayed grants select each port's bank into the return registers.
+// Return crossbar: delayed grants select each port's bank into a stage register ahead of the return registers.
 module tpf_xbar
   import tpf_pkg::*;
 (
@@ -55,7 +55,7 @@ module tpf_xbar
     end
   end
 
-  // CROSSBAR AND RETURN REGISTERS
+  // CROSSBAR AND STAGE REGISTERS
   logic [PORTS-1:0]                return_hit;
   logic [PORTS-1:0][TAG_W-1:0]     return_tag;
   logic [PORTS-1:0][LINE_BITS-1:0] return_data;
@@ -75,36 +75,67 @@ module tpf_xbar
     end
   end
 
+  // The stage splits the way from the banks' staging registers to the strip
+  // in two cycles, since in one the band's routed wires missed setup.
+  logic [PORTS-1:0]                stage_valid;
+  logic [PORTS-1:0]                stage_hit;
+  logic [PORTS-1:0][TAG_W-1:0]     stage_tag;
+  logic [PORTS-1:0][LINE_BITS-1:0] stage_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      tp_ret_valid <= '0;
+      stage_valid <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        tp_ret_valid[p] <= |select_return[p];
+        stage_valid[p] <= |select_return[p];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tp_ret_hit <= return_hit;
-    tp_ret_tag <= return_tag;
-    tp_ret_data <= return_data;
+    stage_hit <= return_hit;
+    stage_tag <= return_tag;
+    stage_data <= return_data;
   end
 
-  // READS COMPLETED
+  // RETURN REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_valid <= '0;
+      tp_ret_valid <= '0;
     end else begin
-      done_valid <= bret_valid & bret_hit;
+      tp_ret_valid <= stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_slot <= bret_slot;
+    tp_ret_hit <= stage_hit;
+    tp_ret_tag <= stage_tag;
+    tp_ret_data <= stage_data;
   end
 
-  assign busy = (|select_address) || (|select_access) || (|select_return) || (|tp_ret_valid) || (|done_valid);
+  // READS COMPLETED
+  // A read completes in the cycle its return is at the pin, two edges after
+  // the bank's return, so that a slot stays held until then.
+  logic [BANKS-1:0]              bank_done_valid;
+  logic [BANKS-1:0][SLOT_W-1:0]  bank_done_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_done_valid <= '0;
+      done_valid <= '0;
+    end else begin
+      bank_done_valid <= bret_valid & bret_hit;
+      done_valid <= bank_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_done_slot <= bret_slot;
+    done_slot <= bank_done_slot;
+  end
+
+  assign busy = (|select_address) || (|select_access) || (|select_return) || (|stage_valid) || (|tp_ret_valid)
+                || (|bank_done_valid) || (|done_valid);
 
   // CHECKS
   for (genvar b = 0; b < BANKS; b++) begin : g_check

@@ -209,7 +209,7 @@ if {!$loose_supply} {
 
 # SCAN CHAINS
 # Bank chains reach the bank's scan_in and scan_out pins at index 4b+c. Top
-# chains 16 to 23 run on clk and 24 on reg_clk, at most 1,000 flops each.
+# chains 16 to 25 run on clk and 26 on reg_clk, at most 1,000 flops each.
 # Port buffers and repair buffers in a chain are followed.
 proc behind {net} {
   set found {}
@@ -259,7 +259,7 @@ foreach inst [$block getInsts] {
     dict set flops [$inst getName] ""
   }
 }
-foreach number {16 17 18 19 20 21 22 23 24} {
+foreach number {16 17 18 19 20 21 22 23 24 25 26} {
   set net [[$block findBTerm "scan_in\[$number\]"] getNet]
   set length 0
   set ended 0

@@ -73,17 +73,17 @@ set l2_outputs [get_ports {l2_arvalid l2_arid* l2_araddr* l2_arlen* l2_arsize* l
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 
-# Scan chain 24 is the reg_clk chain, the others run on clk.
+# Scan chain 26 is the reg_clk chain, the others run on clk.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < 26} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_test_inputs [get_ports [concat {mbist_mode test_mode scan_en} $core_scan_in]]
 set core_test_outputs [get_ports [concat {bist_done bist_fail} $core_scan_out]]
-set register_test_inputs [get_ports {scan_in[24]}]
-set register_test_outputs [get_ports {scan_out[24]}]
+set register_test_inputs [get_ports {scan_in[26]}]
+set register_test_outputs [get_ports {scan_out[26]}]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers. Shift gives every

@@ -1,7 +1,7 @@
 // Shift testbench that reads one scan_in word a cycle and writes scan_out before each rising edge.
 module scan_tb;
   parameter CYCLES = 1;
-  parameter CHAINS = 25;
+  parameter CHAINS = 27;
 
   reg clk = 0;
   reg reg_clk = 0;
