@@ -47,7 +47,7 @@ module tpf_ref
   // Either outcome is accepted inside these windows of cycles; fixed timing is
   // checked to the cycle.
   localparam int INF = 32'h3fff_ffff;
-  localparam int NODE_LATENCY = 6;       // uncontended request to return
+  localparam int NODE_LATENCY = 7;       // uncontended request to return
   localparam int NODE_LIMIT = 8;
   localparam int FETCH_LIMIT = 8;
   localparam int GRANT_TO_AR = 1;        // grant cycle to first ARVALID cycle
@@ -114,6 +114,9 @@ module tpf_ref
   int mbist_fall = -INF;
   bit started = 0;
   bit bist_done_seen = 0;
+  int last_return = -INF;
+  int march_begun = -1;                  // cycle of the first march write seen, -1 before it
+  int march_writes_seen = 0;
   bit ports_opened = 0;
   int event_wait [4] = '{0, 0, 0, 0};
 
@@ -255,6 +258,7 @@ module tpf_ref
   int hits_total = 0;
   int bank_hits [4] = '{0, 0, 0, 0};
   int uncontended_total = 0;
+  int uncontended_port [4] = '{0, 0, 0, 0};
   int outstanding_peak = 0;
   int wait_judged = 0;
   int wait_slack_min = INF;
@@ -514,6 +518,7 @@ module tpf_ref
       int latency;
       latency = now - request.handshake;
       uncontended_total++;
+      uncontended_port[port]++;
       if (latency > node_latency_max)
         node_latency_max = latency;
       if (latency != NODE_LATENCY)
@@ -525,7 +530,7 @@ module tpf_ref
     // The matcher's first diagonal moves on in every cycle without a fill write and holds on a
     // waiting head, so a head is granted within four cycles plus one for each fill cycle. The
     // matcher sees the request in cycle 1 and a fill one cycle after its R beat, and a grant
-    // returns five cycles later.
+    // returns six cycles later.
     if (request.epoch == core_epoch && !core_disturbed(request.handshake - 16, now)) begin
       int fills;
       int bound;
@@ -891,8 +896,10 @@ module tpf_ref
       if (references_at(id, eviction.grant_lo, eviction.grant) > 0)
         fail($sformatf("slot %0d (treelet %0h) evicted at cycle %0d with %0d references", records[id].slot,
                        records[id].treelet, eviction.grant, references_at(id, eviction.grant_lo, eviction.grant)));
+      // A hit read holds its slot while it is in the stage or the return register, and the
+      // registered victim choice lets the slot go two cycles after the return at the pin.
       foreach (records[id].hit_lookups[k])
-        if (records[id].hit_lookups[k] < eviction.grant_lo && records[id].hit_returns[k] > eviction.grant + 2)
+        if (records[id].hit_lookups[k] < eviction.grant_lo && records[id].hit_returns[k] >= eviction.grant)
           fail($sformatf("slot %0d (treelet %0h) evicted at cycle %0d with a read returning at cycle %0d", records[id].slot,
                          records[id].treelet, eviction.grant, records[id].hit_returns[k]));
       foreach (eviction.older[k]) begin
@@ -901,7 +908,7 @@ module tpf_ref
         other = eviction.older[k];
         idle = records[other].last_beat + RESIDENT_DELAY + 2 <= eviction.grant_lo && references_at(other, eviction.grant, eviction.grant_lo - RELEASE_MAX + RELEASE_MIN) <= 0;
         foreach (records[other].hit_lookups[j])
-          if (records[other].hit_lookups[j] < eviction.grant && records[other].hit_returns[j] + 3 > eviction.grant_lo)
+          if (records[other].hit_lookups[j] < eviction.grant && records[other].hit_returns[j] + 2 > eviction.grant_lo)
             idle = 0;
         foreach (records[other].maybe_releases[j])
           idle = 0;
@@ -1199,8 +1206,12 @@ module tpf_ref
 
     // returns; outputs before the power-on reset has acted are not judged
     for (int p = 0; p < 4; p++)
-      if (ret_valid[p] && (started || !core_low || now >= core_assert + RESET_IN))
+      if (ret_valid[p] && (started || !core_low || now >= core_assert + RESET_IN)) begin
         check_return(p, now);
+        last_return = now;
+        if (march_begun >= 0)
+          fail($sformatf("port %0d return at the pins after the march began in cycle %0d", p, march_begun));
+      end
     while (same_cycle_acquires.size() > 0 && same_cycle_acquires[0].lookup < now - 4000)
       void'(same_cycle_acquires.pop_front());
 
@@ -1296,10 +1307,29 @@ module tpf_ref
     history_ar_free.push_back((history_ar_free.size() ? history_ar_free[$] : 0) + (l2_arvalid ? 0 : 1));
 
     // MBIST drain and results
+    // The SRAM models see the first march write at the edge that performs it, or
+    // at the next one, so the march may start at most a cycle before march_begun.
+    if (core_low || !mbist_high)
+      march_begun = -1;
+    else if (march_begun < 0 && tpf_sram_fault::march_writes != march_writes_seen) begin
+      march_begun = now;
+      if (debug)
+        $display("march write seen at %0d, last return at %0d", now, last_return);
+      if (last_return >= march_begun)
+        fail($sformatf("march began in cycle %0d with a return at the pins in cycle %0d", march_begun, last_return));
+      if (outstanding_total() != 0)
+        fail($sformatf("march began with %0d node requests still owed", outstanding_total()));
+    end
+    march_writes_seen = tpf_sram_fault::march_writes;
     if (mbist_high && bist_done && !bist_done_seen) begin
       bist_done_seen = 1;
-      if (now < mbist_rise + 2560)
-        fail($sformatf("bist_done rose %0d cycles after mbist_mode, too soon for the march", now - mbist_rise));
+      if (debug)
+        $display("bist_done at %0d, %0d cycles after the first march write", now, now - march_begun);
+      if (march_begun < 0)
+        fail("bist_done rose without a march write at the line SRAMs");
+      else if (now < march_begun + 2559)
+        fail($sformatf("bist_done rose %0d cycles after the first march write, too soon for 2,560 operations",
+                       now - march_begun));
       if (outstanding_total() != 0)
         fail("march finished with node requests still owed");
     end

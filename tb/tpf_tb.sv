@@ -743,6 +743,35 @@ module tpf_tb;
         treelets.push_back(incoming);
       end
 
+    // The last hits of the oldest slot are taken 0 to 6 cycles before the crossing, so at the
+    // grant, four cycles after the crossing, their returns are in the banks, the stage, the
+    // return registers or past the pins. A lead of 3 or less must keep the slot, and a lead of
+    // 5 or more must give it up.
+    for (int lead = 0; lead <= 6; lead++)
+      for (int readers = 1; readers <= 4; readers += 3) begin
+        int victim_treelet;
+        int incoming;
+        victim_treelet = u_ref.slot_treelet(u_ref.oldest_slot());
+        incoming = fresh_treelet();
+        if (lead == 0) begin
+          post(0, QUEUE, incoming);
+          step();
+        end
+        for (int p = 0; p < readers; p++)
+          send(p, victim_treelet, 4 * $urandom_range(7) + p);
+        if (lead > 0) begin
+          step(lead - 1);
+          post(0, QUEUE, incoming);
+        end
+        wait_events();
+        if (event_handshake[0] - request_handshake[0] != lead)
+          fail($sformatf("crossing taken %0d cycles after the reads, meant %0d", event_handshake[0] - request_handshake[0], lead));
+        wait_resident(incoming);
+        drain();
+        step(10);
+        treelets.push_back(incoming);
+      end
+
     // four evictions granted in successive cycles must pick four slots
     for (int round = 0; round < 3; round++) begin
       for (int p = 0; p < 4; p++) begin
@@ -1470,6 +1499,72 @@ module tpf_tb;
     drain();
   endtask
 
+  // mbist_mode rises while every port names a different bank in every cycle, so the drain
+  // ends on returns in the stage and the return registers. Hits and misses alternate, and
+  // the first two rounds are one request apart, so that on each port a hit comes last once
+  // and a miss once. Their marches are stopped once BIST_STATUS shows them running. In the
+  // last round mbist_mode falls after four cycles, before the drain has ended, and no march
+  // may run.
+  task automatic mbist_returns_in_flight();
+    int absent;
+    absent = fresh_treelet();
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] status;
+      int resident;
+      int raised;
+      int lowered;
+      int writes;
+      resident = fresh_treelet();
+      fetch(resident);
+      wait_resident(resident);
+      drain();
+      reg_read(REG_BIST_STATUS, status);
+      writes = tpf_sram_fault::march_writes;
+      for (int i = 0; i < 16; i++)
+        for (int p = 0; p < 4; p++)
+          send(p, (i + round) % 2 ? absent : resident, 4 * (i % 8) + (p + i) % 4);
+      step(6);
+      raised = now();
+      mbist_mode = 1;
+      step(4);
+      lowered = now();
+      if (round == 2)
+        mbist_mode = 0;
+      step(4);
+      for (int p = 0; p < 4; p++)
+        req_queue[p] = {};
+      for (int p = 0; p < 4; p++)
+        if (request_handshake[p] < raised)
+          $display("mbist round %0d: port %0d took no request after mbist_mode rose", round, p);
+
+      if (round == 2) begin
+        wait_ready(3000);
+        if (u_ref.last_return <= lowered)
+          fail("no return left in flight when mbist_mode fell");
+        if (tpf_sram_fault::march_writes != writes)
+          fail("march ran although mbist_mode fell before the drain ended");
+        reg_expect(REG_BIST_STATUS, status);
+      end
+      else begin
+        int waited;
+        waited = 0;
+        while (u_ref.march_begun < 0 && waited < 400) begin
+          step();
+          waited++;
+        end
+        if (u_ref.march_begun < 0)
+          fail("no march began after the returns in flight");
+        reg_read(REG_BIST_STATUS, status);
+        if (status[2:0] !== 3'b100)
+          fail($sformatf("BIST_STATUS %0h does not show the march running", status));
+        mbist_mode = 0;
+        wait_ready(3000);
+        reg_expect(REG_BIST_STATUS, 0);
+      end
+      drain();
+    end
+  endtask
+
   // R2-3: MBIST ENTRY AND EXIT IN MID-TRAFFIC
   task automatic test_mbist_traffic();
     logic [31:0] value;
@@ -1535,6 +1630,7 @@ module tpf_tb;
       if (round == 0)
         short_mbist_pulses();
     end
+    mbist_returns_in_flight();
     traffic_on = 1;
     step(500);
     traffic_on = 0;
@@ -1885,6 +1981,8 @@ module tpf_tb;
     void'($urandom(seed));
     reg_phase_ns = 0.1 + ($urandom_range(80) / 100.0);
     $display("test %s seed %0d clk %0.3f ns reg_clk %0.3f ns", test, seed, period_ns, reg_period_ns);
+    if (SCAN_CHAINS != SCAN_WIDTH)
+      fail($sformatf("scan_in and scan_out are %0d wide, the chain table gives %0d", SCAN_CHAINS, SCAN_WIDTH));
     power_on();
     case (test)
       "workload": test_workload();
@@ -1902,6 +2000,10 @@ module tpf_tb;
     endcase
     drain();
     u_ref.finish_checks();
+    if (test == "workload" || test == "random")
+      for (int p = 0; p < 4; p++)
+        if (u_ref.uncontended_port[p] == 0)
+          fail($sformatf("no uncontended return on port %0d, so its node latency went unchecked", p));
     $display("returns %0d, hits %0d, uncontended %0d, fetch latency samples %0d, most requests owed %0d", u_ref.returns_total,
              u_ref.hits_total, u_ref.uncontended_total, u_ref.fetch_latency_samples, u_ref.outstanding_peak);
     if (test == "workload") begin

@@ -31,6 +31,9 @@ package tpf_tb_pkg;
   localparam int QUEUE = 0;
   localparam int RELEASE = 1;
 
+  // TEST PINS
+  localparam int SCAN_WIDTH = 16 + 10 + 1;   // bank chains, top clk chains, reg_clk chain
+
   // REGISTER MAP
   localparam logic [7:0] REG_CONTROL = 8'h00;
   localparam logic [7:0] REG_THRESHOLD = 8'h01;

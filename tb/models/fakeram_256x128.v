@@ -49,8 +49,10 @@ module fakeram_256x128 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
       rd_out <= garbage();
       unknown <= 1;
     end
-    if (ce_in && we_in)
+    if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+      tpf_sram_fault::count_write(macro, wd_in == '0 || &wd_in);
+    end
   end
 
 endmodule

@@ -63,6 +63,16 @@ package tpf_sram_fault;
       reads[macro]++;
   endfunction
 
+  // MARCH WRITES
+  // A fill never writes a word of all zeros or all ones to a line macro, and the
+  // march's first element does, so these writes date the start of the march.
+  int march_writes = 0;
+
+  function automatic void count_write(int macro, bit uniform);
+    if (macro >= 0 && macro < 16 && uniform)
+      march_writes++;
+  endfunction
+
   // MACRO NUMBER FROM THE INSTANCE PATH
   // Bank b macro u_sram<k> is 4b+k, counter wrapper u_counter_sram<k> is 16+k.
   function automatic int digit_after(string path, string name, bit last);

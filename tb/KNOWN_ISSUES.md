@@ -17,6 +17,10 @@ Every return in every test is held to the matcher's wait bound (Jota-TPF interfa
 
 The last section of test=hot checks the diagonal's hold. Two ports ask now and then, each beside another port's stream into the same bank, while beats arrive in three cycles of ten. Over eight rounds every cell asks once. A cell left out of the hold loses four cycles on a fill where the bound gives one. Mutant 108 (port 0 to bank 1 left out of the hold) is caught there, with 15 returns over the bound in the sign-off mutant run. The opposite fault survives every run: the diagonal held one extra cycle on a fill of bank 0 (tpf_matcher.sv:25, request[12] stuck at 1 in the blocked term). It adds a hold only in a cycle that has a fill write, and the bound grants a cycle for each of those, so its waits can never exceed the bound. It only moves the priority, which the specification leaves free.
 
+The MBIST drain's wait on the valid bits of the return stage and the return registers is not seen at the pins or at the SRAM models. The registered idle flag, the mode, the BIST controller's first state, its group registers and the collar all lie between the end of the drain and the first SRAM operation of the march, so the bench sees the first march write seven cycles after the last return at the pins. A copy of tpf_xbar.sv whose busy term left out the stage, the return registers and the read completions wrote five cycles after the last return, and test=mbist passed on it. The bench holds the first march write to a cycle after the last return, and bist_done to at least 2,560 operations after that write, which is all that "Jota-TPF interface", section MBIST, fixes. Row RS5 of "Jota-TPF design review", section Review of the return stage register, also asks for an RTL assertion that no BIST operation is issued while a stage or return valid bit is set, and the RTL has none yet.
+
+A hit read that left its slot's in-flight count one cycle early would let a grant take the slot in the cycle after the return at the pin, one cycle before the RTL does. The interface allows a victim there, so test=victim accepts either outcome in that cycle. A read that completed at its bank's return, two cycles early, lets the grant take the slot while the return is in the return register, and test=victim fails on it with "evicted at cycle 4668 with a read returning at cycle 4668".
+
 Coverage leaves three branches unreached, and none is excluded:
 
 - The counter's saturation at 65535 (tpf_counter_pipe.sv, `else if (&old_count)`). One counter SRAM takes at most two QUEUE events in five cycles, so one entry needs about 164,000 cycles to saturate, far beyond the time the runs may take.
