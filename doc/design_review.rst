@@ -59,8 +59,8 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - A collar register before every SRAM input adds a cycle to the node read, and a fallback when
        the matcher finds no entry adds another.
      - The grant loads the queue head, or the incoming entry, straight into the SRAM address
-       register, which is the collar register, and the test mux follows it. The node latency stays
-       6.
+       register, which is the collar register, and the test mux follows it. The node latency stayed
+       6 (7 since the return stage register, RS7).
      - node latency figure (``workload``)
    * - R2-2
      - serious
@@ -238,8 +238,8 @@ Review of the return stage register
 We reviewed the change that adds a return stage register in the band after each port's 4:1 return
 mux, with node latency 7 and ten ``clk`` scan chains, against the requirements and the plan as
 changed. We worked ordinary operation, resets and mode changes, and the budgets through it case by
-case. The last column names the bench test or flow run that must cover each row, and none of them
-has yet been run on the change.
+case. The last column names the bench test or flow run that must cover each row. What has been
+run on the change is given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +353,30 @@ flight, a core reset with a return in the stage (the top is still in reset at th
 the stage drops the banks' last return), the counter sweep, the throughput of 256 B a cycle and
 the width of the in-flight count (256 queued reads and the pipeline stay within 9 bits) needed no
 change.
+
+Runs on the change (commits ``9f91715`` and ``1759b74``):
+
+* RS1. Run 027 places each stage register at the bottom of the band above its return register,
+  where the crossbar's step after global placement lifts it from the strip. The stage's inputs
+  then run along the band's bottom from the multiplexers, up to 141 um, and the global route
+  detoured some of them (``net24584``, 482 um of guides for 141 um). The split of the routed
+  return path is given in the run's record.
+* RS2. The stage loads every cycle and only its valid bits are reset. Synthesis of the top gave
+  49,067 cells (44,742 before), within the 54,000 of the size check. The 2,160 new flops came with
+  2,150 inverters, since the kit's flop has only an inverted output.
+* RS3. The synthesised top has 9,557 flops (7,397 before), and the ten ``clk`` chains hold 948
+  each in run 027.
+* RS4. A read leaves the in-flight count in the cycle its return is at the pin, two edges after
+  its bank's return, so the victim rule of the interface holds unchanged at the pins.
+  ``victim`` fails a slot evicted while its read is in the stage or the return register.
+* RS5. ``mbist`` raises ``mbist_mode`` while every port streams into a different bank and fails a
+  march write at or before the last return at the pins. No RTL assertion was added. The drain
+  waits on the registered idle of the request path, which is one cycle late, so a drain that
+  ignores the stage and the return registers still starts the march after the last return and
+  cannot be told apart at the pins (``tb/KNOWN_ISSUES.md``).
+* RS7. ``workload`` and ``random`` check every uncontended return in cycle 7 on each port and every
+  return against 10 + 4n + f. All twelve bench runs pass, with node latency 7, fetch latency 5
+  and 256 B a cycle, and the mutant draw is caught, 30 of 30 and 20 of 20.
 
 Known deviations
 ----------------

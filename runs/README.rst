@@ -253,6 +253,15 @@ full sign-off, the result of its drc check.
      - 495
      - 47,179, 23,764 and 22,777 after passes 0 to 2 with the 527 long nets alone (run 021: 30,415, 7,237 and 5,557); 234 nets detoured with them
      - 302.742 x 344.908 um die
+   * - 027
+     - tpf_bank, tpf
+     - from synthesis with the return stage register: bank rebuilt identical to run 024's; top through its global route, detailed route running
+     - -24.4 ps placed; -6.1 ps after the tree; -471.1 ps on the global route's own parasitics (stage inputs -330.6 ps)
+     - -102.1 ps placed; -40.1 ns on the global route
+     - -19.4 ps after the tree, +20.0 ps repaired on the global route
+     - 561
+     - 32,674 after pass 0
+     - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -262,7 +271,7 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
-``026-top-leaf-split-long-nets.rst``.
+``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the

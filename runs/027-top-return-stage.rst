@@ -1,0 +1,119 @@
+Both levels from synthesis with the return stage register
+=========================================================
+
+Run 027 builds both levels from synthesis with the return stage register after the crossbar's
+multiplexers (commit ``9f91715`` on its branch, merged as ``e73f544``), in a build folder of its
+own, through the top's detailed route. The stage was the change that the freeze allows once six
+physical attempts on the routed return path had missed (runs 017 to 026). Before it, one cycle
+carried a bank's staging register through the band's wires to the multiplexer and across the
+south bank row to the strip, which missed setup by 591 ps at SS after the ECO stage (run 023).
+
+The bank
+--------
+
+The package change (ten top scan chains) reaches the bank's stage hashes, so the bank was built
+again. Its netlist, abstract and three Liberty views are byte for byte those of run 024, which
+signed off; only the GDS header differs. Run 024's sign-off therefore stands for it.
+
+The top to the tree
+-------------------
+
+=================================  ==========================  ==========================
+figure                             run 026 (no stage)          run 027
+=================================  ==========================  ==========================
+cells after synthesis              44,742                      49,067
+flops                              7,397                       9,557
+``clk`` scan chains                8                           10, of 948 flops each
+placed setup, func, SS             not taken                   -24.4 ps (TNS -102.1 ps)
+delay buffers of the trunk         323                         281
+mean register arrival, SS          536.2 ps                    535.9 ps
+tree stage's hold buffers          6,696 (8,030 endpoints)     11,465 (9,174 endpoints)
+after the tree, setup / hold       -26.7 / +20.0 ps            -6.1 / -19.4 ps
+=================================  ==========================  ==========================
+
+The stage adds 2,160 flops (the 2,136 of the stage and 24 for the reads completed at the pin),
+and 2,150 inverters, since the kit's flop has only an inverted output. The crossbar's step after
+global placement lifted 3,600 of its cells from the strip into the band, the stage registers
+among them, so each stage register sits at the bottom of the band above its return register.
+The tree stage's hold repair stopped at its buffer limit with 19.4 ps still missing on scan
+inputs (``u_l2_link/stat_fetch`` SI); the repair on the global route then took hold to +20.0 ps
+with 13 buffers (3,701 endpoints, worst -64.1 ps on the fill register's scan enables).
+
+The global route
+----------------
+
+CUGR overflowed 561 (run 026: 495). The 2,421 strip nets took the guides of their own route and
+none was left detoured. ``make detours-tpf`` on the route stage's global route:
+
+.. code-block:: text
+
+   detours: 79608 nets with two or more pins, 79608 with guides
+   detours: 1103 detoured, 0 of them among 2421 strip nets
+   u_reqpath/u_xbar/net31816                             no       129       552    5
+   test_mode_tree_0_236560                               no       219       550   20
+   net37483                                              no       148       502    3
+   net24584                                              no       141       482    2
+
+``net31816`` carries a bit of ``u_bank1``'s return from a buffer at x = 210 um to the four
+ports' multiplexers of that bit at x = 82 um, ``net37483`` is the fill bus to both south banks,
+and ``net24584`` runs from a buffer at x = 189 um to ``stage_data[248]`` at x = 48 um, the
+stage's input along the band's bottom. A session that routes run 027's tree with the flow's
+global route settings (CUGR, the same layer adjustments) and times func on the global route's
+parasitics, before the strip nets take their own guides, gave setup -471.1 ps at SS (TNS
+-40.1 ns): ``tp_ret_data[1185]`` -471 ps on a strip net that its own guides replace later, then
+the stage's inputs (``stage_data[1538]`` -330.6 ps, ``stage_data[244]`` -294.3 ps), the residency
+table's freed-slot registers (-309 ps) and the counter pipelines' ``read_blocked`` (-287 ps).
+
+So the stage takes the wires over the south bank row off the bank's cycle, as design review row
+RS1 expected, but not the band's detoured wires, because the stage sits at the band's bottom
+above the strip and not beside its multiplexer. The next step is to hold each stage register
+beside its multiplexer after global placement, so that the way along the band to the port's
+quarter falls in the stage's own cycle.
+
+The detailed route
+------------------
+
+The first pass left 32,674 violations (run 026: 30,814, run 021: 30,415), in 40 minutes with
+other runs beside it. The later passes were still running when this record was written.
+
+The ECO stage's route on the route stage's guides
+-------------------------------------------------
+
+Run 023's ECO stage routed every net again on a global route of its own, which detoured nets
+that its repair rounds had timed straight, and setup fell from -52.4 ps after the rounds to
+-500.4 ps after the route. The stage now keeps the route stage's guides, which the routed
+database still holds, for every net that the rounds did not change, and only the changed nets
+take the guides of its own global route (``ECO_KEEP_GUIDES``, commit ``2ff24a5``). The same
+commit fixed two faults that had stopped the stage on the bank: the guide session ran the bank's
+clock port step, which stops on a database whose port net is already off the rule, and the port
+hold step asked the bank for the top's reset ports.
+
+Test: ``make eco-test BLOCK=tpf_bank ECO_THREADS=4 ECO_REPORT_THREADS=1 ECO_SETUP_MARGIN=0`` on
+the bank's routed database of run 024, once with the new setting and once without. Setup repair
+was off (the bank meets setup), and the rounds added the same 95 hold buffers (185 and 2 nets
+changed) in both. Figures from ``eco_figures.log``:
+
+=====================================  ==================  ==================  ==================
+figure                                 before the stage    route on new        route on the route
+                                                           guides for every    stage's guides for
+                                                           net                 unchanged nets
+=====================================  ==================  ==================  ==================
+nets taking new guides                 -                   18,966              187
+router violations by pass              -                   5,293, 684, 423,    5,408, 607, 415,
+                                                           5, 1, 1, 0          3, 0
+func setup, SS                         +5.5 ps             -16.6 ps (TNS       -1.0 ps (TNS
+                                                           -244.0 ps)          -1.0 ps)
+func setup, FF                         +111.7 ps           +74.3 ps            +104.8 ps
+hold, SS / FF                          +17.2 / +2.1 ps     +31.9 / +4.7 ps     +30.6 / +6.8 ps
+slew misses, SS                        0                   1                   0
+=====================================  ==================  ==================  ==================
+
+Both pass the stage's own check (hold met in every mode and corner, no router violation). The
+top's ECO stage with the new setting has not run yet.
+
+What was not run
+----------------
+
+The ECO stage, the finish, sign-off and the own checks have not run on this layout, so the top's
+sign-off figures are still run 023's. The gate simulation of the bench has not run on netlists
+with the stage.

@@ -19,32 +19,35 @@ the banks.*
 ## Status
 
 **The design is not signed off.** The bank passes its full sign-off (SIGNOFF PASS, 26 checks) in
-run 024, with the route of commit 4300cba (the clock port net off the tree's non-default rule),
-and before it in run 021, a `make signoff` from a clean checkout of commit 1d29f76. The top does
-not. Run 023 took run 021's routed top (flow of 1d29f76) through the ECO stage, which routed every
-net again to zero violations, the finish and a full `signoff run`: setup misses by 591 ps at SS
-(154 of 17,644 endpoints, TNS -6.82 ns), 359 ps at TT and 228 ps at FF in func and mbist, with
-822 pins over the slew limit at SS, 7 clock pins over the clock slew limit at TT, shift hold
--12.0 ps at FF on `l2_rst_n`, and `scan_out[22]` 2.3 ps over its output budget
-(`runs/023-top-eco-full-route.rst`). The worst paths run on nets that the global router detours;
-the ECO stage's own global route detoured them again (833 nets, 50 of them strip nets). Since
-then the top's global route straightens the detoured strip nets (commit c432a22) and routes the
-band's long nets alone (commit b5e769c), which took the detoured nets from 750 to 240 and the
-strip nets among them from 23 to 0 on run 021's tree (run 025); neither has had a detailed route
-yet. Run 026, the top from synthesis with run 024's bank, took them to a detailed route
-together with three fixes for run 023's misses: clock leaves that span over 80 um are split
-(commit aad4f92), the ECO stage's shift round gives the resets' paths 45 ps of hold over the
-margin (commit 5bd8501), and of the band's long nets only the detoured ones were routed alone
-(commit 0289ccf). Routed alone, the long nets' guides overlap the short nets' beyond the band's
-tracks: with all 4,895 of them the detailed router left 67,205 violations after its first pass,
-and with the 527 detoured ones 47,179, 23,764 and 22,777 after three (run 021: 30,415, 7,237
-and 5,557), too slow to end. Both routes were stopped, and the long nets are back on the global
-route's own guides (commit 2c072d3). Run 026's third route, on that commit, left 30,814 after its
-first pass, as run 021 did, and was still running when these figures were written (`runs/026-top-leaf-split-long-nets.rst`), so the top's
-sign-off figures below are still run 023's. Every miss is listed in `signoff/pending` with its
-cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
-flow. `make ci` passed on a clean clone of commit 2c072d3 in 24 minutes; later commits touch only
-this README, the run records and `signoff/pending`.
+run 024, with the route of commit 4300cba; run 027 rebuilt it from synthesis with the package
+change of the return stage and got the same netlist and views, byte for byte. The top does not
+pass. Its last full sign-off is run 023's (run 021's layout after the ECO stage, RTL before the
+return stage): setup misses by 591 ps at SS (154 of 17,644 endpoints, TNS -6.82 ns), 359 ps at
+TT and 228 ps at FF in func and mbist, with 822 pins over the slew limit at SS, 7 clock pins over
+the clock slew limit at TT, shift hold -12.0 ps at FF on `l2_rst_n`, and `scan_out[22]` 2.3 ps
+over its output budget (`runs/023-top-eco-full-route.rst`).
+
+After six physical attempts on that path (runs 017 to 026), the RTL took the one change that the
+freeze allows: a return stage register in the band after the crossbar's multiplexers, so that
+the bank's staging register and the strip's return register are two cycles apart (commit
+9f91715, node latency 7 of 8). The plan and interface were changed first and reviewed
+("Jota-TPF design review", Review of the return stage register), and the bench was brought to
+the new pipeline by a separate commit (1759b74): all twelve runs pass with node latency 7, and
+the mutant draw is caught, 30 of 30 and 20 of 20. The ECO stage now routes the nets that its
+rounds left alone on the route stage's own guides, so that they run where the rounds timed them
+(commit 2ff24a5, tested on the bank's routed database with `make eco-test`).
+
+Run 027 builds both levels from synthesis with the return stage (`runs/027-top-return-stage.rst`).
+The top has 49,067 cells and 9,557 flops in ten `clk` chains of 948; the global route overflowed
+561 and detoured 1,103 nets, none of them strip nets, the worst the crossbar's bank return nets,
+the stage inputs along the band's bottom and the fill bus.
+Its detailed route left 32,674 violations after the first pass (run 026: 30,814) and was still
+running when these figures were written.
+Its ECO stage, finish and sign-off have not run, so the top's sign-off figures below are still run
+023's. Every miss is listed in `signoff/pending` with its cause. Each figure below names the run
+that made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of
+commit e73f544 (the merge of the return stage) in 21 minutes; later commits touch only this
+README, the run records, the review and `signoff/pending`.
 
 ## Results
 
@@ -56,13 +59,13 @@ stage named.
 | target | specification | measured | run |
 |---|---|---|---|
 | bytes returned per cycle | at least 256 | 256 | bench `workload` (`make ci-function`) |
-| node latency, uncontended | at most 8 cycles | 6 | bench `workload` |
+| node latency, uncontended | at most 8 cycles | 7 (6 before the return stage register) | bench `workload` at 1759b74 |
 | fetch latency, slot free, contention included | at most 8 cycles | 5 | bench `workload` |
-| bench runs passing | 12 of 12 | 12 of 12 | `make ci-function` |
-| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | `signoff run --only lock,design,bench,mutants,coverage` at 20edb1d, and run 016 |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only lock,design,bench` at 1759b74 |
+| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | `signoff run --only mutants,coverage` at 1759b74 (20edb1d and run 016 before it) |
 | RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.1% | same runs |
 | bank cells at first synthesis | 22,000 planned | 14,662 (QUEUE_DEPTH 16) | run 003, unchanged at run 008 |
-| top cells, own logic (banks as black boxes) | 18,000 estimated, 30,000 to 40,000 planned | 44,742, planned size corrected | `make tpf-synth` at 8bc84a8 (run 010) |
+| top cells, own logic (banks as black boxes) | 18,000 estimated, 30,000 to 40,000 planned | 49,067 with the return stage register (44,742 before), planned size corrected to about 50,000 | `make tpf-synth` at 9f91715 (run 027; run 010 at 8bc84a8) |
 | bank placed setup WNS, SS, func and mbist | within 5% of 1 ns | +11.1 ps | run 003 |
 | top placed setup WNS, SS, func and mbist | within 5% of 1 ns | -3.0 ps (TNS -21.2 ps) | run 010 |
 | bank full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 024 at 4300cba, `signoff run` (run 021, from a clean checkout at 1d29f76: the same) |
@@ -112,7 +115,10 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`),
   integration notes (`doc/integration.rst`) and the model checking record. The slot protocol is
   model-checked in Murphi (`make model`, not in CI).
-- RTL of both levels at full size, frozen at commit 20edb1d. Since then an RTL change needs a
+- RTL of both levels at full size, frozen at commit 20edb1d, with one change since: the return
+  stage register after the crossbar's multiplexers (commit 9f91715, node latency 7 of 8), after
+  six physical attempts on the routed return path had missed setup ("Jota-TPF plan", Pipelines;
+  "Jota-TPF design review", Review of the return stage register). Since the freeze an RTL change needs a
   reason from a report, a review or a failing test, stated in its commit.
 - Testbench with reference model, twelve runs, all passing, every mutant of the draw caught, and
   coverage in CI. The BIST test injects a stuck cell into each of the 20 macros in turn and
@@ -169,14 +175,24 @@ Open (the top, issue classes of `signoff/pending`):
   30,415, 7,237 and 5,557). Both were stopped, and the long nets are back on the global route's
   own guides (commit 2c072d3), so their detours stay open (756 nets on run 026's third global
   route, 2 of them strip nets); the straight strip guides remain.
-  The next attempt is to route the long nets first and the short nets round them. The physical
-  attempts recorded so far: long-net buffering at placement (run 017), the strip nets kept out
-  of it (run 019), the ECO stage (runs 018, 020, 023), and the two guide fixes (runs 025 and
-  026).
+  The physical attempts recorded: long-net buffering at placement (run 017), the strip nets
+  kept out of it (run 019), the ECO stage (runs 018, 020, 023), the two guide fixes (runs 025 and
+  026) and CUGR's critical nets first (run 026, overflow 495 to 386 but the fill bus still
+  detoured). With those six behind it, the return stage register went into the RTL (run 027).
+  It takes the wires over the south bank row off the bank's cycle, but the stage sits at the
+  band's bottom above its return register, so the band's detoured wires from the banks to the
+  multiplexers and on to the stage are still in that cycle: timed on run 027's global route,
+  before the strip nets take their own guides, the stage inputs miss setup by up to 331 ps. Placing each stage beside
+  its multiplexer, so that the long way to the port's quarter is on the stage's own cycle, is
+  the next step ("Jota-TPF design review", RS1).
 - **ECO stage** (`scripts/eco.tcl`, `make tpf-eco`, in `make signoff` for the top). Run 023 ran
   it whole on the top: it repeats at its pinned thread counts (its rounds equal run 020's), and
   its route of every net ended with 0 violations after 20 passes (2 h 26 min, about 38 GB).
-  It cannot straighten a detour, since its own global route makes them again.
+  It cannot straighten a detour, since its own global route makes them again. Since commit
+  2ff24a5 the nets that its rounds leave alone keep the route stage's guides: on the bank's
+  routed database (`make eco-test`) setup at SS went from +5.5 ps to -1.0 ps through the stage's
+  route, against -16.6 ps with new guides for every net (run 027 record). It has not yet run on
+  the top with that setting.
 - **Run time.** On this machine a `make signoff` from a clean checkout takes longer than a
   session: the bank's flow about 55 minutes now that its route is clean in 7 passes (run 021's 90
   minutes less the 34 that run 024's route saved),
