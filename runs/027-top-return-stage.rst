@@ -73,8 +73,55 @@ quarter falls in the stage's own cycle.
 The detailed route
 ------------------
 
-The first pass left 32,674 violations (run 026: 30,814, run 021: 30,415), in 40 minutes with
-other runs beside it. The later passes were still running when this record was written.
+The detailed router ran its 12 passes in 2 h 13 min on 14 threads (peak 39 GB), the first two
+beside other runs:
+
+==========  ==============  ==============
+pass        run 021         run 027
+==========  ==============  ==============
+0           30,415          32,674
+1           7,237           7,003
+2           5,557           6,013
+3           565             371
+4 to 11     to 0 after 9    28, 4, 4, 1, 1, 1, 1, 1
+==========  ==============  ==============
+
+One marker is left, a Metal Spacing on M3 between ``bret_data[733]`` and ``u_bank1``'s
+obstruction at (179.856, 115.754) um, on the bank's pin edge. The ECO stage routes the nets of
+the route's own markers again.
+
+Routed timing
+-------------
+
+The ECO stage's own extraction and report sessions on ``route.odb`` (commands of ``make
+tpf-eco``, in a folder of their own, before any round), func and shift:
+
+.. code-block:: text
+
+   ECO before func slow setup wns -470.1 ps tns -52061.4 ps hold wns 8.4 ps slew 1822 cap 1
+   ECO before func fast setup wns -76.2 ps tns -361.5 ps hold wns -2.0 ps slew 1448 cap 1
+   ECO before shift slow setup wns 794.1 ps tns 0.0 ps hold wns -0.1 ps slew 1822 cap 1
+   ECO before shift fast setup wns 892.8 ps tns 0.0 ps hold wns -7.3 ps slew 1448 cap 1
+
+Against run 021's routed top (-776.8 ps, TNS -10.3 ns, 1,120 slew misses at SS) the worst path
+is 307 ps better and the total far worse, because the stage's 2,136 inputs now end the band's
+long paths. No return register in the strip is among the 40 worst endpoints. The worst path:
+
+.. code-block:: text
+
+   Startpoint: u_bank3 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_reqpath/u_xbar/stage_data[1538]$_DFF_P_
+        1    6.7   46.6  507.8  719.5 ^ u_bank3/ret_data[2] (tpf_bank)
+        4   38.1  169.6   78.0  919.0 ^ u_reqpath/u_xbar/place30840/Y (BUFx3_ASAP7_75t_L)
+        1   10.6  128.3  211.2 1130.2 ^ u_reqpath/u_xbar/_14455_/Y (AO221x1_ASAP7_75t_SL)
+        1   86.1  289.1   79.2 1209.4 ^ place25341/Y (BUFx3_ASAP7_75t_L)
+                 1462.0  490.0 1699.4 ^ u_reqpath/u_xbar/stage_data[1538]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                               -470.1   slack (VIOLATED)
+
+The multiplexer's output net, 86 fF from one BUFx3 to the stage at the band's bottom, costs
+490 ps of wire and arrives with 1.46 ns of slew. It is the wire that the next step puts after the
+stage. The next endpoints are the counter pipelines' ``read_blocked`` (-267 ps), ``u_bank3``'s
+request inputs (``req1_tag[11]``, -254 ps) and the L2 address register (-190 ps).
 
 The ECO stage's route on the route stage's guides
 -------------------------------------------------

@@ -255,12 +255,12 @@ full sign-off, the result of its drc check.
      - 302.742 x 344.908 um die
    * - 027
      - tpf_bank, tpf
-     - from synthesis with the return stage register: bank rebuilt identical to run 024's; top through its global route, detailed route running
-     - -24.4 ps placed; -6.1 ps after the tree; -471.1 ps on the global route's own parasitics (stage inputs -330.6 ps)
-     - -102.1 ps placed; -40.1 ns on the global route
-     - -19.4 ps after the tree, +20.0 ps repaired on the global route
+     - from synthesis with the return stage register: bank rebuilt identical to run 024's; top detailed route, no ECO stage or sign-off
+     - -24.4 ps placed; -6.1 ps after the tree; routed, ECO stage's extraction: -470.1 ps (stage inputs)
+     - -102.1 ps placed; routed: -52.06 ns
+     - -19.4 ps after the tree, +20.0 ps repaired on the global route; routed, FF: -2.0 ps
      - 561
-     - 32,674 after pass 0
+     - 1 after 12 passes (M3 spacing at ``u_bank1``'s pin edge)
      - 302.742 x 344.908 um die
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,

@@ -41,8 +41,16 @@ Run 027 builds both levels from synthesis with the return stage (`runs/027-top-r
 The top has 49,067 cells and 9,557 flops in ten `clk` chains of 948; the global route overflowed
 561 and detoured 1,103 nets, none of them strip nets, the worst the crossbar's bank return nets,
 the stage inputs along the band's bottom and the fill bus.
-Its detailed route left 32,674 violations after the first pass (run 026: 30,814) and was still
-running when these figures were written.
+Its detailed route ended its 12 passes with one violation, an M3 spacing marker between a return
+net and `u_bank1`'s obstruction at the bank's pin edge (32,674, 7,003, 6,013, 371 and 28 after the
+first five passes; 2 h 13 min on 14 threads, 39 GB).On the ECO stage's
+extraction of that route (before the stage's rounds) func setup is -470.1 ps at SS (TNS
+-52.06 ns) and -76.2 ps at FF, hold +8.4 ps at SS and -2.0 ps at FF, shift hold -7.3 ps at FF,
+with 1,822 pins over the slew limit at SS and 1 over the load limit (run 021's route: -776.8 ps,
+TNS -10.3 ns, 1,120 slew misses). No return register in the strip is among the 40 worst
+endpoints any more; the stage's inputs are, first `stage_data[1538]` from `u_bank3`, whose
+multiplexer's output net to the stage (86 fF) reaches it with 1.46 ns of slew, then the counter
+pipelines' `read_blocked`, `u_bank3`'s request inputs and the L2 address register.
 Its ECO stage, finish and sign-off have not run, so the top's sign-off figures below are still run
 023's. Every miss is listed in `signoff/pending` with its cause. Each figure below names the run
 that made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of
