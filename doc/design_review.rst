@@ -373,7 +373,11 @@ Runs on the change (commits ``9f91715`` and ``1759b74``):
   march write at or before the last return at the pins. No RTL assertion was added. The drain
   waits on the registered idle of the request path, which is one cycle late, so a drain that
   ignores the stage and the return registers still starts the march after the last return and
-  cannot be told apart at the pins (``tb/KNOWN_ISSUES.md``).
+  cannot be told apart at the pins (``tb/KNOWN_ISSUES.md``). The same check in the bench, by
+  reference to the BIST group enables and the crossbar's valid bits, passed on that drain too,
+  since no valid bit is set while a group is enabled, and sign-off's bench may not reach inside
+  the design. The assertion goes into the RTL with its next change and must hold the valid bits
+  clear in the cycle in which the drain ends.
 * RS7. ``workload`` and ``random`` check every uncontended return in cycle 7 on each port and every
   return against 10 + 4n + f. All twelve bench runs pass, with node latency 7, fetch latency 5
   and 256 B a cycle, and the mutant draw is caught, 30 of 30 and 20 of 20.

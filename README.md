@@ -43,7 +43,7 @@ The top has 49,067 cells and 9,557 flops in ten `clk` chains of 948; the global 
 the stage inputs along the band's bottom and the fill bus.
 Its detailed route ended its 12 passes with one violation, an M3 spacing marker between a return
 net and `u_bank1`'s obstruction at the bank's pin edge (32,674, 7,003, 6,013, 371 and 28 after the
-first five passes; 2 h 13 min on 14 threads, 39 GB).On the ECO stage's
+first five passes; 2 h 13 min on 14 threads, 39 GB). On the ECO stage's
 extraction of that route (before the stage's rounds) func setup is -470.1 ps at SS (TNS
 -52.06 ns) and -76.2 ps at FF, hold +8.4 ps at SS and -2.0 ps at FF, shift hold -7.3 ps at FF,
 with 1,822 pins over the slew limit at SS and 1 over the load limit (run 021's route: -776.8 ps,

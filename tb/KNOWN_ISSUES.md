@@ -19,6 +19,8 @@ The last section of test=hot checks the diagonal's hold. Two ports ask now and t
 
 The MBIST drain's wait on the valid bits of the return stage and the return registers is not seen at the pins or at the SRAM models. The registered idle flag, the mode, the BIST controller's first state, its group registers and the collar all lie between the end of the drain and the first SRAM operation of the march, so the bench sees the first march write seven cycles after the last return at the pins. A copy of tpf_xbar.sv whose busy term left out the stage, the return registers and the read completions wrote five cycles after the last return, and test=mbist passed on it. The bench holds the first march write to a cycle after the last return, and bist_done to at least 2,560 operations after that write, which is all that "Jota-TPF interface", section MBIST, fixes. Row RS5 of "Jota-TPF design review", section Review of the return stage register, also asks for an RTL assertion that no BIST operation is issued while a stage or return valid bit is set, and the RTL has none yet.
 
+A check of that form was tried in the bench, by hierarchical reference to the BIST group enables and the crossbar's valid bits, and left out. Sign-off's design check refuses a bench that reaches inside the design (bench/inside), and the netlists of gate simulation lack the names, so the check could run only in a second build of the bench outside sign-off. It also missed the copy above: there the last return register is valid in the cycle before the mode enters the march, and the groups are enabled a cycle after that, so no valid bit is set while a group is enabled. It failed only on a copy whose busy term kept the first grant delay register alone (test=mbist, cycle 11603, all five groups enabled with every return register valid), which the RTL's in-flight assertion also stops. The assertion that RS5 needs therefore goes into the RTL with its next change, and it must hold the stage and return valid bits clear in the cycle in which the drain ends, not only while the groups are enabled.
+
 A hit read that left its slot's in-flight count one cycle early would let a grant take the slot in the cycle after the return at the pin, one cycle before the RTL does. The interface allows a victim there, so test=victim accepts either outcome in that cycle. A read that completed at its bank's return, two cycles early, lets the grant take the slot while the return is in the return register, and test=victim fails on it with "evicted at cycle 4668 with a read returning at cycle 4668".
 
 Coverage leaves three branches unreached, and none is excluded:
