@@ -94,8 +94,8 @@ for none, and the bench run (``+test=NAME``) or flow run that covers it. No requ
      - serious
      - 2,136 to 2,648 wires cross the band's centre line on M2, M4 and M6 only, 117% of the 2,187
        M4/M6 tracks of a 60 um band.
-     - The band was drawn at 100 um and is now 129.6 um, with a strip of 16.2 um and a die of
-       302.8 x 344.9 um. About 3,900 to 5,000 nets cross the centre line, more than the crossbar
+     - The band was drawn at 100 um, widened to 129.6 um (runs 009 to 028) and is now 149.04 um,
+       with a strip of 16.2 um and a die of 302.742 x 364.348 um (run 029). About 3,900 to 5,000 nets cross the centre line, more than the crossbar
        alone. The band's middle is now within capacity once the global router uses M2, and with
        the cells spread over the band at a density of 0.3 the crossbar no longer packs the south
        channel's mouth; the channels are kept free of cells (run 014).

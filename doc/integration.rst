@@ -2,10 +2,10 @@ Jota-TPF integration notes
 ==========================
 
 Jota-TPF is placed once per ray-tracing core, 128 times on the chip, next to the core's four
-traversal units and across the core from L2. It is a hard macro in ASAP7, 302.7 x 344.9 um
-(104,418 um2, run 016), that uses M1 to M7 for signals and M8 and M9 for power only. The die
-closes on the banks as placed. These notes give what chip integration must provide and what it
-receives.
+traversal units and across the core from L2. It is a hard macro in ASAP7, 302.7 x 364.3 um
+(110,303 um2, floorplan of run 029; the routed runs up to 028 are 302.7 x 344.9 um), that uses
+M1 to M7 for signals and M8 and M9 for power only. The die closes on the banks as placed.
+These notes give what chip integration must provide and what it receives.
 
 Clocks
 ------

@@ -383,8 +383,9 @@ Top die:
 * Width: two banks and a plain vertical channel of 12 um between the banks of each row, planned
   as 2 x 150 + 12 = 312 um.
 * Height: two banks, the band and the south strip of 12 um, planned as 2 x 102 + 100 + 12 = 316 um.
-* The die closes on the banks as placed: 302.8 um wide. With the band of 129.6 um and the strip of
-  16.2 um that the global routes of runs 005 to 010 led to, it is 302.8 x 344.9 um.
+* The die closes on the banks as placed: 302.742 um wide. With the band of 149.04 um and the
+  strip of 16.2 um it is 302.742 x 364.348 um (110,303 um2), just under the outline goal of
+  110,384 um2. Runs 005 to 028 had a band of 129.6 um and a die of 302.742 x 344.908 um.
 * ``u_bank0`` is south-west (R0), ``u_bank1`` south-east (MY), ``u_bank2`` north-west (MX) and
   ``u_bank3`` north-east (R180). Every bank's pins face the central band, the four SRAM rows lie
   along the north and south edges away from each other and from the crossbar, and the banks' logic
@@ -404,9 +405,12 @@ run east-west across the band, and M2 serves the band's own cells.
 * We drew 100 um (3,650 tracks). The crossbar uses 59% and the worst case with the fill bus 73%. The
   global routes showed more: about 3,900 nets cross the centre line at a 99.9 um band (run 007),
   since the lookups, the fill bus and the request buses cross too, and the band's middle
-  overflowed. The band is now 129.6 um (4,730 tracks of M4 and M6), which cut the overflow by a
-  fifth (run 009). The band is not yet settled: the global route still overflows (runs 009 and
-  010), and the record of each run gives where.
+  overflowed. A band of 129.6 um (4,730 tracks of M4 and M6) cut the overflow by a fifth (run
+  009), but the 3,881 nets across the line of run 027 still filled 82% of its tracks, and its
+  global route overflowed 561. The band is now 149.04 um, the most the outline goal allows, a
+  multiple of 2.16 um so that rows and M4 tracks keep their places against the banks. It gives
+  5,440 tracks, of which the crossing nets fill 72%, and the overflow fell to 138 (run 029).
+  CUGR still detours about 960 nets round the band, which is not a matter of its capacity.
 * Cells do not set the band: 47,842 top cells (about 7,000 um2 after placement) and the four
   counter SRAMs (1,404 um2) fill about a quarter of its planned 31,200 um2.
 * The band holds the input registers, lookup, residency table, scheduler, fill register, crossbar

@@ -262,6 +262,24 @@ full sign-off, the result of its drc check.
      - 561
      - 1 after 12 passes (M3 spacing at ``u_bank1``'s pin edge)
      - 302.742 x 344.908 um die
+   * - 028
+     - tpf
+     - trial from run 027's floorplan to a global route: each return stage register beside its multiplexer (not adopted)
+     - -4.6 ps after the tree; global route, stage inputs: -129.0 ps (run 027: -330.6 ps)
+     - not taken
+     - -39.4 ps after the tree
+     - 894
+     - not routed
+     - 302.742 x 344.908 um die
+   * - 029
+     - tpf
+     - trial from run 027's synthesis to a global route: band 149.04 um (adopted)
+     - -5.0 ps after the tree; global route, stage inputs: -305.3 ps
+     - not taken
+     - -42.4 ps after the tree
+     - 138
+     - not routed
+     - 302.742 x 364.348 um die, 110,303 um2
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -271,7 +289,8 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``015-top-routed.rst``, ``016-top-straight-strip.rst``, ``017-top-long-nets.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
-``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``.
+``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``, ``028-top-stage-beside-mux.rst``,
+``029-top-band-149.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the

@@ -1154,5 +1154,85 @@ sources.VSS = [
   ["M9", 251.000, 301.000],
   ["M9", 251.000, 303.000],
   ["M9", 251.000, 305.000],
-  ["M9", 251.000, 307.000]
+  ["M9", 251.000, 307.000],
+  ["M9", 44.750, 343.000],
+  ["M9", 44.750, 345.000],
+  ["M9", 44.750, 347.000],
+  ["M9", 44.750, 349.000],
+  ["M9", 44.750, 351.000],
+  ["M9", 44.750, 353.000],
+  ["M9", 44.750, 355.000],
+  ["M9", 44.750, 357.000],
+  ["M9", 51.000, 343.000],
+  ["M9", 51.000, 345.000],
+  ["M9", 51.000, 347.000],
+  ["M9", 51.000, 349.000],
+  ["M9", 51.000, 351.000],
+  ["M9", 51.000, 353.000],
+  ["M9", 51.000, 355.000],
+  ["M9", 51.000, 357.000],
+  ["M9", 94.750, 343.000],
+  ["M9", 94.750, 345.000],
+  ["M9", 94.750, 347.000],
+  ["M9", 94.750, 349.000],
+  ["M9", 94.750, 351.000],
+  ["M9", 94.750, 353.000],
+  ["M9", 94.750, 355.000],
+  ["M9", 94.750, 357.000],
+  ["M9", 101.000, 343.000],
+  ["M9", 101.000, 345.000],
+  ["M9", 101.000, 347.000],
+  ["M9", 101.000, 349.000],
+  ["M9", 101.000, 351.000],
+  ["M9", 101.000, 353.000],
+  ["M9", 101.000, 355.000],
+  ["M9", 101.000, 357.000],
+  ["M9", 144.750, 343.000],
+  ["M9", 144.750, 345.000],
+  ["M9", 144.750, 347.000],
+  ["M9", 144.750, 349.000],
+  ["M9", 144.750, 351.000],
+  ["M9", 144.750, 353.000],
+  ["M9", 144.750, 355.000],
+  ["M9", 144.750, 357.000],
+  ["M9", 151.000, 343.000],
+  ["M9", 151.000, 345.000],
+  ["M9", 151.000, 347.000],
+  ["M9", 151.000, 349.000],
+  ["M9", 151.000, 351.000],
+  ["M9", 151.000, 353.000],
+  ["M9", 151.000, 355.000],
+  ["M9", 151.000, 357.000],
+  ["M9", 194.750, 343.000],
+  ["M9", 194.750, 345.000],
+  ["M9", 194.750, 347.000],
+  ["M9", 194.750, 349.000],
+  ["M9", 194.750, 351.000],
+  ["M9", 194.750, 353.000],
+  ["M9", 194.750, 355.000],
+  ["M9", 194.750, 357.000],
+  ["M9", 201.000, 343.000],
+  ["M9", 201.000, 345.000],
+  ["M9", 201.000, 347.000],
+  ["M9", 201.000, 349.000],
+  ["M9", 201.000, 351.000],
+  ["M9", 201.000, 353.000],
+  ["M9", 201.000, 355.000],
+  ["M9", 201.000, 357.000],
+  ["M9", 244.750, 343.000],
+  ["M9", 244.750, 345.000],
+  ["M9", 244.750, 347.000],
+  ["M9", 244.750, 349.000],
+  ["M9", 244.750, 351.000],
+  ["M9", 244.750, 353.000],
+  ["M9", 244.750, 355.000],
+  ["M9", 244.750, 357.000],
+  ["M9", 251.000, 343.000],
+  ["M9", 251.000, 345.000],
+  ["M9", 251.000, 347.000],
+  ["M9", 251.000, 349.000],
+  ["M9", 251.000, 351.000],
+  ["M9", 251.000, 353.000],
+  ["M9", 251.000, 355.000],
+  ["M9", 251.000, 357.000]
 ]

@@ -46,7 +46,9 @@ export CORE_AREA = 0 0 312.012 315.9
 # measured 12.004 um at 11.988 in run 015).
 export TPF_CHANNEL = 11.952
 export TPF_STRIP = 16.2
-export TPF_BAND ?= 129.6
+# The band takes all the height that the outline goal leaves, in steps of
+# 2.16 um that keep rows and M4 tracks in place (run 029).
+export TPF_BAND ?= 149.04
 
 # Timing is repaired at placement, where wires are known.
 export REMOVE_ABC_BUFFERS = 1
