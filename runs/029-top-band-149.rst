@@ -56,7 +56,14 @@ capacity on any layer. The detours stay. ``u_reqpath/u_xbar/net32278`` (145 um o
 of guides) again climbs from the multiplexers at the band's bottom to the north banks' pin edge
 and back down, through a band whose middle is under half full. The fill bus keeps the longest
 guides (150 um 3-pin nets at 540 to 656 um). So the band's capacity explains the overflow, but
-not the detours: CUGR sends these nets round the band even where it has room. The worst stage
+not the detours: CUGR sends these nets round the band even where it has room. The congestion
+session's heat maps, averaged over 20 x 10 um windows, show the load in the band's centre
+(x = 80 to 220 um) at 60 to 82% on M2 and M4 along the lowest 10 um and 45 to 70% above, and the
+band's ends nearly empty. No window is full. CUGR prices each gcell by the tracks it has left,
+so a 150 um run along the centre at 70% likely costs it more than a detour through the emptier
+top of the band. That is our reading of the router, not a measured fact, and the next step is to
+give the detoured band nets straight guides on this wider band and judge them in detailed
+routing (run 026 did so at 129.6 um and left the router 22,777 violations after three passes). The worst stage
 input is again a bank return bit whose buffer drives the four ports' multiplexers over 66 fF,
 607 ps of wire to the far one.
 
