@@ -64,7 +64,25 @@ remain the worst detours (148 um 3-pin nets with 500 to 700 um of guides).
 Decision
 --------
 
-Not adopted for now. The stage inputs improve as RS1 expected, but the overflow rises from 561
-to 894 with more nets detoured, and run 027's route at 561 already needed 12 passes to end with
-one marker. The trial was not routed in detail. Run 027's ECO stage repairs the same inputs on
-the routed database, and its result decides whether the band needs the move.
+Not adopted. The stage inputs improve as RS1 expected, but the overflow rises from 561 to 894
+with more nets detoured, and run 027's route at 561 already needed 12 passes to end with one
+marker. The trial was not routed in detail.
+
+The same move was tried once more on the wider band of run 029 (149.04 um), from that run's
+floorplan, with the same global route session. The gain mostly went away, and the cost stayed:
+
+=======================================  ======================  ======================
+figure                                   run 029 (band alone)    band and the move
+=======================================  ======================  ======================
+buffers of placement's design repair     3,412                   4,492
+after the tree, setup / hold             -5.0 / -42.4 ps         -28.4 / -61.1 ps
+global route overflow                    138                     247
+detoured nets                            965                     1,116
+worst stage input, SS                    -305.3 ps (38 failing)  -274.8 ps (25 failing)
+worst return register input, SS          -213.4 ps               -711.9 ps
+=======================================  ======================  ======================
+
+The return register inputs are read before the strip nets take their own guides, so that row
+is only a sign that the stage outputs now cross the band on CUGR's guides too. The stage inputs
+are still set by the detoured bank return nets ahead of the multiplexers, which the move does
+not touch.
