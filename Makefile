@@ -136,8 +136,10 @@ ECO_KEEP_GUIDES := 1
 # setup from +7.3 to -2.6 ps and hold from +3.6 to -0.0 ps.
 ECO_SETUP_MARGIN := 15
 # The resets' shift paths into their synchronisers take this much hold over
-# the margin (scripts/eco.tcl, PORT HOLD).
-ECO_PORT_HOLD_PORTS_tpf := rst_n l2_rst_n reg_rst_n
+# the margin (scripts/eco.tcl, PORT HOLD). So does scan_en, launched on
+# reg_clk into the clk flops' scan enables: the shift round read its hold at
+# FF as +12.8 ps and sign-off as -16.1 ps on 232 pins (run 027).
+ECO_PORT_HOLD_PORTS_tpf := rst_n l2_rst_n reg_rst_n scan_en
 ECO_PORT_HOLD_PORTS_tpf_bank :=
 ECO_PORT_HOLD_EXTRA := 45
 # The global route of the stage's guides takes the top's layer settings. The

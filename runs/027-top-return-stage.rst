@@ -211,7 +211,72 @@ four multiplexer inputs carry the worst slews (2.30 ns). The next endpoints are 
 while its route takes CUGR's guides for every net it changes. The detours have to be fixed where
 the guides are made (run 029).
 
+Sign-off
+--------
+
+``make tpf-final`` (12 minutes) and ``make signoff-tpf`` ran on the ECO stage's database at
+commit ``f96bccb``, in a checkout of its own, where the lock check found no lock to compare
+(N/A); in the project's checkout ``--only lock`` passes. Timing from the run's reports:
+
+====================  ================================  ==================  =====================
+mode                  setup WNS, SS / TT / FF           hold WNS, SS / FF   slew misses, SS / FF
+====================  ================================  ==================  =====================
+func and mbist        -544.0 / -336.8 / -221.7 ps       +19.9 / +10.7 ps    1,289 / 1,108
+shift                 +794.1 / +858.8 / +892.8 ps       +19.9 / -16.1 ps    1,289 / 1,108
+====================  ================================  ==================  =====================
+
+At SS 302 endpoints miss setup (TNS -26.97 ns), all behind the band's detoured nets, and
+``scan_out[0]`` and ``scan_out[25]`` miss their func output budgets by 61.6 and 3.1 ps. No pin
+is over the capacitance limit. The shift hold misses are 232 scan enable pins at FF, from
+``scan_en`` (launched on ``reg_clk``) into the residency table and the fill register, which the
+ECO stage's shift round read as met (+12.8 ps). The Makefile now gives ``scan_en`` the same port
+hold buffers as the resets (not yet run). The clock check passes: the fill register's leaf, split
+since commit ``aad4f92``, is inside the 60 ps clock slew limit at TT, and its pending row goes.
+Static IR drop is 0.65% on VDD and 0.72% on VSS (run 023: 0.82% and 1.47%). Bench (12 runs),
+gate simulation (24 of 24, the BIST case on the netlists included), coverage, mutants,
+equivalence, crossings, routing, lvs, grid and power pass.
+
+The verdict:
+
+.. code-block:: text
+
+   OPEN  slack        45 of 54 items passed, 1178 s
+   OPEN  electrical   10 of 19 items passed, 1172 s
+   FAIL  clocks       24 of 25 items passed, 3806 s
+           fail pending/*: nothing fails under the pending row tpf:clocks: remove the row
+   PASS  drc          3 of 3 items passed, 6516 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tpf_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL tpf (not signed off): 24 passed; failed: clocks, levels; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The levels check fails because this run rebuilt the bank, whose GDS differs from run 024's in
+its header, and the bank was not signed off again in this build. Its netlist, abstract and views
+are those of run 024. The clocks failure is only the stale pending row, now removed.
+
+The own checks ``make flat-timing clock-tree`` ran on the sign-off's netlist and extraction with
+run 024's bank (``BANK_OUT`` of that run):
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  result
+   func   SS        -585.1     -62581.6       10.4          0.0  FAIL
+   func   FF        -253.8      -1181.9      -16.7     -13508.7  FAIL
+   shift  FF         892.8          0.0      -16.1     -11943.3  FAIL
+   func   SS    traversal agreed 540          -29.8       15.3  FAIL
+   func   SS    L2        agreed 540          -52.7       76.9  FAIL
+   FAIL clk      SS     21830 sinks, insertion  607.6 ps (cap 590), skew  143.7 ps (cap 100), shortest  463.8 ps
+   FAIL clk      FF     21830 sinks, insertion  409.6 ps (cap 590), skew  119.6 ps (cap 100), shortest  290.0 ps
+
+Flat hold at FF fails on the strip's return outputs, which the flat session counts from the
+clock's mean arrival over both levels (333.8 ps at FF, with the banks' flops) rather than over
+the top's flops alone. The clock over both levels is worse than run 023's (skew 114.2 ps at SS):
+the tree stage delayed the bank pins by 82.6 ps with three buffers, which puts the banks' flops
+at 570 to 608 ps at SS, while the top's SRAMs stay at 463.8 ps. The bank pins' delay has to be
+set from the banks' own extracted insertion, not from the top's mean.
+
 What was not run
 ----------------
 
-The gate simulation of the bench has not run on netlists with the stage.
+The own checks other than flat timing and the clock tree (scan map and shift simulation, reset
+simulation, routed floorplan and scan rules, design checks, test-mux, IR sum) were not run on
+this layout.

@@ -255,12 +255,12 @@ full sign-off, the result of its drc check.
      - 302.742 x 344.908 um die
    * - 027
      - tpf_bank, tpf
-     - from synthesis with the return stage register: bank rebuilt identical to run 024's; top detailed route, no ECO stage or sign-off
-     - -24.4 ps placed; -6.1 ps after the tree; routed, ECO stage's extraction: -470.1 ps (stage inputs)
-     - -102.1 ps placed; routed: -52.06 ns
-     - -19.4 ps after the tree, +20.0 ps repaired on the global route; routed, FF: -2.0 ps
+     - from synthesis with the return stage register: bank rebuilt identical to run 024's; top routed, ECO stage, full sign-off (SIGNOFF FAIL on slack and electrical)
+     - -24.4 ps placed; -6.1 ps after the tree; routed: -470.1 ps; sign-off after the ECO stage: -544.0 ps (stage inputs)
+     - -102.1 ps placed; routed: -52.06 ns; sign-off: -26.97 ns
+     - -19.4 ps after the tree; routed, FF: -2.0 ps; sign-off: +10.7 ps FF, shift -16.1 ps FF
      - 561
-     - 1 after 12 passes (M3 spacing at ``u_bank1``'s pin edge)
+     - 1 after 12 passes; ECO stage 0 after 13 passes
      - 302.742 x 344.908 um die
    * - 028
      - tpf
