@@ -274,6 +274,9 @@ the tree stage delayed the bank pins by 82.6 ps with three buffers, which puts t
 at 570 to 608 ps at SS, while the top's SRAMs stay at 463.8 ps. The bank pins' delay has to be
 set from the banks' own extracted insertion, not from the top's mean.
 
+The run's power figure is 58.14 mW (``runs/signoff.csv``), against 178.98 mW in run 023, where
+the four banks' 32.02 mW each were included. We have not found why it fell, so it is not used.
+
 What was not run
 ----------------
 

@@ -294,4 +294,4 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the
-top's from run 023, before it from run 016).
+top's from run 027, before it from runs 023 and 016).

@@ -1,21 +1,21 @@
 name,figure,value
 tpf,bench_bytes_per_cycle,256
-tpf,bench_cycles,3860
+tpf,bench_cycles,3865
 tpf,bench_fetch_latency_cycles,5
-tpf,bench_node_latency_cycles,6
-tpf,cell_area_um2,9447.34
+tpf,bench_node_latency_cycles,7
+tpf,cell_area_um2,10768.1
 tpf,core_area_um2,104376
 tpf,die_area_um2,104418
-tpf,excepted_endpoints,518
+tpf,excepted_endpoints,522
 tpf,exceptions,14
-tpf,hold_slack_ns,-0.012004
+tpf,hold_slack_ns,-0.016066
 tpf,max_delays_ns,1
 tpf,period_ns,1
-tpf,power_mw,178.98
-tpf,setup_slack_ns,-0.590802
-tpf,synth_cells,44734
-tpf,timed_endpoints,67107
-tpf,wire_length_um,1.66458e+06
+tpf,power_mw,58.1396
+tpf,setup_slack_ns,-0.543963
+tpf,synth_cells,49059
+tpf,timed_endpoints,82229
+tpf,wire_length_um,1.7193e+06
 tpf_bank,bench_bytes_per_cycle,256
 tpf_bank,bench_cycles,3860
 tpf_bank,bench_fetch_latency_cycles,5
