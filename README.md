@@ -50,7 +50,7 @@ cut the overflow to 138 and is now the flow's (die 302.742 x 364.348 um, 110,303
 960 nets are still detoured where the band has room, so their guides are the next fix. No top
 has been routed with the wider band yet. Every miss is listed in `signoff/pending` with its
 cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
-flow. `make ci` passed on a clean clone of commit 469bf1c in 14 minutes.
+flow. `make ci` passed on a clean clone of commit dde5dea in 14 minutes; later commits touch only this README.
 
 ## Results
 
