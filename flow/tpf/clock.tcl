@@ -13,20 +13,27 @@ estimate_parasitics -placement
 
 # BRANCH BALANCE
 # The trunk's branches are evened out on the built tree and the whole tree
-# delayed to 540 ps of mean insertion at SS, 50 ps inside the cap, with the
-# bank pins leading by 172 ps. On run 016's extraction the banks' flops sat
-# 230 ps after their clock pin (pin 232.8 ps, flops 445 to 483 ps at SS), and
-# the placement estimate had put the same pins 58 ps later than extraction
-# did, so the 252 ps of the bank's own view left its flops 67 ps ahead of the
-# top's (skew 147 ps over both levels).
-clock_trunk_balance 540 172
+# delayed to 520 ps of mean insertion at SS, with the bank pins leading by
+# 200 ps. On run 016's extraction the banks' flops sat 230 ps after their
+# clock pin, and the placement estimate had put the same pins 58 ps later
+# than extraction did, so a lead of 172 ps was set. On run 027's extraction
+# (the tree delayed to 540 ps with that lead, three buffers of 27.5 ps before
+# the bank pins) the banks' flops came 560 to 608 ps at SS against the top's
+# 516 to 575 ps (skew 143.7 ps over both levels), so the lead is raised by
+# one buffer's step. The traversal and L2 port registers came 304 to 360 ps
+# at FF against the agreed window's 340 ps while they had 31 ps to spare
+# above the SS window's 490 ps, so the mean is lowered by 20 ps.
+clock_trunk_balance 520 200
 estimate_parasitics -placement
 
 # COUNTER SRAM CLOCKS
 # The counter SRAMs need 50 ps of hold on every input, so they are clocked
-# 30 to 50 ps ahead of their registers, within the skew cap. Their own buffer
-# and wire take about 50 ps, so the driver leads by 80 to 110 ps.
-sram_clock_attach $::sram_clock_pins clk 80 110
+# ahead of their registers, within the skew cap. Their own buffer and wire
+# take about 50 ps. With the driver 80 to 110 ps ahead of the mean they came
+# 463.8 to 501.7 ps at SS on run 027's extraction, the earliest sinks of both
+# levels and 52 to 76 ps ahead of the mean, so the lead is cut by 20 ps and
+# hold at their inputs is left to the repairs of the later stages.
+sram_clock_attach $::sram_clock_pins clk 60 90
 global_connect
 detailed_placement
 estimate_parasitics -placement
