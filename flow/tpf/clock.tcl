@@ -22,7 +22,10 @@ estimate_parasitics -placement
 # 516 to 575 ps (skew 143.7 ps over both levels), so the lead is raised by
 # one buffer's step. The traversal and L2 port registers came 304 to 360 ps
 # at FF against the agreed window's 340 ps while they had 31 ps to spare
-# above the SS window's 490 ps, so the mean is lowered by 20 ps.
+# above the SS window's 490 ps, so the agreed mean asked of the root is
+# 520 ps. The root can only be delayed, though, and the balanced tree's own
+# mean came at 542.0 ps on run 030's placement, so that request adds
+# nothing; the port registers' FF arrival needs a shorter tree.
 clock_trunk_balance 520 200
 estimate_parasitics -placement
 
