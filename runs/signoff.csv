@@ -17,9 +17,9 @@ tpf,synth_cells,49059
 tpf,timed_endpoints,82229
 tpf,wire_length_um,1.7193e+06
 tpf_bank,bench_bytes_per_cycle,256
-tpf_bank,bench_cycles,3860
+tpf_bank,bench_cycles,3865
 tpf_bank,bench_fetch_latency_cycles,5
-tpf_bank,bench_node_latency_cycles,6
+tpf_bank,bench_node_latency_cycles,7
 tpf_bank,cell_area_um2,2471.28
 tpf_bank,core_area_um2,13919.8
 tpf_bank,die_area_um2,14473.9
@@ -27,7 +27,7 @@ tpf_bank,excepted_endpoints,0
 tpf_bank,exceptions,3
 tpf_bank,hold_slack_ns,0.001814
 tpf_bank,period_ns,1
-tpf_bank,power_mw,32.0426
+tpf_bank,power_mw,32.0399
 tpf_bank,setup_slack_ns,0.004624
 tpf_bank,synth_cells,14658
 tpf_bank,timed_endpoints,24903
