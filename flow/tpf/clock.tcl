@@ -49,6 +49,14 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper -max_buffer_percent 40
+# The repair above works on setup and hold together. On run 030's tree it
+# inserted 1,172 hold buffers and still left hold at -42.3 ps on 1,249
+# endpoints (scan inputs of the residency table, the fill register and the
+# L2 link), and the global route stage's hold repair, which reroutes each
+# change in its session, then took about 45 minutes to mend them. A hold
+# pass of its own, in a session apart on run 030's tree database, took the
+# same endpoints to +20.0 ps with 38 buffers in 98 s.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_connect
