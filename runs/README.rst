@@ -280,6 +280,15 @@ full sign-off, the result of its drc check.
      - 138
      - not routed
      - 302.742 x 364.348 um die, 110,303 um2
+   * - 030
+     - tpf
+     - from run 029's placement: bank lead 200 ps and counter SRAM lead 60 to 90 ps in the tree, global route reserve 10% on M2 to M5 and 5% on M6 and M7, detailed route; ECO stage started, not finished; clock and flat timing on the route's extraction
+     - -7.3 ps after the tree; global route trial on run 029's tree, stage inputs: -93.7 ps (run 029: -305.3 ps); routed, ECO stage's extraction: -236.0 ps; flat: -204.8 ps
+     - routed: -10.61 ns; flat: -14.26 ns
+     - -42.3 ps after the tree; routed, FF: -5.9 ps; flat FF: -15.1 ps
+     - 10
+     - 0 after 11 passes (2 h 0 min)
+     - 302.742 x 364.348 um die, 110,303 um2
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -290,8 +299,9 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
 ``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``, ``028-top-stage-beside-mux.rst``,
-``029-top-band-149.rst``.
+``029-top-band-149.rst``, ``030-top-grt-reserve.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
-``signoff run CONFIG --record`` (the bank's from run 024, before it from run 008, rewritten unchanged by runs 011 and 021; the
+``signoff run CONFIG --record`` (the bank's from run 030's build, the same bank as run 024's with the bench of the return stage
+register, before it from run 024 and run 008, rewritten unchanged by runs 011 and 021; the
 top's from run 027, before it from runs 023 and 016).

@@ -46,18 +46,28 @@ net it changes takes CUGR's guides again.
 The global route of that band was then tried twice (runs 028 and 029, to the global route). Each
 stage register beside its multiplexer gained 200 ps on the stage inputs but raised the overflow
 from 561 to 894, and was not adopted. The band at 149.04 um, the most the outline goal allows,
-cut the overflow to 138 and is now the flow's (die 302.742 x 364.348 um, 110,303 um2), but about
-960 nets are still detoured where the band has room, so their guides are the next fix. No top
-has been routed with the wider band yet. Every miss is listed in `signoff/pending` with its
-cause. Each figure below names the run that made it (records in `runs/`) and the commit of its
-flow. `make ci` passed on a clean clone of commit dde5dea in 14 minutes; later commits touch only this README.
+cut the overflow to 138 and is now the flow's (die 302.742 x 364.348 um, 110,303 um2).
+
+Run 030 routed the top on the wider band (`runs/030-top-grt-reserve.rst`, flow at commit
+5f9468e). The global router's reserve on M2 to M5 was cut to 10% and on M6 and M7 to 5%, since
+with the stock 25% it priced out the full rows above the south banks and sent the band's nets
+round (stage inputs -305 to -94 ps on the global route, nets detoured 965 to 644, overflow 138 to
+8); the detailed route ended clean after 11 passes. The tree leads the bank pins by 200 ps and
+the counter SRAMs by 60 to 90 ps. On the route's own extraction, before any ECO round, func
+setup is -236.0 ps at SS (TNS -10.61 ns; run 027 at the same point: -470.1 ps, -52.06 ns) and met
+at FF, with 944 slew misses at SS; flat over both levels -204.8 ps at SS. The clock over both
+levels passes its caps at SS and FF for the first time (skew 91.9 and 74.6 ps), though the port
+registers still come after the FF window. Its ECO stage, finish and sign-off have not been run
+(the session ended first), so run 027 stays the last full sign-off of the top. Every miss is
+listed in `signoff/pending` with its cause. Each figure below names the run that made it (records
+in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit dde5dea in 14 minutes; later commits touch only this README.
 
 ## Results
 
 Run 016's flow is at commit 7495b79 (its implementation SDC at d9f3fb0), run 017's at 361718d,
 run 018's ECO stage at eb0eecc, run 019's flow at 2a4d503, runs 021 and 023 at 1d29f76, run 024's
 bank at 4300cba, run 025's global route at c432a22 and b5e769c, run 026 at aad4f92 to 2c072d3, run 027
-at 9f91715 (ECO stage and sign-off at f96bccb), and runs 028 and 029 on branches of ae0d624. Sign-off figures come from `signoff run`, the others from the
+at 9f91715 (ECO stage and sign-off at f96bccb), runs 028 and 029 on branches of ae0d624, and run 030 at 5f9468e (bank sign-off at 56c4e3d). Sign-off figures come from `signoff run`, the others from the
 stage named.
 
 | target | specification | measured | run |
@@ -91,6 +101,11 @@ stage named.
 | top nets detoured on the global route (guides over 1.5 times the span plus 20 um), all / strip nets | 0 | 750 / 23 of 2,412 (run 021); 727 / 0 with the straight strip guides, 240 / 0 with the band's long nets routed alone (run 025) | runs 021 and 025, `make detours-tpf` |
 | top nets detoured with the long nets alone, run 026's tree (all / strip), and the detailed router's violations after passes 0, 1 and 2 | 0 | 234 / 2 (both multi-pin); 47,179, 23,764 and 22,777 with the 527 detoured long nets alone (run 021: 30,415, 7,237 and 5,557), 67,205 after pass 0 with all 4,895 alone; both stopped | run 026, `make detours-tpf` and the route logs |
 | top after the ECO stage, func, SS / FF, the stage's extraction | 0 | -500.4 / -185.4 ps, hold +28.5 / +9.7 ps, 822 slew misses; router 0 after 20 passes | run 023, `make tpf-eco` |
+| top global route, band 149.04 um, reserve 10% on M2 to M5 and 5% on M6 and M7: overflow / detoured nets / stage inputs at SS | 0 | 8 / 644 / -93.7 ps (stock reserve: 138 / 965 / -305.3 ps) on run 029's tree; 10 / 695 in run 030's own route stage | run 030 trials and route stage, `make detours-tpf` |
+| top detailed route violations, band 149.04 um | 0 | 0 after 11 passes (2 h 0 min, 14 threads, 38.9 GB) | run 030 at 5f9468e |
+| top routed, before the ECO stage's rounds, its extraction, func SS / FF | 0 | setup -236.0 ps (TNS -10.61 ns) / +41.2 ps; hold met / -5.9 ps; shift hold -7.0 ps FF; slew misses 944 / 678, load 0 | run 030, ECO stage's first sessions (run 027: -470.1 ps, TNS -52.06 ns) |
+| flat timing of both levels, run 030's route, func SS / FF, setup and hold | 0 | -204.8 / +14.8 ps; +37.6 / -15.1 ps (shift hold -14.6 ps FF); L2 inputs from the agreed insertion -196.2 ps SS | run 030, `make flat-timing` on a netlist and SPEF written from the routed database by a session outside the flow |
+| clock over both levels, run 030's route, SS / FF | cap 590 / cap 100 ps | SS 478.5 to 570.5 / 91.9 ps, pass; FF 305.6 to 380.2 / 74.6 ps, pass; 126 traversal and 449 L2 port registers after the FF window | run 030, `make clock-tree` on the same netlist and SPEF |
 | top routed setup, sign-off after the ECO stage, return stage register, func and mbist, SS / TT / FF | 0 | -544 / -337 / -222 ps (302 endpoints at SS, TNS -26.97 ns; stage inputs behind detoured bank return nets); `scan_out[0]` / `scan_out[25]` output setup -61.6 / -3.1 ps at SS | run 027 at f96bccb, `signoff run` |
 | top hold after the ECO stage, return stage register, func and mbist / shift | 0 | met at SS, TT and FF (+19.9 ps SS, +10.7 ps FF) / -16.1 ps at FF on 232 scan enable pins (`scan_en` into `u_residency/took_valid[2]`), met at SS and TT | run 027, `signoff run` |
 | top slew / load misses, return stage register, SS / TT / FF | 0 | 1,289 / 1,158 / 1,108 slew, 0 load | run 027, `signoff run` |
@@ -118,6 +133,7 @@ stage named.
 | top full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; slack, electrical and clocks open; drc and levels failed only on their stale pending rows, since removed | run 023, `make signoff-tpf` (run 016: 22 passed) |
 | top static IR drop | 2.5% | VSS 1.85%, VDD 1.49% | run 016, `signoff run` |
 | top power, func, workload at 1 GHz | - | 178.98 mW, four banks at 32.02 mW each included | run 023, `signoff run` (run 016: 178.29 mW) |
+| top power, return stage register | - | 58.14 mW for the top's own cells: sign-off counts each bank with the power of its own run in the same build, and run 027's build had none (its banks read 0 in the power report); with the bank's 32.04 mW (run 030's build) the total is 186.3 mW | run 027, `signoff run` |
 | top router violations, drc, lvs | 0 | 0 after the ECO stage's 20 passes, drc passed (no M7.W.2 marker on the split straps, 217 of 1,085 windows), lvs passed | run 023 (run 016: 56 M7.W.2 markers) |
 | SLVT share of cells | at most 35% | 18.6% top, 23.5% bank | run 023, `make design-checks` |
 | static IR drop summed over both levels, VDD / VSS | 3% | 1.04% / 1.77% | run 023, `make ir-sum` |
@@ -185,13 +201,21 @@ Open (the top, issue classes of `signoff/pending`):
   023), straight strip guides and the band's long nets routed alone (runs 025 and 026) and CUGR's
   critical nets first (run 026); after it, each stage register beside its multiplexer (run 028,
   not adopted) and the band at 149.04 um (run 029, adopted: overflow 561 to 138, but 965 nets
-  still detoured where the band has room). The next fix is guides of our own for the band's
-  detoured nets, judged through the detailed route on the wider band.
+  still detoured where the band has room). Guides of our own for those nets (a comb per net,
+  run 030's record) only moved the load onto M4 and M6, since the rows above the south banks are
+  full; cutting the global router's reserve (run 030) halved the routed WNS before any ECO round
+  (-236.0 ps at SS, TNS -10.61 ns). The rest lie on the dispatch tag and fill nets still detoured
+  (695 nets), and on the L2 inputs, whose hold buffers the tree stage placed away from their pins
+  (-196.2 ps from the agreed insertion at SS, flat).
 - **ECO stage** (`scripts/eco.tcl`, `make tpf-eco`, in `make signoff` for the top). On run 027
   it ran whole in 3 h 9 min and its route ended with 0 violations after 13 passes. Its rounds
   met hold in every mode (shift included) and halved the TNS, but the 3,179 nets that they changed
   took CUGR's guides again, so the worst path did not move (-470.1 to -494.5 ps at SS on its own
-  extraction). It cannot straighten a detour while its global route makes them.
+  extraction). It cannot straighten a detour while its global route makes them. Its own
+  figures leave twelve nets of the tree's top without their full parasitics: the tree's
+  buffers name their output nets as themselves (`clock_banks`, `clock_trunk_0`, ...), and the
+  timer reads the SPEF nodes of those nets as pins (1,002 STA-1652 warnings a session in run
+  030, 1,028 in run 027). Sign-off's export is not affected. Not yet mended.
 - **Run time.** On this machine a `make signoff` from a clean checkout takes longer than a
   session: the bank's flow about 55 minutes now that its route is clean in 7 passes (run 021's 90
   minutes less the 34 that run 024's route saved),
@@ -212,7 +236,13 @@ Open (the top, issue classes of `signoff/pending`):
   SS against the 590 ps cap, with 143.7 ps of skew against 100 ps: the banks' flops sit at 570 to
   608 ps behind the top's bank pin buffers (82.6 ps added by the tree stage) and the top's SRAMs at
   463.8 ps. At FF the skew is 119.6 ps, and 108 traversal and 408 L2 port registers lie after the
-  agreed window's 340 ps. Run 023 had 114.2 ps of skew at SS.
+  agreed window's 340 ps. Run 023 had 114.2 ps of skew at SS. On run 030's route (before its
+  ECO stage; a netlist and SPEF written outside the flow) the new bank and SRAM leads bring the
+  clock within both caps (SS 478.5 to 570.5 ps, skew 91.9 ps; FF skew 74.6 ps), but 126
+  traversal and 449 L2 registers still come after the FF window: the fill register's gated
+  branch sets the tree's mean, and the LVT tree runs at 0.59 of its SS delay at FF (a tree in
+  RVT came to 662.6 ps at SS and was stopped). Flat: -204.8 ps setup at SS, hold -15.1 ps at FF
+  on the strip's return outputs, L2 inputs -196.2 ps from the agreed insertion at SS.
 - **Bank weaknesses** (run 022, not adopted). Keeping two free tracks on each side of the bank's
   `clk` pin removed the router's two markers (0 after 7 passes), but the shifted placement then
   failed sign-off's electrical check: 47 scan-enable pins of SRAM 3's write-data registers over
