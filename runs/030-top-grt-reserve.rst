@@ -119,9 +119,12 @@ The tree's own buffers name their output nets as themselves (``clock_banks``, ``
 ``clock_split_0`` and nine more), so the SPEF that the ECO stage writes holds nodes such as
 ``clock_banks:20`` that the timer reads as pins: 1,002 warnings (STA-1652) in each of its
 sessions, in run 027 as well (1,028), and those twelve nets of the tree's top are timed without
-their full parasitics inside the stage. Sign-off's own export does not have them. This is a
-weakness of the ECO stage's figures, listed in the README; the fix (the nets renamed in the
-stage's extraction) is not made yet.
+their full parasitics inside the stage. Sign-off's own export does not have them. Every
+session of the ECO stage now renames such nets ``NAME_net`` right after reading its database
+(``scripts/eco.tcl``, NET NAMES). Its extraction and func report, run again on run 030's route
+in a folder apart: no STA-1652 warning, func setup -203.9 ps at SS (TNS -8.21 ns) and +45.6 ps at
+FF, hold +25.3 ps at SS and -0.3 ps at FF, slew misses unchanged (944 / 678); the flat timing
+below, read from a netlist with the same names, gives -204.8 ps.
 
 Clock over both levels
 ----------------------

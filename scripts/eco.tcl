@@ -92,6 +92,26 @@ set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   error "eco: no design in $::env(ECO_IN)"
 }
+
+# NET NAMES
+# The top's tree buffers name their output nets as themselves (clock_banks,
+# clock_trunk_0 and ten more). The SPEF nodes of such a net (clock_banks:20)
+# read as pins of the instance, and the timer left those nets without their
+# full parasitics: 1,002 warnings (STA-1652) in each session on run 030's
+# route, 1,028 on run 027's. Every session renames them alike before anything
+# is extracted, timed or written.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    if {[$block findNet [$net getName]_net] ne "NULL"} {
+      error "eco: net [$net getName] is named as an instance, and [$net getName]_net exists"
+    }
+    $net rename [$net getName]_net
+  }
+}
 source $::env(LAYER_PARASITICS_FILE)
 flow_layers
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {

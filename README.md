@@ -103,7 +103,7 @@ stage named.
 | top after the ECO stage, func, SS / FF, the stage's extraction | 0 | -500.4 / -185.4 ps, hold +28.5 / +9.7 ps, 822 slew misses; router 0 after 20 passes | run 023, `make tpf-eco` |
 | top global route, band 149.04 um, reserve 10% on M2 to M5 and 5% on M6 and M7: overflow / detoured nets / stage inputs at SS | 0 | 8 / 644 / -93.7 ps (stock reserve: 138 / 965 / -305.3 ps) on run 029's tree; 10 / 695 in run 030's own route stage | run 030 trials and route stage, `make detours-tpf` |
 | top detailed route violations, band 149.04 um | 0 | 0 after 11 passes (2 h 0 min, 14 threads, 38.9 GB) | run 030 at 5f9468e |
-| top routed, before the ECO stage's rounds, its extraction, func SS / FF | 0 | setup -236.0 ps (TNS -10.61 ns) / +41.2 ps; hold met / -5.9 ps; shift hold -7.0 ps FF; slew misses 944 / 678, load 0 | run 030, ECO stage's first sessions (run 027: -470.1 ps, TNS -52.06 ns) |
+| top routed, before the ECO stage's rounds, its extraction, func SS / FF | 0 | setup -236.0 ps (TNS -10.61 ns) / +41.2 ps; hold met / -5.9 ps; shift hold -7.0 ps FF; slew misses 944 / 678, load 0 | run 030, ECO stage's first sessions (run 027: -470.1 ps, TNS -52.06 ns); with the tree's nets renamed (scripts/eco.tcl, NET NAMES): -203.9 ps (TNS -8.21 ns) / +45.6 ps, hold +25.3 / -0.3 ps |
 | flat timing of both levels, run 030's route, func SS / FF, setup and hold | 0 | -204.8 / +14.8 ps; +37.6 / -15.1 ps (shift hold -14.6 ps FF); L2 inputs from the agreed insertion -196.2 ps SS | run 030, `make flat-timing` on a netlist and SPEF written from the routed database by a session outside the flow |
 | clock over both levels, run 030's route, SS / FF | cap 590 / cap 100 ps | SS 478.5 to 570.5 / 91.9 ps, pass; FF 305.6 to 380.2 / 74.6 ps, pass; 126 traversal and 449 L2 port registers after the FF window | run 030, `make clock-tree` on the same netlist and SPEF |
 | top routed setup, sign-off after the ECO stage, return stage register, func and mbist, SS / TT / FF | 0 | -544 / -337 / -222 ps (302 endpoints at SS, TNS -26.97 ns; stage inputs behind detoured bank return nets); `scan_out[0]` / `scan_out[25]` output setup -61.6 / -3.1 ps at SS | run 027 at f96bccb, `signoff run` |
@@ -215,7 +215,10 @@ Open (the top, issue classes of `signoff/pending`):
   figures leave twelve nets of the tree's top without their full parasitics: the tree's
   buffers name their output nets as themselves (`clock_banks`, `clock_trunk_0`, ...), and the
   timer reads the SPEF nodes of those nets as pins (1,002 STA-1652 warnings a session in run
-  030, 1,028 in run 027). Sign-off's export is not affected. Not yet mended.
+  030, 1,028 in run 027). Sign-off's export is not affected. Every ECO session now renames those
+  nets first; on run 030's route that gives no warning and func setup -203.9 ps at SS (TNS -8.21
+  ns), hold +25.3 ps at SS and -0.3 ps at FF (the stage's extraction and func report run again
+  apart; the whole stage with the change is not yet run).
 - **Run time.** On this machine a `make signoff` from a clean checkout takes longer than a
   session: the bank's flow about 55 minutes now that its route is clean in 7 passes (run 021's 90
   minutes less the 34 that run 024's route saved),
