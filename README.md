@@ -55,7 +55,8 @@ round (stage inputs -305 to -94 ps on the global route, nets detoured 965 to 644
 8); the detailed route ended clean after 11 passes. The tree leads the bank pins by 200 ps and
 the counter SRAMs by 60 to 90 ps. On the route's own extraction, before any ECO round, func
 setup is -236.0 ps at SS (TNS -10.61 ns; run 027 at the same point: -470.1 ps, -52.06 ns) and met
-at FF, with 944 slew misses at SS; flat over both levels -204.8 ps at SS. The clock over both
+at FF, with 944 slew misses at SS; -203.9 ps once the tree's top nets are named apart from their
+buffers (now done in every ECO session), and flat over both levels -204.8 ps at SS. The clock over both
 levels passes its caps at SS and FF for the first time (skew 91.9 and 74.6 ps), though the port
 registers still come after the FF window. Its ECO stage, finish and sign-off have not been run
 (the session ended first), so run 027 stays the last full sign-off of the top. Every miss is
