@@ -102,7 +102,7 @@ On the route's extraction
 
 The ECO stage (``make build/tpf/eco.odb``) was started on the routed database; its first
 sessions extract the route and time it in every mode, and those figures are the route's own
-(the stage's repair rounds and route did not finish in the session and are not counted):
+(the stage's route did not run in the session):
 
 =================================  ==============================  ==============================
 ECO stage, before its rounds       run 027 (band 129.6 um)         run 030 (band 149.04 um)
@@ -114,6 +114,11 @@ shift hold, FF                     -7.3 ps                         -7.0 ps
 slew misses, SS / FF               1,822 / not taken               944 / 678
 load misses                        0                               0
 =================================  ==============================  ==============================
+
+Its func round (estimates on the nets it changed, before the mbist and shift rounds and the
+route) took func setup at SS from -236.0 to -43.5 ps (TNS -0.11 ns) and slew misses from 944 to
+275, with 1,142 cells added and 647 resized on 3,037 nets (run 027's func round: -470.1 to
+-42.3 ps). The stage was stopped in its mbist round at the session's end.
 
 The tree's own buffers name their output nets as themselves (``clock_banks``, ``clock_trunk_0``,
 ``clock_split_0`` and nine more), so the SPEF that the ECO stage writes holds nodes such as
