@@ -14,7 +14,7 @@ Why CUGR detours the band's nets
 Run 029 left 965 band nets detoured on a band whose middle is under half full. Two things were
 tried on run 029's tree, each in a global route session of its own (four threads, the flow's
 layer settings and pin access, timed on the global route's parasitics before the strip nets
-take their own guides; ``exp_grt`` session as for runs 027 to 029).
+take their own guides, as for runs 027 to 029; the trial scripts are not part of the flow).
 
 Comb guides. Each detoured net whose pins all lie in the band was given a comb of its own: a
 trunk on one line of gcells and a straight branch from each pin, on M4/M6 with M5 or on M5/M7
@@ -29,21 +29,22 @@ and 3 times its length combed 46, 141 and 282 nets and left 919, 824 and 688 det
 adopted: it moves the load rather than finding room.
 
 The router's reserve. CUGR counts on 75% of M2 to M4's tracks (the platform's 25% reserve), 80%
-of M5, 85% of M6 and 90% of M7 (``grt_layers.tcl``), and prices each gcell by the share left,
-so it priced the full rows above the south banks out and sent the nets up the band. Cutting the
-reserve lets it see the room that the detailed router has:
+of M5, 85% of M6 and 90% of M7 (``grt_layers.tcl``). As we read the router, it prices each
+gcell by the share of those tracks left, so it priced the full rows above the south banks out
+and sent the nets up the band. Cutting the reserve lets it see the room that the detailed router
+has, and the trials bear that reading out:
 
 ===============================================  ========  =================  =========  ==========
 reserve, M2 / M3 / M4 / M5 / M6 / M7             overflow  stage inputs, SS   detoured   worst path
 ===============================================  ========  =================  =========  ==========
-25 / 25 / 25 / 20 / 15 / 10 % (flow, run 029)    138       -305.3 ps (38)     965        -1,353 ps
+25 / 25 / 25 / 20 / 15 / 10 % (flow, run 029)*   138       -305.3 ps (38)     965        -1,353 ps
 25 / 25 / 10 / 20 / 15 / 10 %                    57        -378.6 ps (21)     875        -1,583 ps
 10 / 10 / 25 / 20 / 15 / 10 %                    54        -222.1 ps (18)     832        -1,017 ps
 10 / 10 / 10 / 20 / 15 / 10 %                    27        -58.9 ps (3)       731        -882 ps
 10 / 10 / 10 / 10 / 5 / 5 %  (adopted)           8         -93.7 ps (1)       644        -261 ps
 ===============================================  ========  =================  =========  ==========
 
-(The worst path of each session is a strip net timed on CUGR's guides before it takes those of
+(* Run 029's trial run again: the same figures. The worst path of each session is a strip net timed on CUGR's guides before it takes those of
 its own route, as in runs 027 to 029.) The flow session at the adopted setting, on run 030's own
 tree: overflow 10, 695 nets detoured, the worst 368 um of guides for 151 um of span (run 029:
 656 um for 150 um).
@@ -54,13 +55,14 @@ The clock tree
 Run 027's extraction put the banks' flops at 560 to 608 ps at SS and the top's flops at 516 to
 575 ps, with the counter SRAMs first at 463.8 ps (skew 143.7 ps over both levels). The tree stage
 had led the bank pins by 172 ps and delayed them by 82.6 ps (three buffers) to do so. Run 030
-asks for a lead of 200 ps, so that the banks' flops come one buffer's step (27.5 ps) earlier,
-and for the counter SRAMs' drivers to lead by 60 to 90 ps instead of 80 to 110 ps. It also asks
+asks for a lead of 200 ps, so that the banks' flops come about one buffer's step (27.5 ps)
+earlier, and for the counter SRAMs' drivers to lead by 60 to 90 ps instead of 80 to 110 ps. It also asks
 the root for a mean of 520 ps in place of 540 ps, to bring the port registers' FF arrival
 (304 to 360 ps, window 240 to 340 ps) down; but the root can only be delayed, and the balanced
 tree's own mean came at 542.0 ps, so that request added nothing.
 
-Tree stage: bank pins delayed by 27.6 ps with one buffer (run 027: 82.6 ps with three), 282
+Tree stage: bank pins delayed by 27.6 ps with one buffer (run 027: 82.6 ps with three, so two
+steps earlier than run 027 rather than one, on this tree's own arrival at the bank pins), 282
 delay buffers, mean register arrival 542.0 ps at SS on placement wires; counter SRAM drivers
 78.8 to 83.5 ps ahead of the mean. Setup -7.3 ps and hold -42.3 ps after the tree.
 
