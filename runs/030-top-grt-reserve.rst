@@ -46,8 +46,8 @@ reserve, M2 / M3 / M4 / M5 / M6 / M7             overflow  stage inputs, SS   de
 
 (* Run 029's trial run again: the same figures. The worst path of each session is a strip net
 timed on CUGR's guides before it takes those of its own route, as in runs 027 to 029.) The flow
-session at the adopted setting, on run 030's own tree: overflow 10, 695 nets detoured, the worst 368 um of guides for 151 um of span (run 029:
-656 um for 150 um).
+session at the adopted setting, on run 030's own tree: overflow 10, 695 nets detoured, the
+worst 368 um of guides for 151 um of span (run 029: 656 um for 150 um).
 
 The clock tree
 --------------
@@ -58,8 +58,8 @@ had led the bank pins by 172 ps and delayed them by 82.6 ps (three buffers) to d
 asks for a lead of 200 ps, so that the banks' flops come about one buffer's step (27.5 ps)
 earlier, and for the counter SRAMs' drivers to lead by 60 to 90 ps instead of 80 to 110 ps. It
 also asks the root for a mean of 520 ps in place of 540 ps, to bring the port registers' FF
-arrival (304 to 360 ps, window 240 to 340 ps) down; but the root can only be delayed, and the balanced
-tree's own mean came at 542.0 ps, so that request added nothing.
+arrival (304 to 360 ps, window 240 to 340 ps) down; but the root can only be delayed, and the
+balanced tree's own mean came at 542.0 ps, so that request added nothing.
 
 Tree stage: bank pins delayed by 27.6 ps with one buffer (run 027: 82.6 ps with three, so two
 steps earlier than run 027 rather than one, on this tree's own arrival at the bank pins), 282
