@@ -178,9 +178,12 @@ L2 ports from the agreed insertion          -52.7 ps SS, FF pass       -196.2 ps
 The worst setup path is ``u_reqpath/disp_tag[27]`` to ``u_bank3/address_tag[7]``, a dispatch tag
 net still detoured on the global route (the ``disp_tag`` nets lead the detour list: 368 um of
 guides for 151 um). The FF hold misses are the strip's return outputs counted from the mean over
-both levels, as in run 027. The L2 input ``l2_rdata[106]`` now reaches its first cell through
-292.8 ps of port net: the tree stage's hold repair put two buffers ahead of the input buffer,
-away from the pin. Not yet mended.
+both levels, as in run 027. The L2 input ``l2_rdata[106]`` enters at the north edge (78.1,
+364.3 um) and crosses the north bank to its input buffer in the band (292.8 ps of port net, as
+the floorplan puts it), then passes four hold buffers beside that buffer (about 230 ps), which
+the repairs added for hold at FF, where the L2 registers' clock comes after the agreed window
+(mean 343.3 ps against 290 ps). So this setup miss at SS and the FF window are one problem. Not
+yet mended.
 
 Decision
 --------
@@ -188,6 +191,6 @@ Decision
 The smaller reserve and the clock leads are kept (merged as run 030's commits). With the hold
 pass added to the tree stage (commit 3e690df, not yet run), the next run goes from the tree through
 the ECO stage and sign-off. Open from this run: the disp_tag and fill detours that remain (695
-nets), the L2 inputs' hold buffers away from their pins, the FF window of the port registers (the
+nets), the L2 inputs' hold buffers (a result of the FF window), the FF window of the port registers (the
 fill register's gated branch sets the tree's mean), and the ECO stage's SPEF names for the tree's
 top nets.

@@ -206,7 +206,8 @@ Open (the top, issue classes of `signoff/pending`):
   run 030's record) only moved the load onto M4 and M6, since the rows above the south banks are
   full; cutting the global router's reserve (run 030) halved the routed WNS before any ECO round
   (-236.0 ps at SS, TNS -10.61 ns). The rest lie on the dispatch tag and fill nets still detoured
-  (695 nets), and on the L2 inputs, whose hold buffers the tree stage placed away from their pins
+  (695 nets), and on the L2 inputs, which cross the north bank from their pins and then four
+  hold buffers added for FF, where the L2 registers' clock comes after the agreed window
   (-196.2 ps from the agreed insertion at SS, flat).
 - **ECO stage** (`scripts/eco.tcl`, `make tpf-eco`, in `make signoff` for the top). On run 027
   it ran whole in 3 h 9 min and its route ended with 0 violations after 13 passes. Its rounds
