@@ -61,7 +61,7 @@ levels passes its caps at SS and FF for the first time (skew 91.9 and 74.6 ps), 
 registers still come after the FF window. Its ECO stage, finish and sign-off have not been run
 (the session ended first), so run 027 stays the last full sign-off of the top. Every miss is
 listed in `signoff/pending` with its cause. Each figure below names the run that made it (records
-in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit dde5dea in 14 minutes; later commits touch only this README.
+in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 340eabb in 14 minutes; later commits touch only this README.
 
 ## Results
 
