@@ -74,8 +74,9 @@ The tree stage's repair (setup and hold together) inserted 1,172 hold buffers an
 link. The global route stage's hold repair, which reroutes every net that it changes in the same
 session, then took about 45 minutes (the stage 53 min 50 s against run 027's 10 min 47 s) and
 ended at +20.0 ps with one buffer. A hold pass of its own on run 030's tree database, in a
-session apart, mended the same endpoints to +20.0 ps with 38 buffers in 98 s. The tree stage now
-ends with such a pass (after run 030, not yet run).
+session apart, mended the same endpoints to +20.0 ps with 38 buffers in 98 s, but without the
+flow's dont-use list, so on the kit's weaker cells. The tree stage now ends with such a pass; run
+031 measures it in the flow.
 
 A trial with the whole tree in RVT (the tree builder's BUFx12 and the balance's BUFx4, whose
 FF/SS delay ratio is 0.54 against the LVT cells' 0.59 in the kit's tables) was started on the

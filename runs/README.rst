@@ -289,6 +289,15 @@ full sign-off, the result of its drc check.
      - 10
      - 0 after 11 passes (2 h 0 min)
      - 302.742 x 364.348 um die, 110,303 um2
+   * - 031
+     - tpf
+     - from run 030's placement with the tree stage's own hold pass, to the global route step (no detailed route)
+     - -7.3 ps after the tree
+     - not taken
+     - +18.8 ps after the tree (run 030: -42.3 ps); global route step 7 min (run 030: 54 min)
+     - 7
+     - not routed; 645 nets detoured
+     - 302.742 x 364.348 um die, 110,303 um2
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -299,7 +308,7 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
 ``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``, ``028-top-stage-beside-mux.rst``,
-``029-top-band-149.rst``, ``030-top-grt-reserve.rst``.
+``029-top-band-149.rst``, ``030-top-grt-reserve.rst``, ``031-top-tree-hold.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 030's build, the same bank as run 024's with the bench of the return stage

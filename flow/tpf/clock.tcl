@@ -53,9 +53,12 @@ repair_timing_helper -max_buffer_percent 40
 # inserted 1,172 hold buffers and still left hold at -42.3 ps on 1,249
 # endpoints (scan inputs of the residency table, the fill register and the
 # L2 link), and the global route stage's hold repair, which reroutes each
-# change in its session, then took about 45 minutes to mend them. A hold
-# pass of its own, in a session apart on run 030's tree database, took the
-# same endpoints to +20.0 ps with 38 buffers in 98 s.
+# change in its session, then took about 45 minutes to mend them. With this
+# hold pass of its own (run 031, the same placement) the tree stage took 4
+# minutes more, added 2,465 hold buffers on 1,300 endpoints and ended at
+# +18.8 ps, and the global route stage took 7 minutes (run 030: 54) with one
+# hold buffer. (A trial session without the flow's dont-use list had needed
+# only 38 buffers, on the kit's weaker cells.)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
