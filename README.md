@@ -59,7 +59,9 @@ at FF, with 944 slew misses at SS; -203.9 ps once the tree's top nets are named 
 buffers (now done in every ECO session), and flat over both levels -204.8 ps at SS. The clock over both
 levels passes its caps at SS and FF for the first time (skew 91.9 and 74.6 ps), though the port
 registers still come after the FF window. Its ECO stage, finish and sign-off have not been run
-(the session ended first), so run 027 stays the last full sign-off of the top. Every miss is
+(the session ended first), so run 027 stays the last full sign-off of the top. Run 031 (to the
+global route, `runs/031-top-tree-hold.rst`) gave the tree stage a hold pass of its own: hold
+after the tree -42.3 to +18.8 ps with 2,465 buffers, and the global route step 54 to 7 minutes. Every miss is
 listed in `signoff/pending` with its cause. Each figure below names the run that made it (records
 in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 340eabb in 14 minutes; later commits touch only this README.
 
