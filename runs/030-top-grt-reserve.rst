@@ -191,7 +191,8 @@ Decision
 
 The smaller reserve and the clock leads are kept (merged as run 030's commits). With the hold
 pass added to the tree stage (commit 3e690df) and the ECO stage's net names (commit aedc3e6),
-neither yet run in a flow, the next run goes from the tree through the ECO stage and sign-off.
+neither run in a flow at the time (run 031 has since taken the hold pass to the global route),
+the next run goes from the tree through the ECO stage and sign-off.
 Open from this run: the dispatch tag and fill detours that remain (695 nets), the FF window of
 the port registers (the fill register's gated branch sets the tree's mean) and with it the L2
 inputs' hold buffers, and the strip's return outputs at FF hold over both levels.
