@@ -63,7 +63,7 @@ registers still come after the FF window. Its ECO stage, finish and sign-off hav
 global route, `runs/031-top-tree-hold.rst`) gave the tree stage a hold pass of its own: hold
 after the tree -42.3 to +18.8 ps with 2,465 buffers, and the global route step 54 to 7 minutes. Every miss is
 listed in `signoff/pending` with its cause. Each figure below names the run that made it (records
-in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 340eabb in 14 minutes; later commits touch only this README.
+in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 7035751 in 14 minutes; later commits touch only this README and the run records.
 
 ## Results
 
