@@ -181,6 +181,7 @@ module tpf
   logic [7:0] sweep_row;
   logic       table_clear;
   logic       bist_run;
+  logic       bist_run_next;
   logic       req_idle;
   logic       counter_idle;
   logic       link_idle;
@@ -200,7 +201,8 @@ module tpf
     .sweep_active (sweep_active),
     .sweep_row    (sweep_row),
     .table_clear  (table_clear),
-    .bist_run     (bist_run)
+    .bist_run      (bist_run),
+    .bist_run_next (bist_run_next)
   );
 
   // CONFIGURATION
@@ -660,6 +662,7 @@ module tpf
     .clk        (clk),
     .rst        (rst),
     .run        (bist_run),
+    .run_next   (bist_run_next),
     .bist_en    (bist_en),
     .bist_we    (bist_we),
     .bist_re    (bist_re),

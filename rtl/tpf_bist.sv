@@ -5,6 +5,7 @@ module tpf_bist
   input  logic                     clk,
   input  logic                     rst,              // synchronous, active high
   input  logic                     run,              // high from the end of the MBIST drain until mbist_mode falls
+  input  logic                     run_next,         // run in the next cycle
 
   // ONE SET PER GROUP: BANKS 0 TO 3, THEN THE COUNTER SRAMS
   output logic [4:0]               bist_en,
@@ -106,7 +107,9 @@ module tpf_bist
 
   // GROUP OUTPUT REGISTERS
   // One copy per group, so each can be placed next to its bank or counter SRAMs. The keep
-  // attribute stops synthesis from merging the copies.
+  // attribute stops synthesis from merging the copies. The enable follows run_next, so that
+  // every collar hands its SRAM back in the cycle in which the functional registers first
+  // drive it after an exit; an operation still in a collar then is dropped.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic en_q;
     logic we_q;
@@ -123,7 +126,7 @@ module tpf_bist
         addr_q <= '0;
         data_q <= 1'b0;
       end else begin
-        en_q <= run;
+        en_q <= run_next;
         we_q <= run && op_write;
         re_q <= run && op_read;
         addr_q <= address;

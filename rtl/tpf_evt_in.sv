@@ -29,7 +29,9 @@ module tpf_evt_in
   logic [PORTS-1:0]      fire;
   logic [PORTS-1:0]      candidate;
   logic [PORTS-1:0]      choice;
-  logic [1:0]            last_port;
+  logic [PORTS-1:0]      waiting;
+  logic [1:0]            first_port;            // holds the first place in the rotation
+  logic                  first_held;            // its QUEUE event waits on a closed SRAM
   logic [3:0]            fire_pipe;
   logic [3:0]            pipe_open;
   logic [1:0]            fire_kind;
@@ -73,19 +75,29 @@ module tpf_evt_in
     assign port_pipe[p] = tp_evt_data[p][1:0];
   end
 
+  assign waiting = tp_evt_valid & ~fire;
+
+  // ROUND ROBIN
+  // The first place stays on its port until that port's event is taken. While
+  // the event waits on a closed counter SRAM, no other port's QUEUE event may
+  // take that SRAM: the pacing can close an SRAM in step with the rotation, and
+  // later ports would otherwise take every opening.
+  assign first_held = waiting[first_port] && port_kind[first_port] == KIND_QUEUE
+                      && !pipe_open[port_pipe[first_port]];
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      candidate[p] = tp_evt_valid[p] && !fire[p]
-                     && (port_kind[p] != KIND_QUEUE || pipe_open[port_pipe[p]]);
+      candidate[p] = waiting[p]
+                     && (port_kind[p] != KIND_QUEUE
+                         || (pipe_open[port_pipe[p]] && !(first_held && port_pipe[p] == port_pipe[first_port])));
     end
   end
 
-  // ROUND ROBIN
   always_comb begin
     choice = '0;
-    for (int i = 1; i <= PORTS; i++) begin
-      if (choice == '0 && candidate[2'(last_port + 2'(i))])
-        choice[2'(last_port + 2'(i))] = 1'b1;
+    for (int i = 0; i < PORTS; i++) begin
+      if (choice == '0 && candidate[2'(first_port + 2'(i))])
+        choice[2'(first_port + 2'(i))] = 1'b1;
     end
   end
 
@@ -97,14 +109,12 @@ module tpf_evt_in
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready     <= '0;
-      last_port <= '0;
+      ready      <= '0;
+      first_port <= '0;
     end else begin
       ready <= enable ? choice : '0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (fire[p])
-          last_port <= 2'(p);
-      end
+      if (enable && (choice[first_port] || !waiting[first_port]))
+        first_port <= first_port + 2'd1;
     end
   end
 

@@ -19,7 +19,8 @@ module tpf_mode
   output logic        sweep_active,
   output logic [7:0]  sweep_row,
   output logic        table_clear,
-  output logic        bist_run
+  output logic        bist_run,
+  output logic        bist_run_next       // bist_run in the next cycle
 );
 
   typedef enum logic [1:0] {
@@ -83,5 +84,10 @@ module tpf_mode
   assign evt_enable   = mode == RUN && !mbist_sync;
   assign fetch_enable = mode == RUN && !mbist_sync;
   assign bist_run     = mode == MARCH;
+
+  // The collars take the SRAM pins one edge behind the functional registers,
+  // so they are enabled from the next mode. The sweep's first write after an
+  // exit then finds the functional path selected.
+  assign bist_run_next = mbist_sync && (mode == MARCH || (mode == DRAIN && drained));
 
 endmodule

@@ -14,10 +14,18 @@ if {$enable eq "NULL"} {
   $port connect $enable
 }
 
+# The reset synchronisers' stages have an asynchronous clear, which no SDFH
+# has. They stay off the chains, since in test mode the bypass passes the pin
+# around them and the pin alone sets their state.
+set unscanned 0
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $name] && [string match u_*_reset_sync/* [$inst getName]]} {
+    incr unscanned
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $name -> drive vt]} {
     if {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
       lappend kept "[$inst getName] ($name)"
@@ -49,4 +57,4 @@ foreach inst [$block getInsts] {
 if {[llength $kept]} {
   error "scan: registers without a scan twin: [lrange $kept 0 9]"
 }
-puts "scan: $swapped flops replaced by SDFH"
+puts "scan: $swapped flops replaced by SDFH, $unscanned reset synchroniser stages left unscanned"

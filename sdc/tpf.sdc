@@ -163,18 +163,20 @@ if {$mode ne "shift"} {
 }
 
 # RESETS
-# rst_n, l2_rst_n and reg_rst_n are asserted asynchronously and each enters a
-# two-flop synchroniser in its own domain. The bound keeps the pin-to-first-stage
-# wire short, and hold means nothing for an asynchronous edge. It counts from
-# the pin's budget on the mean clock arrival to the first stage's own clock, so
-# it keeps the clock latency on both sides. In shift the
-# tester drives the resets on its clock through the bypass, so they stay
-# ordinary inputs there.
+# rst_n, l2_rst_n and reg_rst_n clear both stages of their synchronisers at
+# once, so each assertion reaches its registers through the stages' clear arcs
+# at the next edge, timed from the pin's budget like any input. The release is
+# asynchronous as well and the two stages resolve it, so recovery at the stages
+# is bounded only to keep the pin-to-stage wire short, and removal means
+# nothing for an asynchronous edge. The bound counts from the pin's budget on
+# the mean clock arrival to the stages' own clock, so it keeps the clock latency
+# on both sides. In shift the tester drives the resets on its clock through the
+# bypass, so they stay ordinary inputs there.
 if {$mode ne "shift"} {
   set reset_pins [get_ports {rst_n l2_rst_n reg_rst_n}]
-  set reset_first_stages [get_pins {u_core_reset_sync/u_sync/meta*/D u_l2_reset_sync/u_sync/meta*/D u_reg_reset_sync/u_sync/meta*/D}]
-  set_max_delay 1000 -from $reset_pins -to $reset_first_stages
-  set_false_path -hold -from $reset_pins -to $reset_first_stages
+  set reset_stages [get_pins {u_core_reset_sync/*/RESETN u_l2_reset_sync/*/RESETN u_reg_reset_sync/*/RESETN}]
+  set_max_delay 1000 -from $reset_pins -to $reset_stages
+  set_false_path -hold -from $reset_pins -to $reset_stages
 }
 
 # mbist_mode is asynchronous and enters a two-flop synchroniser, and the
