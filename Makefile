@@ -261,11 +261,18 @@ detours-tpf:
 signoff/tpf.sources.toml: $(BUILD)/tpf/floorplan.odb flow/tpf/bumps.tcl
 	TPF_ODB=$(CURDIR)/$< TPF_SOURCES=$(CURDIR)/$@ openroad -no_splash -exit flow/tpf/bumps.tcl
 
+# The top's power and IR drop count each bank with the power of the bank's own
+# run in the same build (a bank without one reads 0 mW), so the top's sign-off
+# needs the bank's first. The report stands whatever the bank's verdict, which
+# signoff-tpf_bank then prints and fails on.
 SIGNOFF_ARGS ?= -j 4 --record
-signoff-tpf_bank: $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf_bank/synth.v
-	signoff run $(SIGNOFF_ARGS) signoff/tpf_bank.toml --out $(BUILD)/signoff/tpf_bank.full
+bank_report := $(BUILD)/signoff/tpf_bank.full/report.json
+$(bank_report): $(BUILD)/tpf_bank/final.odb $(BUILD)/tpf_bank/synth.v
+	signoff run $(SIGNOFF_ARGS) signoff/tpf_bank.toml --out $(@D) || test -s $@
+signoff-tpf_bank: $(bank_report)
+	scripts/verdict $<
 
-signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(BUILD)/tpf_bank/views/tpf_bank.lef signoff/tpf.sources.toml
+signoff-tpf: $(BUILD)/tpf/final.odb $(BUILD)/tpf/synth.v $(BUILD)/tpf_bank/views/tpf_bank.lef signoff/tpf.sources.toml $(bank_report)
 	signoff run $(SIGNOFF_ARGS) signoff/tpf.toml --out $(BUILD)/signoff/tpf.full
 
 own_checks := flat-timing clock-tree scan-map scan-sim reset-xsim check-routed \

@@ -19,7 +19,7 @@ reset-xsim-fault:
 	@echo "reset_xsim rejects a reg_ack without reset"
 ifeq ($(RESET_XSIM_FRONT),icarus)
 	if scripts/reset_xsim --front icarus --out $(reset_xsim_dir)/check \
-	    --replace rtl/tpf_sync2.sv=tests/cases/reset_check_fires.sv > $(reset_xsim_dir)/check.log 2>&1; then \
+	    --replace rtl/tpf_reset_sync.sv=tests/cases/reset_check_fires.sv > $(reset_xsim_dir)/check.log 2>&1; then \
 	  cat $(reset_xsim_dir)/check.log; echo "reset_xsim passed a check of the RTL that fired"; exit 1; fi
 	grep -q '^RESET XSIM FAIL: a check of the RTL fired' $(reset_xsim_dir)/check.log || { cat $(reset_xsim_dir)/check.log; exit 1; }
 	@echo "reset_xsim rejects a check of the RTL that fires after the reset"
