@@ -93,9 +93,7 @@ module tpf
 
   // RESETS
   logic core_pin_rst;
-  logic core_sync_rst;
   logic l2_rst;
-  logic l2_sync_rst;
   logic reg_rst;
   logic rst;
   logic [BANKS-1:0] bank_rst_n;
@@ -104,24 +102,21 @@ module tpf
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst       (core_pin_rst),
-    .rst_sync  (core_sync_rst)
+    .rst       (core_pin_rst)
   );
 
   tpf_reset_sync u_l2_reset_sync (
     .clk       (clk),
     .rst_n_in  (l2_rst_n),
     .test_mode (test_mode),
-    .rst       (l2_rst),
-    .rst_sync  (l2_sync_rst)
+    .rst       (l2_rst)
   );
 
   tpf_reset_sync u_reg_reset_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
-    .rst       (reg_rst),
-    .rst_sync  ()
+    .rst       (reg_rst)
   );
 
   // The L2 reset also resets the core. One register per bank drives its reset pin.
@@ -221,7 +216,6 @@ module tpf
   tpf_evt_in u_evt_in (
     .clk          (clk),
     .rst          (rst),
-    .ready_block  (core_sync_rst | l2_sync_rst),
     .enable       (evt_enable),
     .tp_evt_valid (tp_evt_valid),
     .tp_evt_ready (tp_evt_ready),

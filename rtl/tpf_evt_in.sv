@@ -4,7 +4,6 @@ module tpf_evt_in
 (
   input  logic                          clk,
   input  logic                          rst,
-  input  logic                          ready_block,    // rst without the scan bypass
   input  logic                          enable,
 
   // TRAVERSAL PORTS
@@ -25,7 +24,6 @@ module tpf_evt_in
   localparam logic [1:0] KIND_QUEUE = 2'd0;
   localparam logic [1:0] KIND_RELEASE = 2'd1;
 
-  logic [PORTS-1:0]      ready;
   logic [PORTS-1:0]      fire;
   logic [PORTS-1:0]      candidate;
   logic [PORTS-1:0]      choice;
@@ -101,18 +99,12 @@ module tpf_evt_in
     end
   end
 
-  // The ready register is masked by the reset, so no event is taken in the
-  // first cycle of a reset, before the register clears. The mask is taken
-  // behind the synchroniser's test bypass, which would otherwise make a path
-  // from the reset pin to the ready pins in scan.
-  assign tp_evt_ready = ready & {PORTS{!ready_block}};
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready      <= '0;
-      first_port <= '0;
+      tp_evt_ready <= '0;
+      first_port   <= '0;
     end else begin
-      ready <= enable ? choice : '0;
+      tp_evt_ready <= enable ? choice : '0;
       if (enable && (choice[first_port] || !waiting[first_port]))
         first_port <= first_port + 2'd1;
     end

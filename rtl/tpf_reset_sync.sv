@@ -3,8 +3,7 @@ module tpf_reset_sync (
   input  logic clk,
   input  logic rst_n_in,                             // asynchronous, active low
   input  logic test_mode,
-  output logic rst,                                  // synchronous, active high
-  output logic rst_sync                              // the same without the test bypass
+  output logic rst                                   // synchronous, active high
 );
 
   logic meta;
@@ -25,6 +24,5 @@ module tpf_reset_sync (
 
   // Scan needs the reset controllable from the pin
   assign rst = test_mode ? !rst_n_in : !rst_n_sync;
-  assign rst_sync = !rst_n_sync;
 
 endmodule

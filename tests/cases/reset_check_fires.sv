@@ -3,8 +3,7 @@ module tpf_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst,
-  output logic rst_sync
+  output logic rst
 );
 
   logic meta;
@@ -21,7 +20,6 @@ module tpf_reset_sync (
   end
 
   assign rst = test_mode ? !rst_n_in : !rst_n_sync;
-  assign rst_sync = !rst_n_sync;
 
   // Only a reset pulse after power-up lowers a known output, so the check
   // fires once the bench has armed.
