@@ -195,9 +195,9 @@ row ``{slot, line[4:2]}``. Every accepted request returns exactly once, on its o
 * Throughput. Each bank reads one line a cycle. With every port requesting every cycle, the four
   ports naming four different banks and no fill, every port is ready every cycle and the block
   returns 256 B a cycle.
-* ``tp<p>_req_ready`` falls only while one of the port's bank queues could overflow or while the
-  port is closed (reset, sweep, MBIST). A port whose requests keep returning is ready again within
-  a few cycles.
+* ``tp<p>_req_ready`` is low in the cycle after one in which the port's requests to one bank that
+  are handshaken (that cycle's included) and not yet granted their read reach 16, the depth of a
+  bank queue. It is also low while the port is closed (reset, sweep, MBIST), and high otherwise.
 * A slot that holds references or has a hit read still to return is never evicted, so a hit always
   returns the line of the treelet that it named.
 
@@ -209,14 +209,18 @@ are accepted and have no effect.
 
 * Acceptance. At most one event is accepted per cycle over the four ports, so at most one
   ``tp<p>_evt_ready`` is high in a cycle. Ready is offered only to a port whose ``evt_valid`` was
-  high, without a handshake, in the previous cycle, round-robin starting after the last accepted
-  port. A port may therefore see ready without valid in the cycle after a handshake.
+  high, without a handshake, in the previous cycle, so it is never offered in the cycle after that
+  port's handshake. Ports are served round-robin. The first place in the rotation stays on a
+  port with an event waiting until that event is taken, and then passes to the next port. From a
+  port with no event waiting it passes on in every cycle. While the first port's QUEUE event waits
+  on a closed counter SRAM (see Pacing), no other port's QUEUE event is taken for that SRAM. QUEUE
+  events for the other SRAMs, RELEASE and kinds 2 and 3 are still taken from the other ports.
 * Pacing. Ready for a QUEUE event is withheld while its counter SRAM (``treelet[1:0]``) already has
   an event that would be ahead of it by more than one, and while the slot requests already waiting
   could push its first AR past the fetch-latency limit. A counter SRAM takes at most 2 QUEUE events
   per 5 cycles, and a port at most one event every 2 cycles. RELEASE and kinds 2 and 3 are not
-  paced by their SRAM. On an open port with ``l2_arready`` high, an event held valid is accepted
-  within 32 cycles.
+  paced by their SRAM. An event valid from cycle 0 on an open port, with ``l2_arready`` high, is
+  handshaken in cycle 32 at the latest.
 * Counting. The counter entry is ``treelet[9:0]`` (SRAM ``treelet[1:0]``, row ``treelet[9:2]``) and
   its tag is ``treelet[21:10]``. A matching valid entry counts up by one and saturates at 65535. A
   tag mismatch or an invalid entry restarts the entry at count 1 with the new tag. Back-to-back
@@ -225,6 +229,9 @@ are accepted and have no effect.
   neither resident nor filling nor failed, the event raises a slot request.
 * RELEASE drops one reference of the treelet's resident slot. A RELEASE that finds no resident slot,
   or a count of zero, is ignored and counted in STAT_BAD_RELEASES.
+* Timing. A RELEASE handshaken in cycle 0 is judged in cycle 1, together with the node requests
+  looked up in that cycle. A QUEUE event handshaken in cycle 0 is compared with THRESHOLD in
+  cycle 3.
 * Fetch latency. With a free slot and ``l2_arready`` high, a crossing event handshaken in cycle 0
   has ``l2_arvalid`` high for its slot by cycle 8, and in cycle 5 when nothing contends. This holds
   with crossings in successive cycles on any mix of ports and counter SRAMs.
@@ -235,8 +242,9 @@ Slots, fetch and eviction
 * Slot grant. One slot request is granted per cycle, round-robin over the four counter SRAMs. The
   AR stage has two entries, and grants go on while the second is empty. With ``l2_arready`` high
   the grant is made in the cycle before ``l2_arvalid`` rises for it. While an AR waits for
-  ``l2_arready``, at most one more granted AR waits behind it. The granted entry's count is
-  cleared.
+  ``l2_arready``, at most one more granted AR waits behind it. The grant clears the count of the
+  treelet's counter entry if the entry still holds that treelet's tag. An entry that another
+  treelet's tag has taken since the crossing is left as it is.
 * Waiting requests. Each counter pipeline holds one pending slot request and one held crossing, so
   up to eight slot requests can wait.
 * Victim. The lowest-numbered free slot whose ID has no open burst, else the resident slot allocated
@@ -256,8 +264,8 @@ Slots, fetch and eviction
 * ``l2_rready`` is high whenever the L2 link is out of reset, including core reset and MBIST.
 * No two bursts of one ID are ever open. A beat whose ID has no open burst is accepted and dropped.
   L2 must end every burst with ``l2_rlast`` on beat 32, and other beat counts are not supported.
-* STAT_FETCHES counts ARs issued and STAT_EVICTIONS the grants that took a resident slot. A failed
-  burst counts once in STAT_FILL_ERRORS.
+* STAT_EVICTIONS counts the grants that took a resident slot. A failed burst counts once in
+  STAT_FILL_ERRORS.
 
 Requests that meet
 ------------------
@@ -334,10 +342,12 @@ then lowers ``reg_ack`` at the next edge. The requester holds ``reg_req`` low un
 low.
 
 * Request and acknowledge cross through two-flop synchronisers, and address and data held stable are
-  sampled on the clk side. With ``clk`` running, ``reg_ack`` rises 4 to 7 ``reg_clk`` cycles after
-  the first edge that sees ``reg_req``.
+  sampled on the clk side. With ``clk`` running, ``reg_ack`` is first high in ``reg_clk`` cycle 4
+  to 7, counted as under Conventions from cycle 0, the cycle that the first edge seeing ``reg_req``
+  samples. ``clk`` may stop, and a register access not yet acknowledged then waits until it runs
+  again.
 * A new ``reg_req`` may rise in the cycle after ``reg_ack`` falls. The block starts it once the last
-  acknowledge has fallen on the clk side, about three ``reg_clk`` cycles later.
+  acknowledge has fallen on the clk side, and it is acknowledged within the same 4 to 7 cycles.
 * The clk side does nothing while the core is in reset, so an access not yet acknowledged waits
   until the core reset ends. A write is carried out after a core reset that is asserted before the
   ``reg_clk`` edge that samples ``reg_req`` low at the end of its transfer. A reset asserted in the
@@ -371,7 +381,7 @@ low.
      - L2_BASE_LO
      - rw
      - 0
-     - [31:11] base address bits 31:11, [10:0] read 0
+     - [31:11] base address bits 31:11
    * - 0x03
      - L2_BASE_HI
      - rw
@@ -396,7 +406,7 @@ low.
      - STAT_FETCHES
      - ro, write clears
      - 0
-     - ARs issued
+     - AR handshakes, except those of ARs granted before a core reset and issued after it
    * - 0x0B
      - STAT_EVICTIONS
      - ro, write clears
@@ -413,15 +423,18 @@ low.
      - 0
      - bursts marked failed
 
-Other addresses read 0 and ignore writes, and writes to BIST_STATUS are ignored. A request counted
-at lookup is counted even if a core reset then drops it.
+Bits not listed read 0 and ignore writes, and so do addresses not listed. Writes to BIST_STATUS are
+ignored. A request counted at lookup is counted even if a core reset then drops it.
 
 Resets
 ------
 
-The three reset pins are asserted asynchronously and released synchronously, each through a
-two-flop synchroniser in its own domain. With ``test_mode`` high the synchronisers are bypassed
-and the pins act directly.
+Each reset pin clears both stages of a two-flop synchroniser in its own domain at once, so a reset
+acts at the first edge of its clock that sees the pin low. The release passes both stages. A pin
+that falls within its budget is seen by the next edge. In ``func`` and ``mbist`` the budget is
+500 ps after the ``clk`` edge for ``rst_n`` and 500 ps after the ``reg_clk`` edge for
+``reg_rst_n``, and ``l2_rst_n`` has the budget of the other L2 inputs. With ``test_mode`` high the
+synchronisers are bypassed and the pins act directly.
 
 .. list-table::
    :header-rows: 1
@@ -430,21 +443,24 @@ and the pins act directly.
    * - reset
      - effect
    * - ``rst_n``
-     - Resets every core register except the L2 link. Residency is cleared, requests, returns and
-       events in flight are dropped (no return is given for them), configuration takes its reset
-       values and statistics and BIST status read 0. A register write still in transfer is carried
-       out again after the reset, as given under Register port. The 256-cycle counter sweep follows. ARs
-       already granted are issued and complete their handshake. Beats of bursts open at the reset
-       are accepted and dropped, and their IDs stay closed to allocation until their
-       ``l2_rlast``.
+     - Resets every core register except the L2 link. The traversal ports' readies and returns are
+       low from the cycle after the first edge that sees the pin low. Residency is cleared,
+       requests, returns and events in flight are dropped (no return is given for them),
+       configuration takes its reset values and statistics and BIST status read 0. A register
+       write still in transfer is carried out again after the reset, as given under Register
+       port. The 256-cycle counter sweep follows. ARs already granted are issued and complete
+       their handshake. Beats of bursts open at the reset are accepted and dropped without effect,
+       errors included, and their IDs stay closed to allocation until their ``l2_rlast``.
    * - ``l2_rst_n``
-     - Resets the L2 link (AR stage, open-burst and stale flags) and the whole core as
-       ``rst_n`` does. ``l2_arvalid`` and ``l2_rready`` are low while it is asserted. It must be
-       asserted together with L2's own reset, because bursts open at L2 are forgotten.
+     - Resets the L2 link (AR stage, open-burst and stale flags) and the whole core as ``rst_n``
+       does. ``l2_arvalid`` and ``l2_rready`` are low from the cycle after the first edge that sees
+       the pin low until the release has passed both stages. It must be asserted together with
+       L2's own reset, because bursts open at L2 are forgotten.
    * - ``reg_rst_n``
-     - Resets the ``reg_clk`` side of the register port only: ``reg_ack`` low and ``reg_rdata`` 0.
-       A transfer in flight is abandoned. A ``reg_req`` still high when the reset ends starts a new
-       transfer, once the clk side's acknowledge of the old one has fallen.
+     - Resets the ``reg_clk`` side of the register port only. ``reg_ack`` is low and ``reg_rdata``
+       0 from the ``reg_clk`` cycle after the first edge that sees the pin low. A transfer in
+       flight is abandoned. A ``reg_req`` still high when the reset ends starts a new transfer,
+       once the clk side's acknowledge of the old one has fallen.
 
 ``rst_n`` and ``reg_rst_n`` alone or together keep the L2 link and drain its open bursts. Only
 ``l2_rst_n`` forgets them.
@@ -455,13 +471,14 @@ cycle 270 if nothing else holds it. An access in the first cycle after a reset e
 handshake and served when the port opens.
 
 Each reset must be asserted for at least 4 cycles of its own clock (``rst_n`` and ``l2_rst_n`` 4
-``clk`` cycles, ``reg_rst_n`` 4 ``reg_clk`` cycles). A pin held low for 4 periods is sampled low by
-at least 3 clean edges, since only the edges at its two ends can go metastable. The core needs 2:
-the first resets the top, and the second, which the top must still be in reset for, resets the banks
-from the top's reset register, so that no return left in a bank reaches a port after the reset. One
-edge is margin. The ``reg_clk`` side needs one edge, and we keep the same figure for all three resets
-so that one reset controller can drive them alike. ``mbist_mode`` is a level and must also hold each
-value for at least 4 ``clk`` cycles to be seen.
+``clk`` cycles, ``reg_rst_n`` 4 ``reg_clk`` cycles). The core needs 2 edges in reset. The first
+resets the top, and the second, which the top must still be in reset for, resets the banks from the
+top's reset register, so that no return left in a bank reaches a port after the reset. The
+``reg_clk`` side needs one edge. A pin held low for 4 periods gives more than that, because the
+reset acts from the first edge that sees the pin low and lasts until the release has passed both
+stages. We keep the same figure for all three resets so that one reset controller can drive them
+alike. ``mbist_mode`` is a level and must also hold each value for at least 4 ``clk`` cycles to
+be seen.
 
 MBIST
 -----
@@ -472,24 +489,48 @@ returns and fills as in normal operation. The march starts after the last of tho
 BIST_STATUS.RUNNING is then 1.
 
 The march is March C- at 1 GHz on all 20 macros in parallel: up(w0), up(r0,w1), up(r1,w0),
-down(r0,w1), down(r1,w0), up(r0), with words all 0 or all 1. It takes 10 x 256 operations, about
-2,570 cycles with its start and end. ``bist_done`` then rises with ``bist_fail``, and both stay high
-until ``mbist_mode`` falls. BIST_STATUS keeps DONE, FAIL, MACRO and ADDRESS of the last march until
-the next march starts or a core reset. MACRO and ADDRESS give the first failing macro (the lowest
-number among those failing in the first failing cycle) and its row, and read 0 when nothing failed.
+down(r0,w1), down(r1,w0), up(r0), with words all 0 or all 1. It takes 10 x 256 operations.
+``bist_done`` then rises with ``bist_fail``, and both stay high until ``mbist_mode`` falls.
+BIST_STATUS keeps DONE, FAIL, MACRO and ADDRESS of the last march until the next march starts or a
+core reset. MACRO and ADDRESS give the first failing macro (the lowest number among those failing
+in the first failing cycle) and its row, and read 0 when nothing failed.
+
+When ``mbist_mode`` rises with the ports open, cycle 0 is the cycle that the first edge seeing it
+high samples. ``bist_done`` is then first high in the latest of the cycles below, which is cycle
+2,572 when nothing is in flight.
+
+.. list-table:: March end
+   :header-rows: 1
+   :widths: 55 45
+
+   * - from
+     - ``bist_done`` first high in cycle
+   * - the rise of ``mbist_mode``
+     - 2,572
+   * - the last return at a port, in cycle r
+     - r + 2,571
+   * - the last ``l2_rlast`` handshake, in cycle l
+     - l + 2,572, or l + 2,571 if that beat writes no line (failed burst, or burst left open by a
+       core reset)
+   * - the last QUEUE event handshake, in cycle e
+     - e + 2,573
 
 A falling ``mbist_mode`` stops the march if it still runs, clears the residency table and runs the
 counter sweep before any port is ready again. The line SRAMs are not cleared, and no slot is
-resident afterwards.
+resident afterwards. After ``mbist_mode`` falls the traversal ports stay closed for at least 259
+``clk`` cycles, and ``tp<p>_req_ready`` is high by cycle 271 if nothing else holds it. If the drain
+ends later, both figures count from its last return at a port or its last ``l2_rlast`` handshake
+instead.
 
 * ``mbist_mode`` falling before the drain ends: no march runs, the table is cleared once the drain
-  has ended, the sweep runs and BIST_STATUS is unchanged. The ports stay closed until the last open
-  burst ends, plus the 256-cycle sweep. The open bursts are L2's to finish, so the block sets no
-  bound of its own on the first part.
+  has ended, the sweep runs and BIST_STATUS is unchanged. The open bursts are L2's to finish, so
+  the block sets no bound of its own on the drain.
 * ``mbist_mode`` falling during the march: DONE and FAIL read 0, MACRO and ADDRESS hold the first
   failure seen so far or 0, and the pins stay low.
-* A core reset during MBIST stops the march. If ``mbist_mode`` is still high after the sweep, the
-  block drains and starts a new march.
+* ``mbist_mode`` raised during a counter sweep takes effect when the sweep ends. If it has fallen
+  by then, the ports open as after that sweep alone. If not, the block drains and runs the march.
+* A core reset during MBIST stops the march. If ``mbist_mode`` is still high when the sweep ends,
+  the block drains and starts a new march.
 
 .. list-table:: Macro numbers
    :header-rows: 1
@@ -554,8 +595,9 @@ insertion, which "Jota-TPF integration notes" gives.
      - 2.0 ns
      - 2.0 ns
 
-Minimum delays are 0. Uncertainty is 30 ps for setup and 8 ps for hold. ``rst_n``, ``l2_rst_n``,
-``reg_rst_n`` and ``mbist_mode`` are asynchronous and go only to synchronisers.
+Minimum delays are 0. Uncertainty is 30 ps for setup and 8 ps for hold. The reset pins go only to
+their synchronisers and are timed as given under Resets. ``mbist_mode`` is asynchronous and goes
+only to a synchroniser.
 
 Bank ports
 ----------

@@ -286,10 +286,13 @@ Clocks, resets and modes
   10 ns.
 * The register port crosses to ``clk`` by a four-phase handshake with two-flop synchronisers on
   request and acknowledge. Address and data are held stable while they are sampled.
-* Resets. ``rst_n`` (core), ``l2_rst_n`` (L2 link and core) and ``reg_rst_n`` (register side) are
-  asserted asynchronously and each is synchronised in its own domain by ``tpf_reset_sync``, with a
-  ``test_mode`` bypass. Registers use synchronous resets, because no ASAP7 scan flop has an
-  asynchronous one. The banks take their reset from a register in the top.
+* Resets. ``rst_n`` (core), ``l2_rst_n`` (L2 link and core) and ``reg_rst_n`` (register side) each
+  enter a two-flop synchroniser ``tpf_reset_sync`` in their own domain, with a ``test_mode``
+  bypass. The pin clears both stages at once, so a reset acts at the first edge that sees the pin
+  low, and the release passes both stages. These six stages (DFFASRHQN) are the only flops with an
+  asynchronous clear. No ASAP7 scan flop has one, so they stay off the scan chains, and in test
+  mode the bypass passes the pin around them. Every other register uses a synchronous reset. The
+  banks take their reset from a register in the top.
 * A core reset alone keeps the L2 link, so ARs already granted are still issued and beats of
   bursts that were open are accepted and dropped, their IDs closed until RLAST. Only ``l2_rst_n``, asserted with
   L2's own reset, forgets open bursts.
@@ -339,12 +342,15 @@ Test
   ``scan_in[4b+c]``. The top has ten ``clk`` chains (16 to 25), which hold about 9,000 flops with
   the return stage register's 2,136, and one ``reg_clk`` chain (26).
 * One BIST controller in the band runs March C- over all 20 SRAMs in parallel at 1 GHz in
-  ``mbist`` mode, about 2,570 cycles. It reports done and fail on pins, and the first failing macro
-  (0 to 19) and its row through BIST_STATUS.
+  ``mbist`` mode, in 10 x 256 operations (timed at the pins in "Jota-TPF interface", section
+  MBIST). It reports done and fail on pins, and the first failing macro (0 to 19) and its row
+  through BIST_STATUS.
 * BIST enters each bank, and the counter group, on 16 signals: ``bist_en``, ``bist_we``,
   ``bist_re``, ``bist_addr[7:0]``, ``bist_data`` and ``bist_fail[3:0]``. The controller's outputs
   are registered in one copy per group, placed next to the group. A fail appears 4 cycles after the
-  controller cycle of the read.
+  controller cycle of the read. Each group's enable register is loaded from the next cycle's mode,
+  so every collar, the banks' included, hands its SRAM back in the cycle in which the functional
+  registers first drive it after an exit, and the sweep that follows clears every counter row.
 * Each functional SRAM input carries one 2:1 mux, selected by the collar's ``bist_en`` register, and
   the mux is the only cell between the functional register and the pin. The compare works on the
   read staging registers, so read data carries no mux.
@@ -465,8 +471,10 @@ Power grid and IR drop
   covers at least two straps of its net. The points on the M9 straps under each pad are given to
   sign-off as ``power.sources``, and the assumption is stated for integration.
 * Power. At full activity the SRAMs take 16 x 3 + 4 x 1 = 52 mW at the specification's estimates,
-  which we use where they exceed the kit's Liberty. We estimate the whole block at about 1.2 W/mm2,
-  120 mW over 0.099 mm2, or 190 mA. The die holds about 36 VDD pads, about 5 mA each.
+  which we use where they exceed the kit's Liberty. Sign-off measured 178.98 mW on the workload at
+  TT (run 023, the four banks included). With the return stage the top's own cells take 58.14 mW
+  (run 027) and each bank 32.04 mW (run 030), 186.3 mW in all. That is about 1.7 W/mm2, 186 mW
+  over 0.110 mm2, or 296 mA. The die holds 42 VDD pads, about 7 mA each.
 * IR budget. The specification's 3% per rail is shared, because the drops of the two levels add.
   A bank gets 0.5% for the current that its own M5/M6 straps carry at most 75 um to the M6 pins,
   which the top's M7 straps reach along the whole bank. The top gets 2.5%, since it carries the
