@@ -54,7 +54,10 @@ module tpf_ref
   localparam int RESIDENT_FIRST = 2;     // RLAST handshake to the first lookup that may hit
   localparam int RESIDENT_DELAY = 5;     // RLAST handshake to the first lookup that must hit
   localparam int FREE_DELAY = 4;         // RLAST of a failed burst to a certain free slot
-  localparam int RESET_IN = 5;           // reset pin to internal effect
+  localparam int RESET_OUT = 1;          // reset pin seen low to ports, returns and L2 handshakes low
+  localparam int RESET_IN = 3;           // reset pin seen low to internal effect, banks included
+  localparam int RESET_END = 5;          // reset pin seen high to L2 RREADY high
+  localparam int MBIST_OUT = 5;          // mbist_mode fall to the residency clear
   localparam int SWEEP = 256;
   localparam int MBIST_IN = 4;           // mbist_mode to ready low
   localparam int RELEASE_MIN = 2;        // release handshake to its earliest and latest effect
@@ -119,6 +122,7 @@ module tpf_ref
   int march_writes_seen = 0;
   bit ports_opened = 0;
   int event_wait [4] = '{0, 0, 0, 0};
+  int event_wait_max = 0;
 
   function automatic bit core_disturbed(int from, int to);
     if (core_assert <= to + RESET_IN && (core_low || core_release + SWEEP + 8 >= from))
@@ -1147,7 +1151,7 @@ module tpf_ref
         $display("mbist_mode fall at %0d", now);
       mbist_high = 0;
       mbist_fall = now;
-      clear_residency(now, now + RESET_IN);
+      clear_residency(now, now + MBIST_OUT);
       schedule('{key: 2 * now + 1, kind: ITEM_CLEAR, cycle: now, event_kind: 0, treelet: 0, port: 0, default: 0});
     end
 
@@ -1177,13 +1181,19 @@ module tpf_ref
     // ready while in reset, sweep or MBIST
     if (started) begin
       bit quiet;
-      quiet = (core_low && now >= core_assert + RESET_IN) || (!core_low && now <= core_release + SWEEP)
+      bit in_reset;
+      in_reset = core_low && now >= core_assert + RESET_OUT;
+      quiet = in_reset || (!core_low && now <= core_release + SWEEP)
            || (mbist_high && now >= mbist_rise + MBIST_IN) || (!mbist_high && mbist_fall >= 0 && now <= mbist_fall + SWEEP);
-      if (quiet && (req_ready != 0 || evt_ready != 0))
+      if (in_reset && (req_ready != 0 || evt_ready != 0 || ret_valid != 0))
+        fail($sformatf("req ready %b, evt ready %b, returns %b %0d cycles after the edge that first saw the core reset",
+                       req_ready, evt_ready, ret_valid, now - core_assert));
+      else if (quiet && (req_ready != 0 || evt_ready != 0))
         fail($sformatf("port ready (req %b evt %b) during reset, sweep or MBIST", req_ready, evt_ready));
-      if (now >= l2_assert + 4 && (l2_low || now <= l2_release + 1) && (l2_rready || l2_arvalid))
-        fail("L2 RREADY or ARVALID high while the L2 link is in reset");
-      if (!l2_low && now >= l2_release + RESET_IN && !l2_rready)
+      if (now >= l2_assert + RESET_OUT && (l2_low || now <= l2_release + 1) && (l2_rready || l2_arvalid))
+        fail($sformatf("L2 RREADY %b or ARVALID %b high %0d cycles after the edge that first saw l2_rst_n low",
+                       l2_rready, l2_arvalid, now - l2_assert));
+      if (!l2_low && now >= l2_release + RESET_END && !l2_rready)
         fail("L2 RREADY low while the L2 link is out of reset");
     end
 
@@ -1196,12 +1206,14 @@ module tpf_ref
     else if (req_ready == 4'hf)
       ports_opened = 1;
     for (int p = 0; p < 4; p++) begin
-      if (evt_valid[p] && !evt_ready[p] && l2_arready && started && ports_opened && !core_disturbed(now - 40, now))
+      if (evt_valid[p] && !evt_ready[p] && l2_arready && started && ports_opened)
         event_wait[p]++;
       else
         event_wait[p] = 0;
+      if (event_wait[p] > event_wait_max)
+        event_wait_max = event_wait[p];
       if (event_wait[p] == 33)
-        fail($sformatf("event on port %0d held valid 33 cycles with ARREADY high", p));
+        fail($sformatf("event %0h on port %0d held valid 33 cycles with ARREADY high", evt_data[p], p));
     end
 
     // returns; outputs before the power-on reset has acted are not judged

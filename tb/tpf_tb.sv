@@ -368,16 +368,19 @@ module tpf_tb;
       fail($sformatf("register %0h reads %0h, expected %0h", address, data, expected));
   endtask
 
-  // The reset side of the register port: acknowledge and read data stay low.
+  // register side in reset
+  // The power-on reset gets two more edges, since its synchroniser starts unknown.
   int reg_reset_cycles = 0;
+  bit powered = 0;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n)
       reg_reset_cycles++;
     else
       reg_reset_cycles = 0;
-    if (reg_reset_cycles > 3 && (reg_ack !== 0 || reg_rdata !== 0))
-      fail("register port acknowledge or read data high during reg_rst_n");
+    if (reg_reset_cycles > (powered ? 1 : 3) && (reg_ack !== 0 || reg_rdata !== 0))
+      fail($sformatf("reg_ack %b, reg_rdata %0h %0d reg_clk cycles after the edge that first saw reg_rst_n low",
+                     reg_ack, reg_rdata, reg_reset_cycles - 1));
   end
 
   // RESETS
@@ -394,6 +397,28 @@ module tpf_tb;
     end
   endtask
 
+  // Reset pins change at least 5% of a period clear of their clock's rising edges. A pin
+  // that changes in the time step of an edge may or may not be seen by that edge, in the
+  // design and in the checks alike.
+  realtime clk_rise = 0;
+  realtime reg_clk_rise = 0;
+
+  always @(posedge clk)
+    clk_rise = $realtime;
+
+  always @(posedge reg_clk)
+    reg_clk_rise = $realtime;
+
+  task automatic clear_of_edge(bit register);
+    real period;
+    real phase;
+    period = register ? reg_period_ns : period_ns;
+    phase = $realtime - (register ? reg_clk_rise : clk_rise);
+    phase = phase - period * $floor(phase / period);
+    if (phase < 0.05 * period || phase > 0.95 * period)
+      #(0.1 * period);
+  endtask
+
   // Pins fall at a random point of the cycle and rise after exactly the given
   // number of periods, so each reset spans that many edges of its clock.
   task automatic pulse_resets(bit core, bit link, bit register, int cycles, int reg_cycles);
@@ -402,6 +427,7 @@ module tpf_tb;
     fork
       if (core || link) begin
         #(offset * period_ns);
+        clear_of_edge(0);
         if (core)
           rst_n = 0;
         if (link)
@@ -412,6 +438,7 @@ module tpf_tb;
       end
       if (register) begin
         #(offset * reg_period_ns);
+        clear_of_edge(1);
         reg_rst_n = 0;
         #(reg_cycles * reg_period_ns);
         reg_rst_n = 1;
@@ -431,6 +458,7 @@ module tpf_tb;
     rst_n = 1;
     l2_rst_n = 1;
     reg_rst_n = 1;
+    powered = 1;
     step();
     wait_ready();
   endtask
@@ -910,6 +938,29 @@ module tpf_tb;
     wait_events();
     step(200);
     u_l2.ready_percent = 100;
+
+    // lone event beside three busy ports
+    // Nothing crosses at this threshold, so the arbitration alone sets port 0's wait.
+    set_threshold(60000);
+    drain();
+    begin
+      int lone;
+      int rivals [4];
+      int offered;
+      lone = fresh_treelet(1);
+      rivals[1] = fresh_treelet(0);
+      rivals[2] = fresh_treelet(1);
+      rivals[3] = fresh_treelet(1);
+      for (int i = 0; i < 24; i++)
+        for (int p = 1; p < 4; p++)
+          post(p, QUEUE, rivals[p]);
+      post(0, QUEUE, lone);
+      offered = now();
+      wait_events();
+      if (event_handshake[0] - offered > 32)
+        fail($sformatf("port 0 QUEUE event for counter SRAM 1 taken %0d cycles after it was first valid, beside three busy ports",
+                       event_handshake[0] - offered));
+    end
     check_stats();
   endtask
 
@@ -1201,6 +1252,94 @@ module tpf_tb;
       traffic_pool.push_back(fresh_treelet());
   endtask
 
+  // reset pins falling in mid-cycle
+  task automatic resets_mid_cycle();
+    // core reset, every port busy
+    for (int c = 0; c < 48; c++)
+      for (int p = 0; p < 4; p++)
+        send(p, traffic_pool[$urandom_range(traffic_pool.size() - 1)], 4 * $urandom_range(7) + (p + c) % 4);
+    for (int p = 0; p < 4; p++)
+      post(p, QUEUE, traffic_pool[p]);
+    step(12);
+    @(posedge clk);
+    fork
+      begin
+        #(0.7 * period_ns);
+        rst_n = 0;
+        #(4 * period_ns);
+        rst_n = 1;
+      end
+      for (int c = 1; c <= 4; c++) begin
+        @(posedge clk);
+        #(period_ns / 4);
+        if (req_ready != 0 || evt_ready != 0 || ret_valid != 0)
+          fail($sformatf("req ready %b, evt ready %b, returns %b in cycle %0d of a core reset that fell in mid-cycle",
+                         req_ready, evt_ready, ret_valid, c));
+      end
+    join
+    threshold_now = 16;
+    wait_ready();
+    drain();
+
+    // L2 link reset, an AR waiting
+    set_threshold(1);
+    u_l2.ready_hold_low = 1;
+    post(0, QUEUE, fresh_treelet());
+    wait_events();
+    step(12);
+    if (!l2_arvalid)
+      fail("no AR waiting before the L2 link reset");
+    @(posedge clk);
+    fork
+      begin
+        #(0.7 * period_ns);
+        l2_rst_n = 0;
+        #(4 * period_ns);
+        l2_rst_n = 1;
+      end
+      for (int c = 1; c <= 4; c++) begin
+        @(posedge clk);
+        #(period_ns / 4);
+        if (l2_arvalid !== 0 || l2_rready !== 0 || req_ready != 0 || evt_ready != 0)
+          fail($sformatf("ARVALID %b, RREADY %b, req ready %b, evt ready %b in cycle %0d of an L2 link reset that fell in mid-cycle",
+                         l2_arvalid, l2_rready, req_ready, evt_ready, c));
+      end
+    join
+    u_l2.ready_hold_low = 0;
+    threshold_now = 16;
+    wait_ready();
+    drain();
+
+    // register port reset, reg_ack high
+    fork
+      begin
+        logic [31:0] unused;
+        bit done;
+        reg_access(0, REG_THRESHOLD, 0, unused, done, 12);
+      end
+      begin
+        @(posedge reg_ack);
+        @(posedge reg_clk);
+        fork
+          begin
+            #(0.7 * reg_period_ns);
+            reg_rst_n = 0;
+            #(4 * reg_period_ns);
+            reg_rst_n = 1;
+          end
+          for (int c = 1; c <= 4; c++) begin
+            @(posedge reg_clk);
+            #(reg_period_ns / 4);
+            if (reg_ack !== 0 || reg_rdata !== 0)
+              fail($sformatf("reg_ack %b, reg_rdata %0h in reg_clk cycle %0d of a reg_rst_n that fell in mid-cycle",
+                             reg_ack, reg_rdata, c));
+          end
+        join
+      end
+    join
+    reg_expect(REG_THRESHOLD, 16);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit request_at_reset;
@@ -1315,12 +1454,15 @@ module tpf_tb;
 
     // a register access in the first cycle after reg_rst_n ends
     for (int round = 0; round < 4; round++) begin
+      clear_of_edge(1);
       reg_rst_n = 0;
       #(4 * reg_period_ns + round * 1.3);
       reg_rst_n = 1;
       reg_expect(REG_THRESHOLD, 7);
     end
     threshold_now = 7;
+    resets_mid_cycle();
+    set_threshold(7);
 
     // traffic after all that
     traffic_on = 1;
@@ -1565,6 +1707,50 @@ module tpf_tb;
     end
   endtask
 
+  // MBIST exits with march data in the counter rows
+  // Each exit falls after up(r0,w1) or down(r0,w1) has written ones into rows 0 and 1 and
+  // before the next element writes them again. Ones read as a valid entry with tag FFF at
+  // the top count, so without the sweep one QUEUE event of treelets 3FFC00 to 3FFC07 would cross.
+  task automatic mbist_exit_rows();
+    int exits [4] = '{420, 640, 1880, 2200};   // cycles after mbist_mode rises
+    int treelets [8];
+    bit early [8];                             // fetched before its third event
+    foreach (treelets[i])
+      treelets[i] = 22'h3ffc00 + i;
+    set_threshold(3);
+    foreach (exits[i]) begin
+      int raised;
+      drain();
+      raised = now();
+      mbist_mode = 1;
+      while (now() < raised + exits[i])
+        step();
+      if (u_ref.march_begun < 0)
+        fail($sformatf("no march running %0d cycles after mbist_mode rose", exits[i]));
+      mbist_mode = 0;
+      wait_ready(3000);
+      early = '{default: 0};
+
+      // counts 1 and 2 raise nothing, 3 fetches
+      for (int count = 1; count <= 3; count++) begin
+        foreach (treelets[k])
+          post((k + count) % 4, QUEUE, treelets[k]);
+        wait_events();
+        if (count == 3)
+          break;
+        step(40);
+        foreach (treelets[k])
+          if (u_ref.treelet_allocated(treelets[k]) && !early[k]) begin
+            early[k] = 1;
+            fail($sformatf("treelet %0h fetched on QUEUE event %0d after mbist_mode fell %0d cycles into MBIST",
+                           treelets[k], count, exits[i]));
+          end
+      end
+      foreach (treelets[k])
+        wait_resident(treelets[k]);
+    end
+  endtask
+
   // R2-3: MBIST ENTRY AND EXIT IN MID-TRAFFIC
   task automatic test_mbist_traffic();
     logic [31:0] value;
@@ -1631,6 +1817,8 @@ module tpf_tb;
         short_mbist_pulses();
     end
     mbist_returns_in_flight();
+    mbist_exit_rows();
+    set_threshold(2);
     traffic_on = 1;
     step(500);
     traffic_on = 0;
@@ -2013,6 +2201,7 @@ module tpf_tb;
     end
     else
       $display("node latency %0d, fetch latency %0d, cycles %0d", u_ref.node_latency_max, u_ref.fetch_latency_max, u_ref.cycle);
+    $display("longest event wait with ARREADY high %0d cycles", u_ref.event_wait_max);
     if (u_ref.wait_judged > 0)
       $display("wait bound judged on %0d returns, least slack %0d", u_ref.wait_judged, u_ref.wait_slack_min);
     if (errors + u_ref.errors == 0)

@@ -34,3 +34,11 @@ The reads of the line macros are counted at the pins of the SRAM model and check
 The SRAM models draw the data of an unread output from the same random stream as the stimulus. From a random start a bank macro can be read in the first few cycles, before the bank reset arrives from the top's reset register, so each start of gate simulation runs different traffic in test=random, and a failure from one start cannot be repeated from zeros with the same traffic.
 
 The reset check from an unknown state runs in Icarus on the RTL itself. Icarus takes the else branch of an `if` whose condition is unknown, so idle inputs can define a register that has lost its reset. The bench therefore asserts all three resets from time zero, keeps every other input unknown until two edges after each reset pin rises, and judges the outputs from the first cycle after the reset. A register without reset that the idle inputs define in that first cycle, and that reaches an output only later, is still missed. Concurrent assertions are not simulated, and the Yosys `proc` front (RESET_XSIM_FRONT=yosys) leaves out the immediate checks of the RTL as well.
+
+Every run holds each event to the 32-cycle acceptance bound ("Jota-TPF interface", Ray events, Pacing), counting only cycles with ARREADY high on an open port, and prints its longest wait. A rotation that starves a port in step with the pacing is found by the last section of test=crossings alone. The random traffic draws its counter SRAMs at random and never keeps such a step, and on the earlier arbitration, which that section starves, its longest wait was 26 cycles.
+
+The order in which the event ready goes round the ports is not checked. "Jota-TPF interface", Ray events, Acceptance, starts the rotation after the last accepted port, but the RTL keeps the first place on a port until that port's event is taken and otherwise moves it on by one port a cycle. After a cycle without a waiting event on the first place, the ready can go to a port other than the first waiting one after the last accepted port, and this happens in ordinary traffic. The mutant that holds bit 0 of the rotation index `first_port + 2'(i)` at 0 (tpf_evt_in.sv:97) survives every run, because it only moves a port's turn by a cycle.
+
+Reset pins change at least 5% of a period away from a rising edge of their clock, so a pin that falls at an edge, which the design may take at that edge or the next, is never tried. The first-edge assertion ("Jota-TPF interface", Resets) is judged after every reset that the bench applies once the power-on reset has ended. In the power-on reset the register side is judged from its third cycle, because its synchroniser starts unknown, and the core side not at all. With test_mode high the pins act directly, and test=registers looks at the outputs only two cycles into that reset.
+
+After an MBIST exit only rows 0 and 1 of the counter SRAMs are read back, by QUEUE events of tag FFF at four exit times in test=mbist. A sweep that left march data in another row would be seen only if later traffic used that row with tag FFF, and the sweep that follows a core reset during MBIST is not read back this way.
