@@ -1096,6 +1096,109 @@ module tpf_ref
     end
   endfunction
 
+  // EVENT ROTATION
+  // Each set bit of first_places is a port that may hold the first place. A
+  // cycle is known to be open only from a ready of either kind in the next
+  // cycle, so a cycle followed by no ready keeps both the held and the passed
+  // place. Nothing is assumed about where a reset leaves the place.
+  logic [3:0] first_places = 4'hf;
+  logic [3:0] waiting_before = 0;
+  int kind_before [4] = '{0, 0, 0, 0};
+  int sram_before [4] = '{0, 0, 0, 0};
+  int rotation_offers = 0;
+  int rotation_certain = 0;
+
+  // Only QUEUE events wait on pacing, and an open SRAM would have served an
+  // earlier port's QUEUE event for it first.
+  function automatic bit rotation_explains(int first, int port);
+    for (int i = 0; i < 4; i++) begin
+      int ahead;
+      ahead = (first + i) % 4;
+      if (ahead == port)
+        return 1;
+      if (waiting_before[ahead] && kind_before[ahead] != QUEUE)
+        return 0;
+      if (waiting_before[ahead] && kind_before[port] == QUEUE && sram_before[ahead] == sram_before[port])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic string rotation_text();
+    string places;
+    string waiting;
+    places = "";
+    waiting = "";
+    for (int p = 0; p < 4; p++) begin
+      if (first_places[p])
+        places = {places, places == "" ? "" : " or ", $sformatf("%0d", p)};
+      if (waiting_before[p])
+        waiting = {waiting, waiting == "" ? "" : ", ",
+                   $sformatf("port %0d kind %0d SRAM %0d", p, kind_before[p], sram_before[p])};
+    end
+    return $sformatf("first place on port %s, waiting in the cycle before %s", places, waiting);
+  endfunction
+
+  function automatic void judge_rotation();
+    logic [3:0] next_places;
+    bit open;
+    int offered;
+
+    offered = -1;
+    if (!started || core_low)
+      first_places = 4'hf;
+    else begin
+      // ready only for a waiting event, one port at a time
+      for (int p = 0; p < 4; p++)
+        if (evt_ready[p]) begin
+          if (!waiting_before[p])
+            fail($sformatf("event ready on port %0d, which had no event waiting in the cycle before", p));
+          else if (offered >= 0)
+            fail($sformatf("event ready on ports %0d and %0d in one cycle", offered, p));
+          else
+            offered = p;
+        end
+
+      // unpaced events are never passed over
+      open = evt_ready != 0 || req_ready != 0;
+      if (open && offered < 0)
+        for (int p = 0; p < 4; p++)
+          if (waiting_before[p] && kind_before[p] != QUEUE)
+            fail($sformatf("no event ready with the ports open, after port %0d waited with a kind %0d event",
+                           p, kind_before[p]));
+
+      // first places that explain this cycle
+      next_places = 0;
+      for (int first = 0; first < 4; first++)
+        if (first_places[first]) begin
+          logic [3:0] held;
+          logic [3:0] passed;
+          held = 4'(1 << first);
+          passed = 4'(1 << ((first + 1) % 4));
+          if (!open)
+            next_places |= waiting_before[first] ? held : held | passed;
+          else if (offered < 0 || rotation_explains(first, offered))
+            next_places |= (offered == first || !waiting_before[first]) ? passed : held;
+        end
+      if (offered >= 0) begin
+        rotation_offers++;
+        if ($countones(first_places) == 1)
+          rotation_certain++;
+      end
+      if (next_places == 0) begin
+        fail($sformatf("event ready on port %0d out of turn, %s", offered, rotation_text()));
+        next_places = 4'hf;
+      end
+      first_places = next_places;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      waiting_before[p] = evt_valid[p] && !evt_ready[p];
+      kind_before[p] = int'(evt_data[p][23:22]);
+      sram_before[p] = int'(evt_data[p][1:0]);
+    end
+  endfunction
+
   // CLOCK CYCLE
   int previous_reg_transfer = 0;
 
@@ -1215,6 +1318,7 @@ module tpf_ref
       if (event_wait[p] == 33)
         fail($sformatf("event %0h on port %0d held valid 33 cycles with ARREADY high", evt_data[p], p));
     end
+    judge_rotation();
 
     // returns; outputs before the power-on reset has acted are not judged
     for (int p = 0; p < 4; p++)

@@ -2202,6 +2202,8 @@ module tpf_tb;
     else
       $display("node latency %0d, fetch latency %0d, cycles %0d", u_ref.node_latency_max, u_ref.fetch_latency_max, u_ref.cycle);
     $display("longest event wait with ARREADY high %0d cycles", u_ref.event_wait_max);
+    $display("event rotation judged on %0d readies, %0d of them with the first place known", u_ref.rotation_offers,
+             u_ref.rotation_certain);
     if (u_ref.wait_judged > 0)
       $display("wait bound judged on %0d returns, least slack %0d", u_ref.wait_judged, u_ref.wait_slack_min);
     if (errors + u_ref.errors == 0)

@@ -37,7 +37,9 @@ The reset check from an unknown state runs in Icarus on the RTL itself. Icarus t
 
 Every run holds each event to the 32-cycle acceptance bound ("Jota-TPF interface", Ray events, Pacing), counting only cycles with ARREADY high on an open port, and prints its longest wait. A rotation that starves a port in step with the pacing is found by the last section of test=crossings alone. The random traffic draws its counter SRAMs at random and never keeps such a step, and on the earlier arbitration, which that section starves, its longest wait was 26 cycles.
 
-The order in which the event ready goes round the ports is not checked. "Jota-TPF interface", Ray events, Acceptance, starts the rotation after the last accepted port, but the RTL keeps the first place on a port until that port's event is taken and otherwise moves it on by one port a cycle. After a cycle without a waiting event on the first place, the ready can go to a port other than the first waiting one after the last accepted port, and this happens in ordinary traffic. The mutant that holds bit 0 of the rotation index `first_port + 2'(i)` at 0 (tpf_evt_in.sv:97) survives every run, because it only moves a port's turn by a cycle.
+Every run checks the order in which the event ready goes round the ports ("Jota-TPF interface", Ray events, Acceptance). A ready may go to one port at a time, and only to a port whose event waited without a handshake in the cycle before. The reference model keeps the ports that may hold the first place in the rotation. The place moves to the next port in the handshake cycle of its port's event, and after every open cycle in which its port had no event waiting. A ready must go to the first port in the rotation that could take its event. No port ahead of it may have had a RELEASE or a kind 2 or 3 event waiting, and ahead of a QUEUE event none may have had a QUEUE event waiting for the same counter SRAM, which covers the hold on the first port's SRAM. In an open cycle with a RELEASE or a kind 2 or 3 event waiting, some port must be given a ready in the next cycle. The mutant that holds bit 0 of the rotation index `first_port + 2'(i)` at 0 (tpf_evt_in.sv:97) fails every run with this check. In test=workload the first message is "event ready on port 2 out of turn, first place on port 0" at cycle 1830.
+
+The pins show neither the pacing state nor, in every cycle, whether the ports were open, so parts of the rule are not judged. A QUEUE event that is passed over is taken to be paced, unless a later port was given a QUEUE event for the same counter SRAM, and only the 32-cycle bound limits its wait. A cycle counts as open only when a request or event ready is high in the next cycle, which takes the request and event sides of the traversal ports to open and close together. After a cycle without any ready the model keeps both the held and the passed place, and it does not judge a RELEASE or kind 2 or 3 event left waiting in that cycle. The specification does not say where a reset leaves the first place, so after every core reset the model starts from all four ports and keeps each place that the readies still allow. A fault that moves the place to one that is still allowed goes unseen until the readies rule the others out. Each run prints how many readies were judged and how many of them had a single possible first place, which was at least 87% in every run.
 
 Reset pins change at least 5% of a period away from a rising edge of their clock, so a pin that falls at an edge, which the design may take at that edge or the next, is never tried. The first-edge assertion ("Jota-TPF interface", Resets) is judged after every reset that the bench applies once the power-on reset has ended. In the power-on reset the register side is judged from its third cycle, because its synchroniser starts unknown, and the core side not at all. With test_mode high the pins act directly, and test=registers looks at the outputs only two cycles into that reset.
 
