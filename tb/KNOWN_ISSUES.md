@@ -23,11 +23,12 @@ A check of that form was tried in the bench, by hierarchical reference to the BI
 
 A hit read that left its slot's in-flight count one cycle early would let a grant take the slot in the cycle after the return at the pin, one cycle before the RTL does. The interface allows a victim there, so test=victim accepts either outcome in that cycle. A read that completed at its bank's return, two cycles early, lets the grant take the slot while the return is in the return register, and test=victim fails on it with "evicted at cycle 4668 with a read returning at cycle 4668".
 
-Coverage leaves three branches unreached, and none is excluded:
+Coverage leaves two branches unreached, and none is excluded:
 
-- The counter's saturation at 65535 (tpf_counter_pipe.sv, `else if (&old_count)`). One counter SRAM takes at most two QUEUE events in five cycles, so one entry needs about 164,000 cycles to saturate, far beyond the time the runs may take.
 - The hold register taking a new crossing in the cycle that it passes its own crossing to the pending request (tpf_counter_pipe.sv, the second `if (crossing)`). Three crossings would have to be in one pipeline at once, which the pacing (a pipeline with two items takes no event) appears to rule out. No proof of this exists, so the branch is listed rather than excluded.
 - A burst that ends before its 32nd beat (tpf_residency.sv, the FREE arm after `beat_last`). The specification does not support other beat counts, so the L2 model never sends one.
+
+The counter's saturation branch (tpf_counter_pipe.sv, `else if (&old_count)`) is reached, but no run counts an entry to 65535 by events: one counter SRAM takes at most two QUEUE events in five cycles, so one entry needs about 164,000 cycles to saturate, far beyond the time the runs may take. Saturation by counting is therefore not checked.
 
 The reads of the line macros are counted at the pins of the SRAM model and checked only in the last section of test=bist, over four hits and four misses in each bank. A chip enable that reads more often than the grants ask is seen at the node ports only in the data of a miss, which the specification leaves undefined (Jota-TPF interface, Node reads), so no check at the ports alone can find it.
 
