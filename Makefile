@@ -41,7 +41,7 @@ define stages
 common_$(1) := flow/$(1)/setup.tcl $(wildcard flow/lib/*.tcl) sdc/$(1).sdc
 
 $(BUILD)/$(1)/hash/synth: FORCE
-	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl))
+	@$$(call hash,$(1),HEAD SYNTHESIS,$$(common_$(1)) $$($(1)_rtl) $$(synth_inputs_$(1)))
 $(BUILD)/$(1)/hash/floorplan: FORCE
 	@$$(call hash,$(1),HEAD CORNERS FLOORPLAN,$$(common_$(1)) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl scripts/scan_swap.tcl $$(floorplan_inputs_$(1)))
 $(BUILD)/$(1)/hash/place: FORCE
@@ -95,6 +95,9 @@ $(eval $(call stages,tpf_bank))
 # The top reads the banks as black boxes through their views. Its stages
 # follow the content of the bank's abstract, not the timing views, so that
 # views rewritten from a later bank stage leave the top's stages standing.
+# Synthesis follows the abstract too: the floorplan loads the synthesis
+# database, whose bank master is the abstract read at synthesis.
+synth_inputs_tpf := $(BUILD)/tpf_bank/views/tpf_bank.lef
 tpf_rtl := rtl/tpf_pkg.sv $(filter-out rtl/tpf_pkg.sv $(wildcard rtl/tpf_bank*.sv),$(sort $(wildcard rtl/*.sv)))
 floorplan_inputs_tpf := flow/tpf/swap.tcl flow/tpf/returns.tcl flow/tpf/channels.tcl flow/tpf/channels_cut.tcl $(BUILD)/tpf_bank/views/tpf_bank.lef
 place_inputs_tpf := flow/tpf/strip_nets.tcl flow/tpf/test_controls.tcl flow/tpf/scan.tcl flow/tpf/channels.tcl flow/tpf/channels_evict.tcl
@@ -106,6 +109,7 @@ finish_inputs_tpf := flow/tpf/final_report.tcl scripts/cut_resistance.tcl $(BUIL
 $(eval $(call stages,tpf))
 $(BUILD)/tpf/hash/floorplan: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/synth.v: | $(BUILD)/tpf_bank/views/tpf_bank.lef
+$(BUILD)/tpf/hash/synth: | $(BUILD)/tpf_bank/views/tpf_bank.lef
 $(BUILD)/tpf/hash/finish: | $(BUILD)/tpf_bank/final.odb
 
 # ECO STAGE
