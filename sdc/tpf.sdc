@@ -172,11 +172,17 @@ if {$mode ne "shift"} {
 # the mean clock arrival to the stages' own clock, so it keeps the clock latency
 # on both sides. In shift the tester drives the resets on its clock through the
 # bypass, so they stay ordinary inputs there.
+set reset_pins [get_ports {rst_n l2_rst_n reg_rst_n}]
+set reset_stages [get_pins {u_core_reset_sync/*/RESETN u_l2_reset_sync/*/RESETN u_reg_reset_sync/*/RESETN}]
 if {$mode ne "shift"} {
-  set reset_pins [get_ports {rst_n l2_rst_n reg_rst_n}]
-  set reset_stages [get_pins {u_core_reset_sync/*/RESETN u_l2_reset_sync/*/RESETN u_reg_reset_sync/*/RESETN}]
   set_max_delay 1000 -from $reset_pins -to $reset_stages
   set_false_path -hold -from $reset_pins -to $reset_stages
+}
+
+# In test mode the bypass takes each reset around its stages, whose outputs
+# then reach no register, so shift times neither recovery nor removal there.
+if {$mode eq "shift"} {
+  set_false_path -from $reset_pins -to $reset_stages
 }
 
 # mbist_mode is asynchronous and enters a two-flop synchroniser, and the
