@@ -2119,6 +2119,21 @@ module tpf_tb;
   endtask
 
   // RANDOM TRAFFIC WITH EVERY L2 BEHAVIOUR
+  // Busy random traffic can leave a port without a single return free of
+  // contention. Each port therefore ends with one read alone on the idle block,
+  // which hits the oldest resident slot, or misses if no slot is resident.
+  task automatic lone_reads();
+    int slot;
+    int treelet;
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      slot = u_ref.oldest_slot();
+      treelet = slot >= 0 ? u_ref.slot_treelet(slot) : traffic_pool[0];
+      send(p, treelet, $urandom_range(31));
+      drain();
+    end
+  endtask
+
   task automatic test_random();
     set_threshold($urandom_range(4));
     u_l2.latency_min = $urandom_range(10, 1);
@@ -2148,6 +2163,7 @@ module tpf_tb;
         release_all();
       check_stats();
     end
+    lone_reads();
   endtask
 
   // WATCHDOG AND RESULT
