@@ -175,6 +175,7 @@ if {$mode ne "shift"} {
 set reset_pins [get_ports {rst_n l2_rst_n reg_rst_n}]
 set reset_stages [get_pins {u_core_reset_sync/*/RESETN u_l2_reset_sync/*/RESETN u_reg_reset_sync/*/RESETN}]
 if {$mode ne "shift"} {
+  # recovery bound, removal untimed
   set_max_delay 1000 -from $reset_pins -to $reset_stages
   set_false_path -hold -from $reset_pins -to $reset_stages
 }
@@ -199,6 +200,7 @@ if {$mode eq "flow"} {
 # they are stable for two core cycles at least. The bound is one core cycle.
 set request_launch [get_pins {u_regport/u_reg/core_req*/CLK u_regport/u_reg/held_*/CLK}]
 set request_capture [get_pins {u_regport/u_file/u_req_sync/meta*/D u_regport/u_file/we_q*/D u_regport/u_file/addr_q*/D u_regport/u_file/wdata_q*/D}]
+# one core cycle, hold untimed
 set_max_delay 1000 -ignore_clock_latency -from $request_launch -to $request_capture
 set_false_path -hold -from $request_launch -to $request_capture
 
@@ -206,6 +208,7 @@ set_false_path -hold -from $request_launch -to $request_capture
 # data held under it is loaded only after the synchronised acknowledge.
 set acknowledge_launch [get_pins {u_regport/u_file/core_ack*/CLK u_regport/u_file/held_rdata*/CLK}]
 set acknowledge_capture [get_pins {u_regport/u_reg/u_ack_sync/meta*/D u_regport/u_reg/reg_rdata*/D}]
+# one core cycle, hold untimed
 set_max_delay 1000 -ignore_clock_latency -from $acknowledge_launch -to $acknowledge_capture
 set_false_path -hold -from $acknowledge_launch -to $acknowledge_capture
 
@@ -213,5 +216,6 @@ set_false_path -hold -from $acknowledge_launch -to $acknowledge_capture
 # synchroniser of its own and is read by nothing else on reg_clk.
 set intact_launch [get_pins u_regport/u_file/core_intact*/CLK]
 set intact_capture [get_pins u_regport/u_reg/u_intact_sync/meta*/D]
+# one core cycle, hold untimed
 set_max_delay 1000 -ignore_clock_latency -from $intact_launch -to $intact_capture
 set_false_path -hold -from $intact_launch -to $intact_capture
