@@ -298,7 +298,15 @@ full sign-off, the result of its drc check.
      - 7
      - not routed; 645 nets detoured
      - 302.742 x 364.348 um die, 110,303 um2
-
+   * - 032
+     - tpf, tpf_bank
+     - both levels from synthesis with the three RTL repairs; top routed, finished without the ECO stage, full sign-off (SIGNOFF FAIL, 23 passed; the top carried the placed bank's abstract)
+     - -9.4 ps after the tree; sign-off -96.1 ps (TT +56.9, FF +119.2); flat -127.9 ps
+     - sign-off -2.96 ns; flat -3.82 ns
+     - +19.2 ps after the tree; sign-off +5.8 ps FF (shift removal -44.5 ps, since cut); flat FF -3.8 ps
+     - 9
+     - 0 after 7 passes (58 min 44 s); drc pass, lvs 6 shorts (abstract)
+     - 302.742 x 364.348 um die, 110,303 um2
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
@@ -308,9 +316,10 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``018-top-eco.rst``, ``019-top-strip-unbuffered.rst``, ``020-top-eco-route-all.rst``, ``021-clean-signoff.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
 ``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``, ``028-top-stage-beside-mux.rst``,
-``029-top-band-149.rst``, ``030-top-grt-reserve.rst``, ``031-top-tree-hold.rst``.
+``029-top-band-149.rst``, ``030-top-grt-reserve.rst``, ``031-top-tree-hold.rst``,
+``032-top-repairs.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
-``signoff run CONFIG --record`` (the bank's from run 030's build, the same bank as run 024's with the bench of the return stage
-register, before it from run 024 and run 008, rewritten unchanged by runs 011 and 021; the
-top's from run 027, before it from runs 023 and 016).
+``signoff run CONFIG --record`` (the bank's from run 032's build, the same bank as run 024's,
+before it from runs 030, 024 and 008; the top's from run 032, without the ECO stage, before it
+from runs 027, 023 and 016).

@@ -3,19 +3,19 @@ tpf,bench_bytes_per_cycle,256
 tpf,bench_cycles,3865
 tpf,bench_fetch_latency_cycles,5
 tpf,bench_node_latency_cycles,7
-tpf,cell_area_um2,10768.1
-tpf,core_area_um2,104376
-tpf,die_area_um2,104418
-tpf,excepted_endpoints,522
+tpf,cell_area_um2,10654.1
+tpf,core_area_um2,110261
+tpf,die_area_um2,110303
+tpf,excepted_endpoints,534
 tpf,exceptions,14
-tpf,hold_slack_ns,-0.016066
+tpf,hold_slack_ns,-0.044456
 tpf,max_delays_ns,1
 tpf,period_ns,1
-tpf,power_mw,58.1396
-tpf,setup_slack_ns,-0.543963
-tpf,synth_cells,49059
-tpf,timed_endpoints,82229
-tpf,wire_length_um,1.7193e+06
+tpf,power_mw,185.56
+tpf,setup_slack_ns,-0.096105
+tpf,synth_cells,49086
+tpf,timed_endpoints,82214
+tpf,wire_length_um,1.67819e+06
 tpf_bank,bench_bytes_per_cycle,256
 tpf_bank,bench_cycles,3865
 tpf_bank,bench_fetch_latency_cycles,5
@@ -27,7 +27,7 @@ tpf_bank,excepted_endpoints,0
 tpf_bank,exceptions,3
 tpf_bank,hold_slack_ns,0.001814
 tpf_bank,period_ns,1
-tpf_bank,power_mw,32.0399
+tpf_bank,power_mw,32.0684
 tpf_bank,setup_slack_ns,0.004624
 tpf_bank,synth_cells,14658
 tpf_bank,timed_endpoints,24903

@@ -18,74 +18,79 @@ the banks.*
 
 ## Status
 
-**The design is not signed off.** The bank passes its full sign-off (SIGNOFF PASS, 26 checks) in
-run 024, with the route of commit 4300cba; run 027 rebuilt it from synthesis with the package
-change of the return stage and got the same netlist and views, byte for byte. The top does not
-pass.
+**The design is not signed off.** The bank passes its full sign-off (SIGNOFF PASS, 27 checks)
+in run 032's build, the same bank as run 024's. The top does not pass.
 
-After six physical attempts on the return path (runs 017 to 026), the RTL took the one change
-that the freeze allows: a return stage register in the band after the crossbar's multiplexers
-(commit 9f91715, node latency 7 of 8), reviewed first ("Jota-TPF design review", Review of the
-return stage register) and brought into the bench by a separate commit (1759b74, twelve runs
-pass, mutants 30 of 30 and 20 of 20).
+The RTL took three repairs (commits 873b5ad and b9e5d5c), each with bench checks that fail on
+the RTL before them (commits 4623b6e, c8e00d1 and 20c019c):
 
-Run 027 built both levels from synthesis with the stage and took the top through its route, the
-ECO stage (routing the unchanged nets on the route stage's guides, commit 2ff24a5) and a full
-`signoff run` (flow at commit f96bccb, `runs/027-top-return-stage.rst`): SIGNOFF FAIL with 24
-checks passed, slack and electrical open, levels failed (the rebuilt bank's GDS had no sign-off
-of its own in that build) and clocks failed only on its stale pending row, now removed. Bench,
-gate simulation (24 of 24), equivalence, crossings, routing, drc, lvs and IR (VDD 0.65%, VSS
-0.72%) pass, and the clock slew miss of run 023 is gone. Setup
-misses by 544 ps at SS (302 endpoints, TNS -26.97 ns), 337 ps at TT and 222 ps at FF in func and
-mbist, with 1,289 pins over the slew limit at SS; hold is met in func and mbist at every corner,
-and in shift it misses by 16.1 ps at FF on 232 scan enable pins. The worst paths are the
-stage's inputs, behind bank return nets that CUGR's global route sends up the band to the north
-banks and back (552 um of guides for 129 um), and the ECO stage cannot mend them, since every
-net it changes takes CUGR's guides again.
+- The event input keeps the first place of its rotation on a waiting port until that port's
+  event is taken, so the counter SRAMs' pacing can no longer starve a port in step with the
+  rotation ("Jota-TPF interface", Ray events, Acceptance).
+- Each reset pin clears both stages of its synchroniser, so a reset acts at the first edge that
+  sees the pin low; the release still passes both stages ("Jota-TPF interface", Resets).
+- The BIST group enables follow the next mode, so every collar, the banks' included, hands its
+  SRAM back in the cycle in which the functional registers first drive it after an MBIST exit,
+  and the sweep clears counter row 0.
 
-The global route of that band was then tried twice (runs 028 and 029, to the global route). Each
-stage register beside its multiplexer gained 200 ps on the stage inputs but raised the overflow
-from 561 to 894, and was not adopted. The band at 149.04 um, the most the outline goal allows,
-cut the overflow to 138 and is now the flow's (die 302.742 x 364.348 um, 110,303 um2).
+Run 032 (`runs/032-top-repairs.rst`) rebuilt both levels on a new machine and took the top
+through its route (0 violations after 7 passes, 59 minutes) and, without the ECO stage, through
+its finish and a full `signoff run` (flow at commit b9e5d5c): SIGNOFF FAIL, 23 checks passed.
+Setup misses by 96.1 ps at SS (95 endpoints, TNS -2.96 ns; run 027 after its ECO stage: -544 ps)
+and is met at TT and FF; hold is met in func and mbist at every corner; 807 pins are over the
+slew limit at SS. With each bank counted at its own run's 32.07 mW, the top draws 185.56 mW and
+its IR drop is VDD 0.91% and VSS 1.43%, 1.14% and 1.72% over both levels against 3%. Equivalence,
+crossings, drc, clocks, routing, levels, bench, coverage and mutants pass, and the own checks
+pass on its netlists (27 chains mapped and shifted, the reset simulation on the netlists, test
+muxes, scan entry, design and floorplan checks). Its top was, however, synthesised on the placed
+bank's abstract, whose obstructions end 0.75 um short of the routed bank's, and kept it to the
+end: the macros check failed, and lvs found six shorts where the top routed through that strip.
+The top's synthesis now follows the bank's abstract (commit c90be32), and run 033 repeats the top
+from synthesis on the routed bank's views. Gate simulation failed once on a random start (the
+random run gave one port no uncontended return; the bench now ends that run with one lone read
+a port), the exceptions check failed on a bound whose comment had moved, and removal at the
+reset stages failed in shift, where the bypass leaves them unused (now cut in the SDC with that
+reason).
 
-Run 030 routed the top on the wider band (`runs/030-top-grt-reserve.rst`, flow at commit
-5f9468e). The global router's reserve on M2 to M5 was cut to 10% and on M6 and M7 to 5%, since
-with the stock 25% it priced out the full rows above the south banks and sent the band's nets
-round (stage inputs -305 to -94 ps on the global route, nets detoured 965 to 644, overflow 138 to
-8); the detailed route ended clean after 11 passes. The tree leads the bank pins by 200 ps and
-the counter SRAMs by 60 to 90 ps. On the route's own extraction, before any ECO round, func
-setup is -236.0 ps at SS (TNS -10.61 ns; run 027 at the same point: -470.1 ps, -52.06 ns) and met
-at FF, with 944 slew misses at SS; -203.9 ps once the tree's top nets are named apart from their
-buffers (now done in every ECO session), and flat over both levels -204.8 ps at SS. The clock over both
-levels passes its caps at SS and FF for the first time (skew 91.9 and 74.6 ps), though the port
-registers still come after the FF window. Its ECO stage, finish and sign-off have not been run
-(the session ended first), so run 027 stays the last full sign-off of the top. Run 031 (to the
-global route, `runs/031-top-tree-hold.rst`) gave the tree stage a hold pass of its own: hold
-after the tree -42.3 to +18.8 ps with 2,465 buffers, and the global route step 54 to 7 minutes. Every miss is
-listed in `signoff/pending` with its cause. Each figure below names the run that made it (records
-in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 7035751 in 14 minutes; later commits touch only this README and the run records.
+Run 033 repeats the top from synthesis on the routed bank's abstract with the flow of commit
+4a84071 (record to follow with its figures); its tree stage, global route (overflow 6, 700 nets
+detoured) and detailed route ran in this session.
+
+Every miss is listed in `signoff/pending` with its cause. Each figure below names the run that
+made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 20c019c in 9 minutes.
 
 ## Results
 
 Run 016's flow is at commit 7495b79 (its implementation SDC at d9f3fb0), run 017's at 361718d,
 run 018's ECO stage at eb0eecc, run 019's flow at 2a4d503, runs 021 and 023 at 1d29f76, run 024's
 bank at 4300cba, run 025's global route at c432a22 and b5e769c, run 026 at aad4f92 to 2c072d3, run 027
-at 9f91715 (ECO stage and sign-off at f96bccb), runs 028 and 029 on branches of ae0d624, and run 030 at 5f9468e (bank sign-off at 56c4e3d). Sign-off figures come from `signoff run`, the others from the
+at 9f91715 (ECO stage and sign-off at f96bccb), runs 028 and 029 on branches of ae0d624, run 030 at 5f9468e (bank sign-off at 56c4e3d), and run 032 at b9e5d5c (bank sign-off at 4e988e1; the top's sign-off started at 681a502, and its checks that ended after 23:40 read the SDC of a76cb52). Sign-off figures come from `signoff run`, the others from the
 stage named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bytes returned per cycle | at least 256 | 256 | bench `workload` (`make ci-function`) |
-| node latency, uncontended | at most 8 cycles | 7 (6 before the return stage register) | bench `workload` at 1759b74 |
+| node latency, uncontended | at most 8 cycles | 7 (6 before the return stage register) | bench `workload` at 20c019c (1759b74 before it) |
 | fetch latency, slot free, contention included | at most 8 cycles | 5 | bench `workload` |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only lock,design,bench` at 1759b74 |
-| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | `signoff run --only mutants,coverage` at 1759b74 (20edb1d and run 016 before it) |
-| RTL coverage, lines / branches | 90% / 90% | 99.3% / 99.1% | same runs |
+| event acceptance on an open port, `l2_arready` high | at most 32 cycles | held in every run; the starvation pattern of test=crossings waited 121 cycles on the RTL before 873b5ad | bench at 20c019c |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run --only lock,design,bench,mutants,coverage` at 20c019c |
+| mutants caught, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | same run (1759b74, 20edb1d and run 016 before it) |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 99.4% | same run |
+| top full sign-off, three RTL repairs, finish without the ECO stage | SIGNOFF PASS | SIGNOFF FAIL, 23 passed; failed gatesim, macros, lvs, exceptions; slack and electrical open | run 032, `make ECO_tpf=0 signoff-tpf` |
+| top routed setup, no ECO stage, func and mbist, SS / TT / FF | 0 | -96.1 / +56.9 / +119.2 ps (95 endpoints at SS, TNS -2.96 ns); `scan_out[22]` output setup -38.4 ps at SS | run 032, `signoff run` |
+| top hold, no ECO stage, func and mbist, SS / TT / FF; shift | 0 | +18.7 / +13.1 / +5.8 ps; shift removal at the reset stages -44.5 ps at FF (cut since a76cb52), shift hold met | run 032, `signoff run` |
+| top slew / load misses, no ECO stage, SS / TT / FF | 0 | 807 / 646 / 615 slew, 0 load | run 032, `signoff run` |
+| top power, workload, four banks included | - | 185.56 mW (each bank 32.07 mW from its own run in the same build) | run 032, `signoff run` |
+| top static IR drop VDD / VSS, banks' current included | 2.5% | 0.91% / 1.43% | run 032, `signoff run` |
+| static IR drop summed over both levels, VDD / VSS | 3% | 1.14% / 1.72% | run 032, `make ir-sum` |
+| top detailed route violations, band 149.04 um | 0 | 0 after 7 passes (58 min 44 s, 14 threads) | run 032 |
+| flat timing of both levels, func SS / FF, setup and hold | 0 | -127.9 (TNS -3.82 ns) / +18.7 ps; +34.0 / -3.8 ps (shift hold -3.0 ps FF); traversal / L2 from the agreed insertion -55.3 / -27.9 ps at SS | run 032, `make flat-timing` |
+| clock over both levels, SS / FF | cap 590 / cap 100 ps | SS 461.5 to 566.0 / 104.6 ps (skew over the cap); FF 298.1 to 370.9 / 72.8 ps; 37 traversal and 149 L2 port registers after the FF window | run 032, `make clock-tree` |
 | bank cells at first synthesis | 22,000 planned | 14,662 (QUEUE_DEPTH 16) | run 003, unchanged at run 008 |
 | top cells, own logic (banks as black boxes) | 18,000 estimated, 30,000 to 40,000 planned | 49,067 with the return stage register (44,742 before), planned size corrected to about 50,000 | `make tpf-synth` at 9f91715 (run 027; run 010 at 8bc84a8) |
 | bank placed setup WNS, SS, func and mbist | within 5% of 1 ns | +11.1 ps | run 003 |
 | top placed setup WNS, SS, func and mbist | within 5% of 1 ns | -3.0 ps (TNS -21.2 ps) | run 010 |
-| bank full sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run 024 at 4300cba, `signoff run` (run 021, from a clean checkout at 1d29f76: the same) |
+| bank full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +4.6 ps, hold +1.8 ps, 32.07 mW) | run 032's build at 4e988e1, `make signoff-tpf_bank` (run 024 at 4300cba with 26 checks; run 021, from a clean checkout at 1d29f76: the same) |
 | bank routed setup / hold slack, all modes and corners | 0 | +4.6 ps / +1.8 ps | run 024, `signoff run` (runs 011 and 021: +7.0 / +3.6 ps) |
 | bank static IR drop, VDD / VSS | 0.5% | 0.23% / 0.30% | runs 021 and 024, `signoff run` |
 | bank router violations, drc, lvs | 0 | 0 after 7 passes (34.6 minutes, 4 threads), pass, pass | run 024 (run 021: 2 markers of the clock port net's non-default spacing after 64 passes, 68.6 minutes) |
@@ -113,7 +118,8 @@ stage named.
 | top hold after the ECO stage, return stage register, func and mbist / shift | 0 | met at SS, TT and FF (+19.9 ps SS, +10.7 ps FF) / -16.1 ps at FF on 232 scan enable pins (`scan_en` into `u_residency/took_valid[2]`), met at SS and TT | run 027, `signoff run` |
 | top slew / load misses, return stage register, SS / TT / FF | 0 | 1,289 / 1,158 / 1,108 slew, 0 load | run 027, `signoff run` |
 | top clock checks, return stage register | pass | pass (clock slew within 60 ps at TT after the leaf split of aad4f92) | run 027, `signoff run` |
-| top drc / lvs / static IR drop VDD, VSS, return stage register | pass / pass / 2.5% | pass / pass / 0.65%, 0.72% | run 027, `signoff run` |
+| top drc / lvs, return stage register | pass / pass | pass / pass | run 027, `signoff run` |
+| top static IR drop VDD, VSS, return stage register | 2.5% | 0.65%, 0.72%, taken with the four banks drawing nothing (run 027's build had no bank sign-off, so sign-off counted them at 0 mW, about two thirds of the current left out); not a valid figure. With the banks: 0.82%, 1.47% in run 023 | run 027, `signoff run` |
 | top full sign-off, return stage register | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; slack and electrical open; levels failed (bank GDS rebuilt, not signed off in that build); clocks failed only on its stale pending row | run 027 at f96bccb, `make signoff-tpf` |
 | top gate simulation of the bench, return stage register | 12 runs on the netlist | pass, 24 of 24 items | run 027, `signoff run` |
 | top ECO stage, func SS before / after, its own extraction | 0 | -470.1 ps (TNS -52.06 ns) / -494.5 ps (TNS -25.38 ns); hold +8.4 / +25.8 ps SS, -2.0 / +12.8 ps FF; router 0 after 13 passes (1 h 52 min) | run 027, `make tpf-eco` |
@@ -149,13 +155,19 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`),
   integration notes (`doc/integration.rst`) and the model checking record. The slot protocol is
   model-checked in Murphi (`make model`, not in CI).
-- RTL of both levels at full size, frozen at commit 20edb1d, with one change since: the return
+- RTL of both levels at full size, frozen at commit 20edb1d, with two changes since: the return
   stage register after the crossbar's multiplexers (commit 9f91715, node latency 7 of 8), after
   six physical attempts on the routed return path had missed setup ("Jota-TPF plan", Pipelines;
-  "Jota-TPF design review", Review of the return stage register). Since the freeze an RTL change needs a
-  reason from a report, a review or a failing test, stated in its commit.
-- Testbench with reference model, twelve runs, all passing, every mutant of the draw caught, and
-  coverage in CI. The BIST test injects a stuck cell into each of the 20 macros in turn and
+  "Jota-TPF design review", Review of the return stage register), and the three repairs above
+  (commits 873b5ad and b9e5d5c), each found by a failing case. Since the freeze an RTL change
+  needs a reason from a report, a review or a failing test, stated in its commit.
+- Testbench with reference model, twelve runs, all passing, every mutant of the draw caught (30
+  of 30 and 20 of 20), and coverage in CI (lines 99.5%, branches 99.4%). Every run holds each
+  event to the 32-cycle acceptance bound and the event ready to the rotation of "Jota-TPF
+  interface", Ray events, Acceptance; test=crossings ends with the pattern that starved a port,
+  test=resets drops the three pins in mid-cycle and checks every output from the first edge that
+  sees them, and test=mbist reads counter rows 0 and 1 back after exits at four points of the
+  march. The BIST test injects a stuck cell into each of the 20 macros in turn and
   checks the macro number and row in BIST_STATUS, on the RTL in CI and on both levels' final
   netlists through sign-off's gate simulation. It then fills every slot, puts each line macro's
   stuck cell back and reads the line of that row through a node port, and holds each macro's
@@ -170,20 +182,23 @@ Closed:
   leaves undefined, so that count is taken at the pins of the SRAM model (`tb/KNOWN_ISSUES.md`).
   `signoff run signoff/tpf_bank.toml --only mutants` draws the same mutants and catches 30 of 30
   and 20 of 20, with no survivor.
-- The bank: routed, GDS, and a full `signoff run` that says SIGNOFF PASS (run 024, 26 checks,
-  setup +4.6 ps and hold +1.8 ps over all modes and corners, IR drop 0.30%, router clean after 7
-  passes; runs 011 and 021 before it).
+- The bank: routed, GDS, and a full `signoff run` that says SIGNOFF PASS (run 032's build, 27
+  checks, setup +4.6 ps and hold +1.8 ps over all modes and corners, IR drop 0.30%, 32.07 mW;
+  run 024 with the same figures, runs 011 and 021 before it).
 - The top's floorplan: banks at the corners, the band and the strip, plain channels (run 014),
   CUGR's layer range with M1 nearly closed (runs 010, 012), the clock trunk of the plan up the
   south channel (run 015), the strip nets on guides of their own (run 016), test control trees
   (run 016) and the M8/M9 mesh with the bump sources as the plan states them, with the M7
-  straps split in two of 0.544 um: the top's drc passes with no M7.W.2 marker and its IR drop is
-  VDD 0.82% and VSS 1.47% against 2.5% (run 023; run 016: 56 markers, IR 1.85%).
-- The top's levels check: the bank's sign-off report matches the RTL (run 023).
+  straps split in two of 0.544 um: the top's drc passes with no M7.W.2 marker, and with the
+  banks' current its IR drop is VDD 0.91% and VSS 1.43% against 2.5% (run 032; run 023: 0.82%
+  and 1.47%; run 016: 56 markers, IR 1.85%).
+- The top's levels check: the bank's sign-off report, run in the same build, matches the RTL
+  and GDS (run 032), and `make signoff-tpf` now runs the bank's sign-off first in every build,
+  so that the top's power and IR drop always count the banks.
 - Own checks for what `signoff` does not measure, each seen to fail on a bad input: flat timing
   of both levels and the clock tree over both levels with the agreed-insertion port checks (`make
-  flat-timing clock-tree`), scan map and shift simulation of all 25 chains (`make scan-map
-  scan-sim`), the reset simulation on the netlists, SLVT share, utilisation and BIST signals
+  flat-timing clock-tree`), scan map and shift simulation of all 27 chains (`make scan-map
+  scan-sim`, run 032: 21,887 flops, 27 of 27 shift), the reset simulation on the netlists, SLVT share, utilisation and BIST signals
   (`make design-checks`), floorplan and scan rules on the routed databases (`make check-routed`),
   the test-mux depth at the SRAM pins (`make test-mux`), the IR drop summed over both levels
   (`make ir-sum`), and the structure behind the false path from the scan inputs in func and
@@ -192,64 +207,48 @@ Closed:
   back against the databases and the applied SDC (`make handoff-maps`).
 
 Open (the top, issue classes of `signoff/pending`):
-- **Top setup and electrical.** Run 027 (return stage register, after the ECO stage) misses
-  setup by 544 ps at SS, 337 ps at TT and 222 ps at FF in func and mbist, with 1,289 pins over
-  the slew limit at SS (1,158 at TT, 1,108 at FF) and none over the load limit. The stage moved
-  the worst paths off the strip (run 023: -591 ps on a detoured strip net) onto the stage's
-  inputs, whose bank return nets CUGR sends up the band to the north banks' pin edge and back
-  (`net31816`: 552 um of guides for 129 um, 116 fF behind one BUFx4 after the ECO stage). The
-  next are the banks' request tags (-414 ps), the counter pipelines' `read_blocked` and the L2
-  address register. The physical attempts recorded before the stage are long-net buffering at
-  placement (run 017), the strip nets kept out of it (run 019), the ECO stage (runs 018, 020,
-  023), straight strip guides and the band's long nets routed alone (runs 025 and 026) and CUGR's
-  critical nets first (run 026); after it, each stage register beside its multiplexer (run 028,
-  not adopted) and the band at 149.04 um (run 029, adopted: overflow 561 to 138, but 965 nets
-  still detoured where the band has room). Guides of our own for those nets (a comb per net,
-  run 030's record) only moved the load onto M4 and M6, since the rows above the south banks are
-  full; cutting the global router's reserve (run 030) halved the routed WNS before any ECO round
-  (-236.0 ps at SS, TNS -10.61 ns). The rest lie on the dispatch tag and fill nets still detoured
-  (695 nets), and on the L2 inputs, which cross the north bank from their pins and then four
-  hold buffers added for FF, where the L2 registers' clock comes after the agreed window
-  (-196.2 ps from the agreed insertion at SS, flat).
+- **Top setup and electrical.** Run 032, routed and finished without the ECO stage, misses setup
+  by 96.1 ps at SS in func and mbist (95 endpoints, TNS -2.96 ns) and meets it at TT (+56.9 ps)
+  and FF (+119.2 ps); 807 pins are over the slew limit at SS (646 at TT, 615 at FF), none over the
+  load limit; `scan_out[22]` misses its output budget at SS by 38.4 ps. The worst path is still a
+  bank return net into the return stage (`u_bank1/ret_data[54]`), as in run 027 (-544 ps after
+  its ECO stage). The physical attempts on that path are recorded in runs 017 to 031; the band at
+  149.04 um and the global router's smaller reserve (runs 029 and 030) are what brought it here.
+  The ECO stage has not been run on the new route.
+- **Run 032's abstract.** Run 032's top was synthesised on the placed bank's abstract and kept it
+  through its route: sign-off's macros check failed, and lvs found six shorts where top nets run
+  through the 0.75 um strip by which the placed bank's obstructions fall short of the routed
+  bank's. The synthesis hash now includes the abstract (commit c90be32). Run 033 repeats the top on the routed bank's abstract.
 - **ECO stage** (`scripts/eco.tcl`, `make tpf-eco`, in `make signoff` for the top). On run 027
   it ran whole in 3 h 9 min and its route ended with 0 violations after 13 passes. Its rounds
   met hold in every mode (shift included) and halved the TNS, but the 3,179 nets that they changed
   took CUGR's guides again, so the worst path did not move (-470.1 to -494.5 ps at SS on its own
-  extraction). It cannot straighten a detour while its global route makes them. Its own
-  figures leave twelve nets of the tree's top without their full parasitics: the tree's
-  buffers name their output nets as themselves (`clock_banks`, `clock_trunk_0`, ...), and the
-  timer reads the SPEF nodes of those nets as pins (1,002 STA-1652 warnings a session in run
-  030, 1,028 in run 027). Sign-off's export is not affected. Every ECO session now renames those
-  nets first; on run 030's route that gives no warning and func setup -203.9 ps at SS (TNS -8.21
-  ns), hold +25.3 ps at SS and -0.3 ps at FF (the stage's extraction and func report run again
-  apart; the whole stage with the change is not yet run).
-- **Run time.** On this machine a `make signoff` from a clean checkout takes longer than a
-  session: the bank's flow about 55 minutes now that its route is clean in 7 passes (run 021's 90
-  minutes less the 34 that run 024's route saved),
-  the top to its detailed route about 3 h 20 min, the ECO stage 3 h 9 min (run 027; 3 h 42 min in
-  run 023), and the top's finish and sign-off about an hour and a quarter.
-- **Shift and test outputs** (run 027). Shift hold misses by up to 16.1 ps at FF on 232 scan
-  enable pins (`scan_en` into `u_residency/took_valid[2]` SE, the residency table and the fill
-  register), met at SS and TT; the resets' paths that missed in run 023 (`l2_rst_n`, -12.0 ps)
-  pass after the ECO stage's port hold buffers. In func and mbist at SS `scan_out[0]` misses its
-  output budget by 61.6 ps (from `u_bank0/scan_out[0]`) and `scan_out[25]` by 3.1 ps.
-- **Clocks** (run 027): sign-off's clock checks pass; the fill register's leaf, split since
-  commit aad4f92, is within the 60 ps clock slew limit at TT (run 023: 108.7 ps).
-- **Flat timing and the agreed insertion** (run 027, `make flat-timing clock-tree`, both
-  failing): over both levels func setup -585.1 ps at SS and -253.8 ps at FF, hold +10.4 ps at SS
-  and -16.7 ps at FF (the strip's return outputs, counted from the mean arrival over both
-  levels), shift hold -16.1 ps at FF. From the agreed insertion the traversal and L2 inputs miss
-  setup at SS by 29.8 and 52.7 ps and pass at FF. The clock over both levels reaches 607.6 ps at
-  SS against the 590 ps cap, with 143.7 ps of skew against 100 ps: the banks' flops sit at 570 to
-  608 ps behind the top's bank pin buffers (82.6 ps added by the tree stage) and the top's SRAMs at
-  463.8 ps. At FF the skew is 119.6 ps, and 108 traversal and 408 L2 port registers lie after the
-  agreed window's 340 ps. Run 023 had 114.2 ps of skew at SS. On run 030's route (before its
-  ECO stage; a netlist and SPEF written outside the flow) the new bank and SRAM leads bring the
-  clock within both caps (SS 478.5 to 570.5 ps, skew 91.9 ps; FF skew 74.6 ps), but 126
-  traversal and 449 L2 registers still come after the FF window: the fill register's gated
-  branch sets the tree's mean, and the LVT tree runs at 0.59 of its SS delay at FF (a tree in
-  RVT came to 662.6 ps at SS and was stopped). Flat: -204.8 ps setup at SS, hold -15.1 ps at FF
-  on the strip's return outputs, L2 inputs -196.2 ps from the agreed insertion at SS.
+  extraction). Every ECO session renames first the tree's nets that are named as their buffers
+  (`clock_banks`, `clock_trunk_0`, ...), whose SPEF nodes the timer read as pins; on run 030's
+  route that gave func setup -203.9 ps at SS in place of -236.0 ps. The whole stage with the
+  renaming has not been run.
+- **Run time.** On this machine, in run 032: the bank to its views in about 30 minutes and its
+  sign-off in 24; the top's synthesis 3 minutes, floorplan and placement about 20, the tree stage
+  18, the global route step 3 and the detailed route 59 (14 threads); the finish stage 7 and its
+  sign-off 47 minutes at `-j 8`. The ECO stage took 3 h 9 min in run 027. A `make signoff` from a
+  clean checkout therefore takes about six and a half hours.
+- **Gate simulation and exceptions** (run 032). Gate simulation failed on one random start of
+  test=random (no uncontended return on port 1, a gap of the random draw, closed by a lone read
+  a port at the end of that run, commit 20c019c), and the exceptions check failed on the
+  recovery bound at the reset stages, whose comment had moved away from it. Each exception now has its reason right above it (commit 4a84071).
+- **Shift** (run 032). Removal at `u_l2_reset_sync`'s stages missed by 44.5 ps at FF in shift,
+  where the bypass leaves the stages unused; the SDC now cuts recovery and removal there (commit
+  a76cb52). Shift hold is otherwise met at every corner.
+- **Flat timing and the agreed insertion** (run 032, `make flat-timing clock-tree`, both
+  failing): over both levels func setup -127.9 ps at SS (TNS -3.82 ns) and +34.0 ps at FF, hold
+  +18.7 ps at SS and -3.8 ps at FF, shift hold -3.0 ps at FF; from the agreed insertion the
+  traversal and L2 ports miss setup at SS by 55.3 and 27.9 ps and pass at FF. The clock over both
+  levels reaches 566.0 ps at SS (cap 590) with 104.6 ps of skew (cap 100: bank 3's SRAMs at
+  461.5 ps, the top's flops up to 566.0 ps), and 370.9 ps with 72.8 ps at FF; 37 traversal and
+  149 L2 port registers come after the FF window's 340 ps (run 030: 126 and 449).
+- **Tree stage hold buffers.** Run 032's tree stage inserted 11,944 + 414 hold buffers (run
+  030/031 on run 029's older placement: 1,172 + 2,465), first on the L2 link's beat registers'
+  data and scan inputs. The cause is not yet found.
 - **Bank weaknesses** (run 022, not adopted). Keeping two free tracks on each side of the bank's
   `clk` pin removed the router's two markers (0 after 7 passes), but the shifted placement then
   failed sign-off's electrical check: 47 scan-enable pins of SRAM 3's write-data registers over
@@ -259,8 +258,12 @@ Open (the top, issue classes of `signoff/pending`):
   weaknesses stand.
 - **One clean `make signoff`** giving SIGNOFF PASS at both levels has not been run, and release
   1.0 is not made.
-- The cell count of the top (44,734 at synthesis) is over the specification's planned 36,000;
-  sign-off's size check allows 1.5 times the plan and passes.
+- The cell count of the top (49,086 at synthesis in run 032's sign-off) is over the
+  specification's planned 36,000; sign-off's size check allows 1.5 times the plan and passes.
+- In `rtl/tpf_evt_in.sv` the term that keeps other ports' QUEUE events off the first port's
+  closed SRAM (`first_held`) is logically redundant: a closed SRAM is closed to every port in
+  that cycle, so the held first place alone mends the starvation. A copy of the RTL without the
+  term passed every bench run. It is left in the frozen layout and goes with the next RTL change.
 - One matcher mutant outside the current draw (the priority held one cycle longer on a fill of
   bank 0) survives the bench; it holds only in cycles with a fill write, which the wait bound
   allows for, so it can never exceed it (`tb/KNOWN_ISSUES.md`).
@@ -284,7 +287,11 @@ run` of the bank and then of the top in every mode and corner, writes the hand-o
 layout picture, and runs the own checks listed above. Stage targets are `make tpf_bank-place`
 (and `-synth`, `-floorplan`, `-cts`, `-route`, `-final`, the same for `tpf`, and `tpf-eco`).
 Each stage saves a database under `build/` and is redone only when the content of its inputs
-changes. Other targets: `make timing-tpf`, `make congestion-tpf`, `make detours-tpf`, `make reset-xsim-netlist`,
+changes; the top's synthesis also follows the bank's abstract. `make signoff-tpf` runs the
+bank's sign-off first when its report is missing or older than the bank's layout, since the top
+counts each bank with that run's power. `ECO_tpf=0` on the command line takes the top's finish
+straight from its route, as run 032 did; it must then be given to every target that reaches
+the top's final database, or make starts the ECO stage. Other targets: `make timing-tpf`, `make congestion-tpf`, `make detours-tpf`, `make reset-xsim-netlist`,
 `make eco-test BLOCK=LEVEL` (the ECO stage on a copy of a routed level), `make layout-picture`
 and `make model`.
 
