@@ -307,6 +307,16 @@ full sign-off, the result of its drc check.
      - 9
      - 0 after 7 passes (58 min 44 s); drc pass, lvs 6 shorts (abstract)
      - 302.742 x 364.348 um die, 110,303 um2
+   * - 033
+     - tpf
+     - run 032's top again from synthesis on the routed bank's abstract; routed, finished without the ECO stage, full sign-off (SIGNOFF FAIL, 26 passed; routing failed on one marker)
+     - -14.6 ps after the tree; sign-off -117.0 ps (TT +55.5, FF +117.5); flat -99.5 ps
+     - sign-off -1.68 ns; flat -2.78 ns
+     - +18.6 ps after the tree; sign-off +12.9 ps FF, shift met; flat FF -4.0 ps
+     - 6
+     - 1 after 9 passes (58 min 34 s); drc and lvs pass
+     - 302.742 x 364.348 um die, 110,303 um2
+
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
 ``006-bank-first-route.rst``, ``007-top-crossbar-lifted.rst``, ``008-bank-second-route.rst``,
@@ -317,9 +327,9 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
 ``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``, ``028-top-stage-beside-mux.rst``,
 ``029-top-band-149.rst``, ``030-top-grt-reserve.rst``, ``031-top-tree-hold.rst``,
-``032-top-repairs.rst``.
+``032-top-repairs.rst``, ``033-top-routed-abstract.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 032's build, the same bank as run 024's,
-before it from runs 030, 024 and 008; the top's from run 032, without the ECO stage, before it
-from runs 027, 023 and 016).
+before it from runs 030, 024 and 008; the top's from run 033, without the ECO stage, before it
+from runs 032, 027, 023 and 016).
