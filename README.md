@@ -67,7 +67,7 @@ windows of the clock over both levels (52 traversal and 142 L2 registers after 3
 89.5 ps and FF skew 70.9 ps within the caps). The ECO stage has not been run on either route.
 
 Every miss is listed in `signoff/pending` with its cause. Each figure below names the run that
-made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 44b8dd7 in 10 minutes; later commits touch only this README, the run records and the pending list.
+made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit ed80ced in 9 minutes; later commits touch only this README and the documents.
 
 ## Results
 
