@@ -344,7 +344,10 @@ low.
 * Request and acknowledge cross through two-flop synchronisers, and address and data held stable are
   sampled on the clk side. With ``clk`` running, ``reg_ack`` is first high in ``reg_clk`` cycle 4
   to 7, counted as under Conventions from cycle 0, the cycle that the first edge seeing ``reg_req``
-  samples. ``clk`` may stop, and a register access not yet acknowledged then waits until it runs
+  samples. An access first seen during a core reset, or before a write that a core reset
+  interrupted has been carried out again, has ``reg_ack`` first high by cycle 25, counted from the
+  later of that cycle 0 and the ``reg_clk`` cycle in which ``rst_n`` and ``l2_rst_n`` are both
+  high again. ``clk`` may stop, and a register access not yet acknowledged then waits until it runs
   again.
 * A new ``reg_req`` may rise in the cycle after ``reg_ack`` falls. The block starts it once the last
   acknowledge has fallen on the clk side, and it is acknowledged within the same 4 to 7 cycles.
