@@ -203,7 +203,20 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/hash/eco
 	cp $$@ $$(call results,$(1))/5_route.odb
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
-$(1)-eco: $(BUILD)/$(1)/eco.odb
+
+# A marker that the ECO stage's route leaves between a bank's edge and a via's
+# M3 end cap is cleared by capping that via on the bank's side
+# (scripts/eco_markers.py); any other marker stops the step, and without
+# markers the database passes unchanged. The finish stage reads the result.
+$(BUILD)/$(1)/hash/markers: FORCE
+	@$$(call hash,$(1),HEAD ROUTING,$$(common_$(1)) scripts/eco_markers.py)
+$(BUILD)/$(1)/markers.odb: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/hash/markers
+	MARKERS_IN=$$< MARKERS_DRC=$$(call eco_results,$(1),$(BUILD)/$(1))/routed.drc.rpt MARKERS_OUT=$$@ \
+	  openroad -python -no_splash -exit scripts/eco_markers.py > $(BUILD)/$(1)/markers.log 2>&1
+	grep '^MARKERS' $(BUILD)/$(1)/markers.log
+	cp $$@ $$(call results,$(1))/5_route.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/markers.odb
+$(1)-eco: $(BUILD)/$(1)/markers.odb
 .PHONY: $(1)-eco
 endef
 $(foreach level,tpf_bank tpf,$(if $(filter 1,$(ECO_$(level))),$(eval $(call eco_stage,$(level)))))
