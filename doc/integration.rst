@@ -201,8 +201,8 @@ Power and bumps
   supply entering at the points of the M9 straps under each pad.
 * The static IR limit of 3% per rail is spent inside the block, 0.5% in each bank and 2.5% at the
   top. The package and bump drop above the pads is not part of it.
-* Sign-off measured 185.54 mW on the workload at TT, the four banks included at 32.07 mW each
-  (run 033). The specification estimates the SRAMs at full activity at 3 mW for each 256x128
+* Sign-off measured 185.79 mW on the workload at TT, the four banks included at 32.07 mW each
+  (run 034). The specification estimates the SRAMs at full activity at 3 mW for each 256x128
   and 1 mW for each 256x32, 52 mW together. Power figures that rest on the SRAMs' typical-only
   views are estimates.
 * The chip routes nothing over the block below M8, and M8 and M9 over the block carry only the

@@ -471,8 +471,8 @@ Power grid and IR drop
   covers at least two straps of its net. The points on the M9 straps under each pad are given to
   sign-off as ``power.sources``, and the assumption is stated for integration.
 * Power. At full activity the SRAMs take 16 x 3 + 4 x 1 = 52 mW at the specification's estimates,
-  which we use where they exceed the kit's Liberty. Sign-off measured 185.54 mW on the workload
-  at TT, the four banks included (run 033). That is about 1.7 W/mm2, 186 mW over 0.110 mm2, or
+  which we use where they exceed the kit's Liberty. Sign-off measured 185.79 mW on the workload
+  at TT, the four banks included (run 034). That is about 1.7 W/mm2, 186 mW over 0.110 mm2, or
   295 mA at 0.63 V. The die holds 42 VDD pads, about 7 mA each.
 * IR budget. The specification's 3% per rail is shared, because the drops of the two levels add.
   A bank gets 0.5% for the current that its own M5/M6 straps carry at most 75 um to the M6 pins,

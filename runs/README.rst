@@ -316,6 +316,15 @@ full sign-off, the result of its drc check.
      - 6
      - 1 after 9 passes (58 min 34 s); drc and lvs pass
      - 302.742 x 364.348 um die, 110,303 um2
+   * - 034
+     - tpf
+     - ECO stage on run 033's route, markers step (one via capped at u_bank0's pin edge), finish, full sign-off (SIGNOFF OPEN, 27 passed; slack and electrical open)
+     - ECO extraction -117.0 to -20.1 ps; sign-off -20.1 ps (TT +99.4, FF +154.8); flat -88.9 ps
+     - sign-off -0.12 ns; flat -0.81 ns
+     - sign-off +16.3 ps FF, shift met; flat FF -4.4 ps
+     - 11 on the ECO stage's global route, whose guides only the 1,603 changed nets took
+     - 1 after 20 passes (51 min 50 s), capped by the markers step; routing, drc and lvs pass
+     - 302.742 x 364.348 um die, 110,303 um2
 
 Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``003-bank-plain-enables.rst``, ``004-top-first-placement.rst``, ``005-top-real-views.rst``,
@@ -327,9 +336,9 @@ Records: ``001-bank-first-placement.rst``, ``002-bank-first-tree.rst``,
 ``022-bank-clock-pin-clearance.rst``, ``023-top-eco-full-route.rst``, ``024-bank-clock-port-net.rst``, ``025-top-straight-strip-guides.rst``,
 ``026-top-leaf-split-long-nets.rst``, ``027-top-return-stage.rst``, ``028-top-stage-beside-mux.rst``,
 ``029-top-band-149.rst``, ``030-top-grt-reserve.rst``, ``031-top-tree-hold.rst``,
-``032-top-repairs.rst``, ``033-top-routed-abstract.rst``.
+``032-top-repairs.rst``, ``033-top-routed-abstract.rst``, ``034-top-eco-stage.rst``.
 
 ``signoff.csv`` holds the figures of the last full sign-off of each level, written by
 ``signoff run CONFIG --record`` (the bank's from run 032's build, the same bank as run 024's,
-before it from runs 030, 024 and 008; the top's from run 033, without the ECO stage, before it
-from runs 032, 027, 023 and 016).
+before it from runs 030, 024 and 008; the top's from run 034, after the ECO stage, before it
+from runs 033, 032, 027, 023 and 016).
