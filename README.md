@@ -47,7 +47,7 @@ the own checks, flat timing and the FF port windows of the clock over both level
 Open); the others pass on its netlists.
 
 Every miss is listed in `signoff/pending` with its cause. Each figure below names the run that
-made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit ed80ced in 9 minutes; later commits touch only this README and the documents.
+made it (records in `runs/`) and the commit of its flow. `make ci` passed on a clean clone of commit 6a65856 in 9 minutes (`.ci/run`, empty HOME); later commits touch only this README.
 
 ## Results
 
